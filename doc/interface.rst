@@ -144,8 +144,11 @@ Addr   Name          Access  Fields
 that the twiddle tables hold a domain; the host sets it after loading them.
 Both reset to 0 with ``rst_n``, and a BIST clears ``tw_valid``.
 
-``STATUS.idle`` is 1 when no column is started and not fully unloaded, the
-input skid buffer is empty and no BIST is running. ``STATUS.loading`` is 1
+``STATUS.idle`` is 1 when no load is open, no column is started and not
+fully unloaded, the input skid buffer is empty and no BIST is running. With
+``CTRL.enable`` and ``CTRL.tw_valid`` set a load opens as soon as the lanes
+are free, so the host clears ``CTRL.enable`` and waits for ``idle`` before it
+loads new twiddles. ``STATUS.loading`` is 1
 while a load is open. ``STATUS.tw_valid`` mirrors ``CTRL.tw_valid``.
 ``bist_busy``, ``bist_done`` and ``bist_fail`` mirror the TAP's status
 register.
