@@ -100,7 +100,7 @@ back-pressure slows the engine only once the hash engine takes fewer than
 1,024 beats in about 3,660 cycles.
 
 With ``out_ready`` held high, ``in_valid`` held high and the twiddles
-loaded, the engine takes a column every 3,954 cycles.
+loaded, the engine takes a column every 3,934 cycles.
 
 Register port
 -------------

@@ -1,8 +1,193 @@
 Engine plan
 ===========
 
-.. The sections below on the lane's ports and the exchange are fixed; the
-   rest of the specification is written around them.
+The engine Reed-Solomon encodes the prover's columns. A column of 2,048
+elements of GF(2^128) arrives two elements a beat on a 256-bit input, goes
+through an additive NTT of 11 rounds of radix-2 butterflies, and leaves two
+elements a beat, in natural order, on a 256-bit output to the Merkle hash
+engine. The chip carries eight engines, and this document covers one.
+
+Four identical butterfly lanes (``ntt_lane``, hardened, instances
+``u_lane0`` to ``u_lane3``) do the arithmetic, each on a 512-element stripe
+of the column. The top (``ntt_engine``) holds the crossbar for the two rounds
+whose butterfly partners sit in different lanes, an output reorder buffer,
+the sequencer, the register port, the TAP and the memory BIST. There are 32
+``fakeram_256x128`` macros, six in each lane and eight in the reorder buffer.
+The core clock is 937.5 ps in ASAP7.
+
+The ports and registers are specified in the interface specification. Figures
+marked *estimate* come from the plan's arithmetic, or from the abstract,
+typical-only SRAM model, and are replaced by measured figures as the named
+runs are made. No run has been made yet.
+
+Algorithm
+---------
+
+Field
+~~~~~
+
+Elements live in the binary tower. T(0) is GF(2), and
+T(k+1) = T(k)[X(k)] / (X(k)^2 + X(k-1)·X(k) + 1) with X(-1) = 1, up to
+T(7) = GF(2^128). An element a0 + a1·X(k) of T(k+1) keeps a0 in the low half
+of its bits. Addition is XOR, so nothing in the engine is ever reduced.
+
+Transform
+~~~~~~~~~
+
+We evaluate in the novel polynomial basis of Lin, Chung and Han, with the
+basis beta_i = 1 << i for i = 0 to 10 (the element whose bit i alone is set).
+V_i is the span of beta_0 to beta_(i-1), W_i(x) is the product of (x + u)
+over every u in V_i, and What_i(x) = W_i(x) / W_i(beta_i). Every What_i is
+linear over GF(2) and What_i(beta_i) = 1. The domain is the coset
+w(j) = s + j, where j is read as a field element and s is the coset offset
+(s = 0 gives the plain subspace).
+
+The input elements c(0) to c(2047) are the coefficients of
+f(x) = sum of c(i)·X_i(x), where X_i is the product of What_k(x) over the set
+bits k of i. The output element n is f(w(n)).
+
+Element index n has bits b10 to b0. Round r, from r = 10 down to r = 0,
+pairs every n whose bit r is 0 (u, at n) with n + 2^r (v), and computes::
+
+    u' = u + t(r, j)·v
+    v' = v + u'
+    t(r, j) = What_r(w(j·2^(r+1))),   j = n >> (r + 1)
+
+Round r has 2^(10-r) twiddles, so the transform has 2,047. The butterflies
+work in place and the result is already in natural order, because
+What_r takes the value t at the lower half of block j and t + 1 at the upper
+half.
+
+As an example, What_0(x) = x, so round 0's twiddles are t(0, j) = s + 2j.
+With s = 0 every first-block twiddle What_r(0) is zero, which matters for the
+power workload below.
+
+Multiplier
+~~~~~~~~~~
+
+The product t·v is a Karatsuba decomposition down the tower, as in "Towards
+FPGA Acceleration of CKKS in Microsoft SEAL", section 3.2, without the
+Barrett reduction that follows it there. A product at level k+1 takes three
+level-k products, m0 = a0·b0, m1 = a1·b1 and m2 = (a0 + a1)·(b0 + b1), and
+gives lo = m0 + m1 and hi = m2 + m0 + m1 + m1·X(k-1). The multiply by
+X(k-1) is a fixed network of width/2 - 1 XORs. The recursion stops at
+``LEAF_WIDTH`` bits, where a direct product is used.
+
+``LEAF_WIDTH`` is planned at 8 and accepted from 4 to 16. It is set after
+trial synthesis of the lane, by area and by the depth of the multiplier
+stages. Throughput does not depend on it. The gate counts below are counted
+from the tower's product table without any sharing, so they are upper bounds
+(*estimate*, to be replaced by the lane's trial synthesis).
+
+============ ====== ====== ============== ======================
+LEAF_WIDTH   Leaves AND2   XOR2 in leaves XOR2 in recombination
+============ ====== ====== ============== ======================
+4            243    3,888  5,346          4,943
+8            81     5,184  10,935         3,080
+16           27     6,912  21,303         1,811
+============ ====== ====== ============== ======================
+
+Data order and banks
+--------------------
+
+Lane l holds the stripe of elements with b10 b9 = l, and its in-lane address
+is a = b8 to b0. Rounds 10 and 9 pair elements of different lanes (lane l
+with lane l XOR 2, then with lane l XOR 1) and run first, through the
+crossbar. Rounds 8 to 0 stay inside a lane.
+
+A lane has two stripe pairs, A (S0A, S1A) and B (S0B, S1B), used ping-pong,
+and two twiddle banks T0 and T1. The load fills pair A. Each round reads one
+pair and writes the other, so rounds 10, 8, 6, 4 and 2 read A, the odd rounds
+read B, and round 0 reads A and sends its results to the reorder buffer.
+
+============== =============================== ==================
+Memory         Bank                            Row
+============== =============================== ==================
+stripe pair    parity(a), the XOR of a's bits  a >> 1
+twiddles       T0 for entries 0 to 255,        entry mod 256
+               T1 for 256 to 511
+reorder buffer {b10, b9, b0}, banks 0 to 7     b8 to b1
+============== =============================== ==================
+
+The stripe mapping is free of conflicts in every round. Butterfly partners
+differ in exactly one address bit, so their parities differ and they sit in
+different banks of a pair. A lane reads one butterfly a cycle from one pair
+and writes one butterfly a cycle into the other, so each single-port macro
+sees at most one access a cycle. In the cross rounds a lane reads and writes
+row k of both banks, that is elements 2k and 2k+1, which differ in bit 0.
+The two elements of a load beat are 2k and 2k+1 as well. Reads and writes of
+one round never share a pair, and a round starts only when the last write of
+the round before has landed, so they never meet across rounds either.
+
+For example, in round 3 lane 0's step 37 is the butterfly at a = 69 and 77.
+69 has three set bits and sits in S1 at row 34, 77 has four and sits in S0 at
+row 38.
+
+In round 0 lane l sends elements 2k and 2k+1 to reorder-buffer banks 2l and
+2l+1 at row k, so the eight writes of a cycle go to eight banks. The unload
+reads elements 2m and 2m+1 for output beat m, which sit in banks
+{m >> 8, 0} and {m >> 8, 1} at row m mod 256.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Each lane holds the twiddles of its own stripe in heap order. Round r,
+local block j, is entry 2^(8-r) - 1 + j and holds t(r, l·2^(8-r) + j). The
+round-9 twiddle sits in entry 511 and the round-10 twiddle, which is the same
+for every lane, in a 128-bit register (``tw_addr`` 512).
+
+===== ================== =============== ==========================
+Round Entries            Per lane        Value
+===== ================== =============== ==========================
+10    register           1               t(10, 0), in all lanes
+9     511                1               t(9, l >> 1)
+8     0                  1               t(8, l)
+7     1 to 2             2
+6     3 to 6             4
+5     7 to 14            8
+4     15 to 30           16
+3     31 to 62           32
+2     63 to 126          64
+1     127 to 254         128
+0     255 to 510         256             entry 255 in T0, the rest in T1
+===== ================== =============== ==========================
+
+For example, lane 1's entry 258 is round 0, local block 3, so it holds
+t(0, 259) = What_0(w(518)) = s + 518. The host writes 4 x 512 entries and
+the round-10 register, 2,049 writes a domain, while the engine is idle.
+
+Butterfly lane
+--------------
+
+A lane does one butterfly a cycle. In an in-lane round, step q (0 to 255)
+is the butterfly whose lower address is q with a 0 inserted at bit r, and its
+twiddle is entry 2^(8-r) - 1 + (q >> r). The two stripe banks and one
+twiddle bank are read in the same cycle, and the read data is registered in
+the cycle it leaves the macro. A bank swap puts the lower address on u
+whichever bank holds it, and the same swap, delayed, steers the results back.
+
+============= ========== ================================================
+In-lane cycle Cross      Work
+============= ========== ================================================
+0             0          read addresses and enables registered at the macros
+1             1          macro clock-to-output, bank swap and pair mux into
+                         the read registers u, v and t
+–             2 to 4     operand through own ``xo``, the crossbar and the
+                         partner's ``xi``, own operand delayed alongside
+2 to 4        5 to 7     Karatsuba product p = t·v in three stages, u and v
+                         delayed alongside
+5             8          u' = u + p and v' = v + u' into the write registers
+–             9 to 11    result through ``xo``, the crossbar and ``xi``, own
+                         result delayed alongside
+6             12         both results written into the other pair
+============= ========== ================================================
+
+Read to write is 6 cycles in a lane (``LANE_PIPE``), against the
+specification's limit of 8, and 12 in a cross round (``CROSS_PIPE``). A
+fourth multiplier stage (``MUL_STAGES`` = 4), if trial placement needs it,
+makes them 7 and 13. The multiplier's stages split its XOR depth roughly
+evenly: operand sums and leaf products, the lower recombination levels, and
+the upper ones.
 
 Lane ports
 ----------
@@ -69,3 +254,530 @@ read (``CROSS_PIPE`` in ``ntt_pkg``).
 Twiddles for round 10 come from the lane's round-10 register, those for
 round 9 from entry 511, and those for round r = 8 to 0 and local block j
 from entry 2^(8-r) - 1 + j.
+
+Engine top
+----------
+
+========== ===================================================================
+Unit       Job
+========== ===================================================================
+``in_if``  input port registers, skid buffer and beat counter, ``in_ready``,
+           steers each beat to the lane being loaded
+``xbar``   registers between the lanes and the rest: load beats and twiddle
+           writes to a lane's ``xi``, the partner's ``xo`` to ``xi`` in rounds
+           10 and 9, round-0 results to the reorder buffer
+``rob``    reorder buffer, eight banks, written 8 elements a cycle in round 0
+           and read 2 a cycle by the unload
+``out_if`` natural-order unload, read registers, three-beat output skid buffer
+           and port registers
+``seq``    column schedule, round commands to all four lanes in lockstep,
+           load open, ``idle``, clock-gate enables
+``regs``   register port on ``rp_clk``, the core registers, and the crossing
+           between them
+``tap``    IEEE 1149.1 TAP on ``tck``
+``mbist``  March C- controller for all 32 macros, with the compares and fail
+           flags of the reorder buffer
+``rst``    reset synchronizers, one for each reset in each domain it clears
+========== ===================================================================
+
+The kit's macro model drives X on its read data in every cycle where the
+enable is low, so every macro read is registered in the cycle after it, and
+the unload stalls through the three-beat output skid buffer rather than by
+holding a macro's output. Our own simulations use a corrected macro model,
+because the kit's model also ORs a write into the old word.
+
+Column schedule
+---------------
+
+``seq`` starts each phase when the last write of the phase before it has
+landed, not when its last read was sent. The pipeline depths are the
+parameters of ``ntt_pkg``, which ``seq`` and the lanes both use. A round
+counts from its first read to the cycle after its last write.
+
+=================== ====== ===================================================
+Phase               Cycles Derivation
+=================== ====== ===================================================
+load                1,028  1,024 beats, the last write lands 4 cycles after
+                           the last beat is taken
+round 10            269    ``CROSS_ROUND`` = 256 + 12 + 1
+round 9             269    ``CROSS_ROUND``
+rounds 8 to 0       2,376  9 x ``LANE_ROUND``, ``LANE_ROUND`` = 256 + 6 + 2
+round-0 landing     10     round 0's last results pass ``xo`` and the
+                           crossbar into the reorder buffer
+total               3,952  against the specification's limit of 4,400
+=================== ====== ===================================================
+
+The sum, 3,952 cycles, is a column's latency from its first beat to its
+last write into the reorder buffer. The next column's load writes only pair
+A, which round 0 reads but never writes, so the load opens as soon as the
+lanes have sent round 0's last read, and round 0's last 8 cycles and its
+landing overlap the next load. With ``in_valid`` and ``out_ready`` held high
+the engine therefore takes a column every 1,028 + 538 + 8 x 264 + 256 =
+3,934 cycles, give or take the cycle or two that the registered ``in_ready``
+adds, and the workload run measures the figure. The margin to the
+specification's limit of 4,400 is 466 cycles (11%). A fourth multiplier stage
+adds 2 + 8 = 10 cycles to the interval.
+
+The unload of a column starts when its round-0 landing is complete, about 18
+cycles after the next load has opened, and runs during the load and
+transform of the next column. Round 0 of the next column starts
+1,028 + 538 + 8 x 264 = 3,678 cycles after its load opened and waits until
+that unload has finished, so the reorder buffer is never written and read at
+once. Back-pressure therefore costs nothing until the hash engine takes fewer
+than 1,024 beats in about 3,660 cycles.
+
+Start and idle
+~~~~~~~~~~~~~~
+
+- A load opens when ``CTRL.enable`` and ``CTRL.tw_valid`` are 1, no BIST is
+  running, and the lanes have sent the previous column's last round-0
+  read.
+- A column is started when its first beat is taken, and a started column
+  always completes. Clearing ``CTRL.enable`` while a load is open and no beat
+  has been taken closes the load.
+- ``in_ready`` is a register. The beat counter clears it with the 1,024th
+  beat, and it stays low until the next load opens, so the skid buffer never
+  holds a beat of a column that has not started.
+- ``idle`` means no started column that has not fully left, an empty skid
+  buffer, no open load and no BIST. ``seq`` forms it from core registers
+  only, and the register port reads it through the same crossing as every
+  core register. This settles S1 of the design review.
+- A ``TW_WRITE`` is stored and a BIST start is taken only while ``idle`` is 1.
+  Both are checked in the core, in the cycle the core would act on them, and
+  an open load counts as busy, so neither can meet a first beat.
+
+Peak workload
+~~~~~~~~~~~~~
+
+The peak workload is all four lanes in in-lane rounds on random elements
+while the previous column drains at full rate. Rounds 7 to 4 of the new
+column run from cycle 1,830 to cycle 2,885 after its load opens, and the
+previous column's unload could start about 18 cycles after that opening. The
+workload run therefore holds ``out_ready`` low for about 1,800 cycles after
+the unload could start and then high for 1,024 beats, and it uses a random coset offset,
+because with s = 0 every first-block twiddle is zero, and lane 0 would then
+multiply by zero for half of round 7 and a quarter of round 6. The power
+window is the overlap of the drain with rounds 7 to 4, and the run prints its
+first and last cycle.
+
+In that window each lane accesses five macros a cycle (two stripe reads, two
+stripe writes and a twiddle read) and the unload reads two, so 22 macros draw
+66 mW by the 3 mW rule (*estimate*). The cell power comes from the workload
+run's activity.
+
+Clocks and crossings
+--------------------
+
+========== ========= ====================================================
+Clock      Period    Domain
+========== ========= ====================================================
+``clk``    937.5 ps  lanes, ``in_if``, ``xbar``, ``rob``, ``out_if``, ``seq``,
+                     ``mbist`` and the core registers
+``rp_clk`` 5 ns      the register port
+``tck``    20 ns     the TAP
+========== ========= ====================================================
+
+``clk`` is the CK of the chip's LPDDR5X-8533 channels, which also clocks the
+memory fabric. The three clocks are asynchronous to each other, and the
+uncertainty is 28 ps for setup and 8 ps for hold on each. Lanes have only
+``clk`` and are registered at every port, so no crossing touches a lane.
+
+====================== =============== ================== =========================
+Crossing               Direction       Synchronized       Held stable
+====================== =============== ================== =========================
+register request       rp_clk to clk   request flag       ``rp_we``, ``rp_addr``,
+                                                          ``rp_wdata``, ``TW_INDEX``,
+                                                          ``TW_DATA*``
+register response      clk to rp_clk   acknowledge flag   read data, error, stored
+core ready             clk to rp_clk   level              none
+BIST start             tck to clk      request flag       none
+BIST start response    clk to tck      acknowledge flag   none
+BIST status            clk to tck      done, fail, busy,  the 32 macro flags
+                                       refused
+====================== =============== ================== =========================
+
+The register crossing is a four-phase handshake. The register port samples a
+core-bound request, holds its fields in a register and raises the request
+flag. The core sees the flag after two flops, applies the write or reads the
+register, loads the response and raises the acknowledge, which the register
+port sees after two flops. It then drives ``rp_ack`` for one cycle and drops
+the request, and the next core-bound request waits until the acknowledge has
+dropped as well, about eight ``rp_clk`` cycles in all. A field bus never
+passes a synchronizer. It is held for the whole handshake and sampled only
+after the flag has arrived. The response to ``TW_WRITE`` carries a stored bit,
+and the register port advances ``TW_INDEX`` only when it is set.
+
+The core sets a ready flag on the first edge after its reset release, and the
+register port sees it through two flops. While it is low, core-bound
+requests are answered with ``rp_err``.
+
+The BIST start crosses as a request flag, set on Update-DR, with an
+acknowledge coming back. The four status bits pass synchronizers. The 32
+macro flags do not, because ``mbist`` takes them only when its last compare
+has finished and holds them from ``done`` until the next start, so the TAP
+reads them only once its synchronized ``done`` is set.
+
+No clock group is declared asynchronous as a whole. Every path between
+domains ends at the first flop of a synchronizer or at a register that is
+loaded only after a synchronized flag, and each gets a maximum delay of one
+``clk`` period without clock skew, because the handshake gives it at least
+that long.
+
+Resets
+------
+
+The resets, their minimum lengths and what each does alone are given in the
+interface specification, section Resets. Each reset is asserted
+asynchronously at the synchronizer of its own domain and released through it.
+ASAP7's scan flop has no asynchronous reset, so the synchronizer's output is
+applied synchronously everywhere else. In every other domain that it must
+clear, a reset enters through a two-flop reset synchronizer of that domain and
+is both asserted and released there, so the reset of one domain never clears
+a running domain's flops asynchronously. This settles S2 of the design
+review.
+
+Both halves of every crossing are cleared by the reset of either side, so a
+one-sided reset can neither replay nor lose a transfer. Registers that the
+core uses live in the core domain. Control flops that start an action are
+reset, and the valid pipelines behind them are flushed with zeros, so a reset
+must last as long as the longest of them. Lanes get ``rst_n`` as a
+synchronous reset registered in the top and again at the lane's edge, and the
+lane branch gates are held open while ``rst_n`` is asserted and for
+``GATE_TAIL`` (8) edges after the core's release.
+
+============ ======== ===== ===============================================
+Reset        Clock    Edges Derivation
+============ ======== ===== ===============================================
+``rst_n``    clk      16    2 for the top's reset and gate-enable registers,
+                            since the first edge may come too close to the
+                            assertion, 1 for the lane's input register on the
+                            now running branch, 1 to clear the lane's control,
+                            and 12 to flush the longest valid pipeline
+                            (``CROSS_PIPE``)
+``rst_n``    rp_clk   4     1 that may be missed, 2 through the synchronizer,
+                            1 to clear the register port's half of the crossing
+``rst_n``    tck      4     the same, for the TAP's half of the BIST crossing
+``rp_rst_n`` rp_clk   4     3 clear the register port (1 that may be missed,
+                            the reset register, the clear), and the fourth
+                            matches the foreign domains
+``rp_rst_n`` clk      4     1 + 2 + 1 for the core's half of the crossing
+``trst_n``   tck      1     the TAP is off the scan chains and resets
+                            asynchronously, and one ``tck`` period covers the
+                            minimum reset pulse of its flops
+``trst_n``   clk      4     1 + 2 + 1 for the core's half of the BIST start
+============ ======== ===== ===============================================
+
+A ``TW_WRITE`` that is crossing when ``rst_n`` is asserted is acknowledged
+with ``rp_err``. Its entry may or may not have been written, which does no
+harm, because ``rst_n`` clears ``tw_valid`` and the host reloads the tables.
+
+Modes and test
+--------------
+
+======== ========= ========== ======= ============= =========== ==============================
+Mode     ``clk``   ``rp_clk`` ``tck`` ``test_mode`` ``scan_en`` Use
+======== ========= ========== ======= ============= =========== ==============================
+func     937.5 ps  5 ns       20 ns   0             0           columns, register port, TAP
+shift    10 ns     10 ns      20 ns   1             1           scan shift at 100 MHz
+mbist    937.5 ps  5 ns       20 ns   0             0           memory BIST at core speed
+======== ========= ========== ======= ============= =========== ==============================
+
+Scan capture uses the shift clocks with ``scan_en`` low, and no at-speed
+capture is planned. In func the BIST select of the macro wrappers is 0 and in
+mbist it is 1, so each mode times its own path into the macros.
+
+Scan
+~~~~
+
+Every flop on ``clk`` and ``rp_clk`` is on a scan chain, except the reset
+synchronizers. The TAP is not. ASAP7's scan flop has only QN, so a chain
+inverts at every flop and the patterns count the inversions. It also has no
+asynchronous reset, so no functional flop has one, and the synchronizers,
+whose flops do, are bypassed by a mux on ``test_mode`` so that the resets come
+straight from the ports in test. ``test_mode`` also holds every clock gate
+open. The macros are not on chains, and their read registers are masked in
+capture, since the BIST covers the macros.
+
+Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, about
+740 flops each. Top chain 4l + c is a top segment followed by chain c of lane
+l, with a lockup latch where the chain enters and leaves the lane and
+wherever it changes between ``clk`` and ``rp_clk``. With about 3,500 flops of
+its own the top adds about 220 to each chain, so a chain is about 960 flops
+long and a load takes about 9.6 us at 100 MHz (*estimate*, from the flop
+counts below). The chains are stitched after placement, in placement order,
+and ``scan_out`` is driven low in the RTL until then.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` runs March C- on all 32 macros in lockstep: write 0 in any order,
+then read 0 and write 1 going up, read 1 and write 0 going up, read 0 and
+write 1 going down, read 1 and write 0 going down, and read 0 in any order.
+That is 10 operations a row, 2,560 cycles for 256 rows, with solid data
+backgrounds, and ``done`` follows ``MBIST_DRAIN`` (8) cycles after the last
+read, about 2,570 cycles in all. The controller drives the
+lanes' ``bist_*`` ports, which all four lanes take in the same cycle, and the
+reorder buffer's wrappers directly. Each lane compares its six macros and
+keeps their sticky fail flags.
+
+A start request from the TAP is taken only while ``idle`` is 1, which implies
+an empty reorder buffer. Otherwise it is refused and flagged. A running BIST
+holds ``in_ready`` and ``out_valid`` low, opens every branch gate, and clears
+``tw_valid`` when it starts, so no column starts until the twiddles are
+loaded again.
+
+Clock gating and idle power
+---------------------------
+
+Idle power is mostly the clock tree's, so we gate at the roots of the
+branches. Each gate is an integrated clock gate in the top whose enable is a
+register in ``seq``, raised one cycle before the branch's first edge.
+``test_mode`` forces every gate open.
+
+============== ===================== =============================================
+Gate           Branch                Open for
+============== ===================== =============================================
+lane 0 to 3    the lane              load beats to that lane, rounds, twiddle
+                                     writes, BIST, ``rst_n`` and 8 edges after
+``rob``        reorder buffer        round 0, unload, BIST, reset
+``xbar``       crossbar registers    load, rounds 10, 9 and 0, twiddle writes,
+                                     reset
+``in_if``      input side            an open load, reset
+``out_if``     output side           unload, reset
+``mbist``      BIST controller       BIST, reset
+macro          each macro's wrapper  cycles in which that macro is accessed
+============== ===================== =============================================
+
+While the engine waits, only ``seq``, the core registers, the synchronizers
+and the trunk up to the gates keep their clock. That is about 400 of the
+engine's 15,300 flops (*estimate*), so the idle figure is the trunk, those
+flops and leakage. The specification's limit is 15% of the full-load
+standard-cell power, and the idle run's activity gives the figure.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+A lane holds six macros of 16.72 x 84.0 um, 8,427 um2 (from the abstract),
+and 3,600 to 4,800 um2 of cells after placement, scan and the clock tree
+(*estimate*). At 54% utilization that is a core of 22,270 to 24,490 um2,
+which at 1.3:1 is 170 x 131 um to 178 x 137 um. We plan on 173 x 133 um,
+which holds about 4,000 um2 of cells. The outline is fixed at RTL freeze from
+the measured area and is not rounded to the bump pitch.
+
+As placed for lane 2 (R0), the ports sit at the east end of the north edge
+and the macros stand along the south edge in three facing pairs, from west to
+east S0A S1A, T0 T1 and S0B S1B. A macro has all its pins on one long edge, so
+in each pair the west macro is R180 and the east one MX. Their pin edges then
+face across a pin channel of 15 to 20 um, and the read data pins, the lower
+37 um of the edge in the abstract, come out at the north end of the channel,
+next to the datapath. Along the 173 um edge, 100.3 um of macros and 45 to
+60 um of channels leave 13 to 28 um for the gaps between pairs and the
+halos.
+
+The datapath fills the band, about 47 um deep, between the macros and the
+north edge. The multiplier sits in front of T0 T1, and the u and v read
+registers sit there too, about 55 um from the mouths of the stripe pairs'
+channels. The 579 ports take about 45 um of the north edge on M3 and M5
+(*estimate*).
+
+Engine
+~~~~~~
+
+Lanes 0 and 1 sit in the north row and lanes 2 and 3 in the south row, with
+the 12 um channel between west and east lanes and a spine between the rows.
+The spine is 94 um tall because it holds the reorder buffer's macros, 84 um,
+with a 5 um halo above and below. With 2 um at each edge the engine is
+2 x 173 + 12 + 4 = 362 um wide and 2 x 133 + 94 + 4 = 364 um tall, fixed at
+RTL freeze from the measured lane.
+
+==== ======= =========== ==========================================
+Lane Place   Orientation Port group
+==== ======= =========== ==========================================
+0    north   MX          south edge, east end
+     west
+1    north   R180        south edge, west end
+     east
+2    south   R0          north edge, east end
+     west
+3    south   MY          north edge, west end
+     east
+==== ======= =========== ==========================================
+
+All four port groups therefore meet in the middle of the spine, and ``xbar``
+sits there between them, with ``seq``, ``regs``, ``tap`` and ``mbist`` beside
+it. From west to east the spine holds ``in_if``, reorder-buffer pairs (0, 1)
+and (4, 5), the middle with ``xbar``, pairs (2, 3) and (6, 7), and ``out_if``.
+Each lane writes the pairs next to its ports. A pair faces across a 15 um
+pin channel, so the four take about 194 um and leave about 164 um for
+``in_if``, the middle and ``out_if``.
+
+No 256-bit port crosses a channel. The lane port groups open onto the spine
+at ``xbar``, the input enters the spine at the west end and the output leaves
+it at the east end. The only channels are the two 12 um ones between west and
+east lanes, and the north one carries just the 117 register port, TAP and
+scan wires down to the spine, beneath the M8 and M9 via stacks. Over a macro
+the top has only M5 to M7, so the two 256-bit buses that cross the reorder
+buffer (input beats over the west pairs to ``xbar``, the west banks' unload
+data over the east pairs to ``out_if``) run on M6, which has 1,312 tracks over
+an 84 um macro and about 1,075 after the straps.
+
+============ ================================ ==========================================
+Edge         Place                            Pins
+============ ================================ ==========================================
+west         on the spine                     ``clk``, ``rst_n``, ``in_valid``,
+                                              ``in_ready``, ``in_data[255:0]``, 260 in all
+east         on the spine                     ``out_valid``, ``out_ready``,
+                                              ``out_data[255:0]``, 258 in all
+north        over the channel between lanes   ``rp_*``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+             0 and 1, 175 to 187 um from      ``trst_n``, ``scan_en``, ``test_mode``,
+             the west edge                    ``scan_in[15:0]``, ``scan_out[15:0]``,
+                                              117 in all
+============ ================================ ==========================================
+
+The west and east pins sit on M4 and M6 along the 94 um of spine, one every
+0.36 um on average. The north pins sit on every second M5 and M7 track, which
+gives 218 places in 12 um.
+
+Power grid
+----------
+
+A lane's grid is M1 and M2 followpins on the rows and M5 and M6 straps, and
+its supply pins are its M6 straps. The macros' M4 supply pins tie to the M5
+straps over them. The lane starts from the kit's usual strap density, and the
+straps over the multiplier may be thinned where its routing needs the tracks,
+as long as the lane meets its share.
+
+The engine adds M7 straps that land on the lanes' M6 pins, its own M5 to M7
+grid in the spine and channels, and wide M8 and M9 straps that carry power
+only. VDD and VSS bumps sit on the chip's 50 um grid in a checkerboard over
+the whole footprint, so bumps of one net are 100 um apart along x and y and
+the pattern repeats every 100 um. Depending on where the grid falls, the
+engine has 7 or 8 sites along each side, 49 to 64 in all. The M8 and M9
+straps of both nets are uniform and interleaved, and every 16 um square holds
+at least one strap of each net on each layer. A bump of either net then lands
+on its own straps at any site, so the engine needs no particular phase of the
+grid and its outline is not rounded to it.
+
+=================================================== ============ ========
+Drop per rail, typical corner                       1.25 x peak  Peak
+=================================================== ============ ========
+total, the specification's limit                    3%           2.4%
+engine, from the bumps to lane pins and own cells   2.25%        1.8%
+lane, from its pins to its cells                    0.75%        0.6%
+=================================================== ============ ========
+
+At 0.7 V the engine's share at peak is 12.6 mV and the lane's 4.2 mV. The
+engine's part is mostly M8 and M9 spreading from the bumps. The lane's share
+is about three times the drop we estimate for the stock M5 and M6 density.
+Macros draw 3 mW each in cycles where they are accessed.
+
+A script writes the bump map from the outline and an offset of the grid. It
+is a hand-off view, and for the analysis it gives each bump as a source point
+on every strap of the bump's net inside a 16 um square at the site, because
+one point a bump roughly doubles the drop that a real bump shows.
+
+The engine is analysed with the VDD bump at offsets of 0, 25, 50 and 75 um in
+x and y from the south-west corner, 16 analyses, each reading both nets. A
+50 um shift swaps VDD and VSS, so this covers the whole 100 um period of
+either net. The worst offset is then refined at 12.5 um steps around it. M8
+and M9 are sized so that the worst offset meets 1.8%, and the sign-off IR
+check is run at that offset. This settles S3 of the design review.
+
+The BIST accesses all 32 macros every cycle, 96 mW by the 3 mW rule
+(*estimate*), more than the peak workload's 66 mW. The spine's eight macros
+then draw four times their share at peak.
+
+Timing budgets
+--------------
+
+The read cycle is the tightest path of a lane, because the stripe read data
+is registered in the cycle it leaves the macro.
+
+======================================================== =========
+Read cycle, SS                                           ps
+======================================================== =========
+period                                                   937.5
+setup uncertainty                                        -28
+macro clock-to-output, 218 typical plus 10% (*estimate*) -240
+read register setup (*estimate*)                         -30
+left for the bank swap, the pair mux and the wire        about 640
+early macro clock tap                                    about +90
+======================================================== =========
+
+The macro clock pins are tapped early so that hold into the macros is not
+bought with thousands of buffers. The address and write data then have
+937.5 - 28 - 90 - 55 - 50 = about 715 ps from their registers to the macro.
+
+======================================================== =========
+Macro hold, FF                                           ps
+======================================================== =========
+register clock-to-output                                 37
+early macro clock tap, at least                          45
+macro hold, 50 typical plus 10% (*estimate*)             -55
+hold uncertainty                                         -8
+OCV                                                      -7.5
+margin                                                   +11.5
+======================================================== =========
+
+The tap is built to at least 45 ps at FF, which is about 90 ps at SS. A
+60 ps tap set at SS would be about 30 ps at FF and fail by 3.5 ps on about
+4,400 macro inputs.
+
+================================ ============================ ===============================================
+Path                             Constraint                   Budget
+================================ ============================ ===============================================
+``in_*`` to the port register    input delay 420 ps on clk    about 460 ps plus the port register's clock
+                                                              insertion delay
+``in_*`` hold                    minimum input delay 0        data delay at least the FF insertion delay to
+                                                              the port registers plus 8 ps
+port register to ``out_*``       output delay 470 ps on clk   440 ps for insertion delay, clock-to-output
+                                                              and wire, so insertion to ``out_if`` stays
+                                                              below about 330 ps at SS
+``rp_*``                         2.0 ns on rp_clk             about 2.97 ns each way
+``tms``, ``tdi``                 8 ns on tck                  about 12 ns
+``tdo``                          8 ns on tck, falling edge    about 2 ns from the falling edge
+lane ports                       registers on both sides      a whole cycle, about 830 ps less the skew
+                                                              between the top's and the lane's leaves
+================================ ============================ ===============================================
+
+The port registers sit at the edge. The lanes' clock trees are built to a
+target insertion delay, which the top's tree balances at each lane's ``clk``
+pin, and the flat timing across the hierarchy checks the lane boundary.
+
+Area and targets
+----------------
+
+================== ======================= ================ =======================
+Figure             Plan                    Limit            Source
+================== ======================= ================ =======================
+lane instances     22,000 at LEAF_WIDTH 8                   *estimate*, trial
+                                                            synthesis of the lane
+lane multiplier    81 leaves, 5,184 AND2,                   *estimate*, counted
+                   14,015 XOR2, no sharing                  from the tower
+lane flops         2,950                                    *estimate*
+lane cell area     3,600 to 4,800 um2                       *estimate*, trial
+                                                            placement
+lane outline       173 x 133 um            1.3:1, 54%       derived above
+top instances      16,000                                   *estimate*
+top flops          3,500                                    *estimate*
+engine instances   104,000                                  *estimate*
+engine outline     362 x 364 um                             derived above
+SLVT share         only where a path       28%              routed lane and engine
+                   needs it
+butterfly latency  6 cycles                8 cycles         derived from the
+                                                            pipeline
+column interval    3,934 cycles            4,400 cycles     derived, measured by
+                                                            the workload run
+static IR drop     1.8% engine, 0.6% lane  3% at 1.25 x     IR analysis
+                   at peak                 peak
+idle power         trunk, 400 flops,       15% of full      idle run
+                   leakage                 load
+BIST               about 2,570 cycles                       derived
+================== ======================= ================ =======================
+
+LVT and RVT cells are the base, and SLVT is used only where a path needs it.
+The lane instance estimate sits below the multiplier's gate count without
+sharing plus the flops, because synthesis shares terms inside the leaves.

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the engine's requirements before design work,
+by working concrete cases through it step by step and recomputing its
+budgets. Findings R1 to R12 come from that review, and S1 to S3 from a second
+review of the plan after the fixes. Each finding is shown by a failing case,
+and each is fixed in the engine plan. A serious finding would give wrong
+results or miss a limit, and a moderate one would cost power, area or test
+coverage without being caught. The bench runs are named as in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A cross round passes ``xo``, the crossbar and ``xi`` both ways, so
+       read to write is 12 cycles, or 13 with a fourth multiplier stage, not
+       10. At 13, round 10's last writes land while round 9 reads row 0 of
+       the same macros, and a lane's own result, ready six cycles before its
+       partner's, meets the returned one in S0B.
+     - Cross rounds take ``CROSS_PIPE`` = 12 cycles. Each lane delays its own
+       operand and result to meet the partner's and writes row k of both
+       banks in one cycle.
+     - ``vectors`` and ``workload`` against the model, and the bank
+       wrapper's assertion of one access per macro and cycle
+   * - R2
+     - serious
+     - With phases started at their last read, lane 3's last load writes
+       land while round 10 reads rows 0 to 3, and round 0's last writes meet
+       the first unload reads.
+     - ``seq`` starts a phase when the last write of the one before has
+       landed, with the depths of ``ntt_pkg``. A column's phases sum to 3,952
+       cycles, and columns follow every 3,934.
+     - ``backtoback`` and ``workload``, with the same assertion
+   * - R3
+     - moderate
+     - In a plain subspace every first-block twiddle is zero, and with the
+       drain at half rate about half the window's lane cycles multiply by
+       zero, so the peak power is understated.
+     - The workload uses a random coset offset and holds ``out_ready`` low
+       for about 1,830 cycles, then high for 1,024 beats, so a full-rate
+       drain overlaps rounds 7 to 4. That overlap is the power window.
+     - ``workload`` prints the window, and the power and IR reports name it
+   * - R4
+     - serious
+     - ``rst_n`` alone in round 5 clears ``seq``, whose reset closes the lane
+       branch gates, so the lanes never see their reset and keep old
+       pipeline state. A BIST or twiddle write from idle finds the lane
+       clocks stopped as well.
+     - The lane gates are open while ``rst_n`` is asserted and for eight
+       edges after, and for twiddle writes and the BIST.
+     - ``reset_core`` with the four-state check of control outputs and the
+       next column against the model, ``twiddle``, ``bist``
+   * - R5
+     - serious
+     - Each half of a crossing was cleared only by its own reset. ``rst_n``
+       after the core applied a write, but before the register port saw the
+       acknowledge, replays the write. ``rp_rst_n`` alone clears
+       ``CTRL.enable`` on its side while the core keeps taking columns.
+     - Either reset clears both halves of every crossing. Core registers
+       live in the core domain, and core-bound requests get ``rp_err`` while
+       the core is in reset. ``rst_n`` clears a BIST start on both sides.
+     - ``reset_core``, ``reset_rp`` and ``reset_all``, each reset at its
+       minimum length in every cycle of a transfer, then an access in the
+       first cycle after
+   * - R6
+     - moderate
+     - A BIST started at unload beat 300 sends March data to the hash engine
+       with ``out_valid`` high and leaves the twiddle banks at zero, so every
+       later column is wrong with no status.
+     - A BIST starts only from idle with the reorder buffer empty, else it is
+       refused. It holds ``in_ready`` and ``out_valid`` low and clears
+       ``tw_valid``.
+     - ``bist``, with a start in mid-column and a column after a BIST
+   * - R7
+     - moderate
+     - A twiddle write during a column steals a read cycle of a twiddle bank,
+       hangs the register port behind back-pressure, or mixes two domains in
+       one column.
+     - ``CTRL.enable`` low stops at a column boundary and ``STATUS.idle``
+       reports it. A write while not idle is acknowledged, dropped and
+       flagged in ``ERROR.tw_busy``.
+     - ``twiddle``, with the column's output against the model
+   * - R8
+     - moderate
+     - The kit's macro model drives X on its read data while the enable is
+       low, so a stall that holds a macro's output loses a beat. The same
+       model ORs a write into the old word.
+     - Every read is registered in the cycle after it, and the output skid
+       buffer holds three beats. Our simulations use a corrected model.
+     - ``stalls``, random ``out_ready`` in every cycle pattern
+   * - R9
+     - serious
+     - 3,000 um2 for 22,000 lane cells is less than 14,000 XOR2 and 2,950
+       scan flops need. At a likely 3,600 um2 the lane is 170 x 131 um and
+       the engine no longer fits 350 x 350 um.
+     - Lane cells are planned at 3,600 to 4,800 um2, and both outlines are
+       derived from them, fixed at RTL freeze from the measured area and not
+       rounded to the bump pitch.
+     - Trial synthesis and placement of the lane, and the floorplan check of
+       utilization
+   * - R10
+     - serious
+     - With one source point a bump, M8 and M9 alone drop 1.4 to 1.9% at
+       1.25 times peak against the engine's 1.75%, while a lane with stock
+       straps drops about 0.2% against its 1.0%.
+     - Each bump is a source point on every strap of its net inside a 16 um
+       square. The split at peak is 1.8% for the engine and 0.6% for a lane.
+     - Sign-off IR at both levels, and the IR report at 1.25 times peak
+   * - R11
+     - moderate
+     - With the lane abstract only flipped north to south, lanes 1 and 3 put
+       their exchange pins 70 to 170 um east of ``xbar``, over a reorder
+       buffer pair whose M6 has about 1,075 free tracks for about 1,560
+       wires.
+     - Lane ports sit at the inner end of the edge, and the lanes are placed
+       R0, MY, MX and R180 so that the four port groups meet at ``xbar``.
+     - Global route congestion of the engine, and the floorplan check of pin
+       sides and orientations
+   * - R12
+     - moderate
+     - A 60 ps early macro clock tap built at SS is about 30 ps at FF. With
+       37 ps clock-to-output, 55 + 8 ps hold and 7.5 ps OCV, hold fails by
+       3.5 ps on about 4,400 macro inputs.
+     - The tap is at least 45 ps at FF, about 90 ps at SS.
+     - Hold at FF on every macro input, and the hold buffer count of each
+       run
+   * - S1
+     - serious
+     - Beats of the next column wait in the input skid buffer after the load
+       closed, so ``idle`` stays low and every twiddle reload and BIST is
+       refused. With ``idle`` formed from both domains, a twiddle write can
+       also meet a first beat.
+     - ``in_ready`` is low from the 1,024th beat until the next load opens.
+       ``idle`` means no started column, an empty skid buffer, no open load
+       and no BIST, formed from core registers and read through the register
+       crossing. Twiddle writes and BIST starts are checked in the core.
+     - ``idle``, ``backtoback``, ``twiddle``
+   * - S2
+     - serious
+     - A reset of one domain clears flops asynchronously that feed running
+       logic in the other, for example ``rst_n`` clearing the register
+       port's half of a crossing in mid-request, and a running flop goes
+       metastable.
+     - A foreign reset enters each domain through a reset synchronizer
+       there and is asserted and released synchronously. Only a domain's
+       own reset asserts asynchronously.
+     - ``reset_core``, ``reset_rp``, ``reset_all``, and the sign-off
+       clock-domain crossing check
+   * - S3
+     - serious
+     - IR drop is analysed at one bump phase, VDD 25 um in from the
+       south-west corner, while the engine is offered for any phase of the
+       50 um grid. Another phase can put the worst spot between bumps of one
+       net.
+     - The engine is analysed at offsets over the whole 100 um period in x
+       and y for both nets, and M8 and M9 are sized so that the worst offset
+       meets 1.8%.
+     - The engine's IR analysis at bump offsets over the 100 um period
