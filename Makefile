@@ -1,0 +1,203 @@
+# Pewter-NTT engine: synthesis and layout of ntt_lane, then ntt_engine
+#
+#   make lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-views
+#   make engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place
+#   make ci-flow            the lane through global placement
+#
+# Each stage leaves NAME.odb and NAME.def in build/lane or build/engine, and
+# is redone only when the content of its inputs changes.
+
+THREADS ?= 8
+BUILD := build
+
+include tools/flow.mk
+
+# ASAP7 kit, slow corner for synthesis and placement
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+VT ?= L R
+VT_NAME_L := LVT
+VT_NAME_R := RVT
+VT_NAME_SL := SLVT
+
+corner_libs = $(foreach vt,$(VT),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz)
+
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef
+MACRO_SLOW_LIBS := $(KIT_LIB)/fakeram_256x128.lib
+
+# cells with no scan twin, and the platform's small drives that crowd the tracks
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
+
+export TECH_LEF
+export PLATFORM_DIR := $(KIT)
+export SC_LEF := $(CELL_LEFS)
+export ADDITIONAL_LEFS := $(MACRO_LEFS)
+export LIB_FILES := $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
+export DONT_USE_CELLS
+
+# sources and constraints, from each level's design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+LANE_RTL := $(call design_files,ntt_lane)
+ENGINE_RTL := $(call design_files,ntt_engine)
+LANE_SDC := constraints/ntt_lane.sdc
+ENGINE_SDC := constraints/ntt_engine.sdc
+SDC_HELPERS := /opt/signoff
+
+# the layout is timed in the functional mode
+export NTT_MODE ?= func
+
+LANE := $(BUILD)/lane
+ENGINE := $(BUILD)/engine
+
+# A stamp holds the digest of its inputs and is rewritten only when that
+# changes, so a fresh checkout with new file dates redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's/ .*//'; echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+FLOW_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl
+
+# lane synthesis
+$(LANE)/1_synth.stamp: designs/ntt_lane.json $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(call stamp,$(VT) $(DONT_USE_CELLS) $(NTT_MODE))
+$(LANE)/1_synth.v: $(LANE)/1_synth.stamp
+	@echo "synthesis: ntt_lane"
+	@mkdir -p $(LANE)/synth
+	$(call synthesize,ntt_lane,$(LANE)/synth,$(LANE_RTL),$(LANE_SDC),)
+	@cp $(LANE)/synth/synth.v $@
+
+# lane layout stages: stamp inputs, then the stage
+LANE_ENV = DESIGN_NAME=ntt_lane RESULTS_DIR=$(LANE) SDC_FILE=$(LANE_SDC)
+
+$(LANE)/2_1_floorplan.stamp: $(LANE)/1_synth.v $(LANE_SDC) flow/lane_floorplan.tcl flow/lane_pins.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(VT) $(NTT_MODE))
+$(LANE)/2_1_floorplan.odb: $(LANE)/2_1_floorplan.stamp
+	@echo "floorplan: ntt_lane"
+	@$(LANE_ENV) STAGE_NETLIST=$(LANE)/1_synth.v $(call layout,flow/lane_floorplan.tcl,$(LANE)/2_1_floorplan.log)
+
+$(LANE)/2_2_grid.stamp: $(LANE)/2_1_floorplan.odb flow/lane_grid.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(LANE)/2_2_grid.odb: $(LANE)/2_2_grid.stamp
+	@echo "power grid: ntt_lane"
+	@$(LANE_ENV) STAGE_DB=$(LANE)/2_1_floorplan.odb $(call layout,flow/lane_grid.tcl,$(LANE)/2_2_grid.log)
+
+$(LANE)/2_3_scan.stamp: $(LANE)/2_2_grid.odb flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(LANE)/2_3_scan.odb: $(LANE)/2_3_scan.stamp
+	@echo "scan swap: ntt_lane"
+	@$(LANE_ENV) STAGE_DB=$(LANE)/2_2_grid.odb $(call layout,flow/scan_swap.tcl,$(LANE)/2_3_scan.log)
+
+$(LANE)/3_1_gplace.stamp: $(LANE)/2_3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(NTT_MODE))
+$(LANE)/3_1_gplace.odb: $(LANE)/3_1_gplace.stamp
+	@echo "global placement and scan stitch: ntt_lane"
+	@$(LANE_ENV) STAGE_DB=$(LANE)/2_3_scan.odb $(call layout,flow/global_place.tcl,$(LANE)/3_1_gplace.log)
+
+$(LANE)/3_2_place.stamp: $(LANE)/3_1_gplace.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(NTT_MODE))
+$(LANE)/3_2_place.odb: $(LANE)/3_2_place.stamp
+	@echo "repair and detailed placement: ntt_lane"
+	@$(LANE_ENV) STAGE_DB=$(LANE)/3_1_gplace.odb $(call layout,flow/place.tcl,$(LANE)/3_2_place.log)
+	@cat $(LANE)/3_2_place.wns.txt
+
+# lane views from the placed database, a session for each corner
+LANE_VIEW_DB := $(LANE)/3_2_place.odb
+LANE_VIEWS := $(LANE)/ntt_lane.lef $(LANE)/ntt_lane.slow.lib $(LANE)/ntt_lane.fast.lib $(LANE)/ntt_lane.typical.lib
+
+$(LANE)/views.stamp: $(LANE_VIEW_DB) $(LANE_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(VT))
+$(LANE_VIEWS) &: $(LANE)/views.stamp
+	@echo "views: ntt_lane"
+	@for corner in slow fast typical; do \
+	  case $$corner in slow) libs='$(SLOW_LIBS)';; fast) libs='$(FAST_LIBS)';; typical) libs='$(TYPICAL_LIBS)';; esac; \
+	  $(LANE_ENV) NTT_VIEWS=1 VIEW_CORNER=$$corner STAGE_DB=$(LANE_VIEW_DB) LIB_FILES="$$libs $(MACRO_SLOW_LIBS)" \
+	    $(call layout,flow/views.tcl,$(LANE)/views.$$corner.log) || exit 1; \
+	done
+
+# engine synthesis, the lane as a black box
+$(ENGINE)/1_synth.stamp: designs/ntt_engine.json $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(call stamp,$(VT) $(DONT_USE_CELLS) $(NTT_MODE))
+$(ENGINE)/1_synth.v: $(ENGINE)/1_synth.stamp
+	@echo "synthesis: ntt_engine"
+	@mkdir -p $(ENGINE)/synth
+	$(call synthesize,ntt_engine,$(ENGINE)/synth,$(ENGINE_RTL),$(ENGINE_SDC),ntt_lane)
+	@cp $(ENGINE)/synth/synth.v $@
+
+# engine layout stages, on the lane's abstract and slow timing view
+ENGINE_ENV = DESIGN_NAME=ntt_engine RESULTS_DIR=$(ENGINE) SDC_FILE=$(ENGINE_SDC) \
+  ADDITIONAL_LEFS="$(MACRO_LEFS) $(LANE)/ntt_lane.lef" LIB_FILES="$(SLOW_LIBS) $(MACRO_SLOW_LIBS) $(LANE)/ntt_lane.slow.lib"
+$(ENGINE)/2_1_floorplan.stamp: $(ENGINE)/1_synth.v $(LANE_VIEWS) $(ENGINE_SDC) flow/engine_floorplan.tcl flow/engine_pins.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(VT) $(NTT_MODE))
+$(ENGINE)/2_1_floorplan.odb: $(ENGINE)/2_1_floorplan.stamp
+	@echo "floorplan: ntt_engine"
+	@$(ENGINE_ENV) STAGE_NETLIST=$(ENGINE)/1_synth.v $(call layout,flow/engine_floorplan.tcl,$(ENGINE)/2_1_floorplan.log)
+
+$(ENGINE)/2_2_grid.stamp: $(ENGINE)/2_1_floorplan.odb flow/engine_grid.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(ENGINE)/2_2_grid.odb: $(ENGINE)/2_2_grid.stamp
+	@echo "power grid: ntt_engine"
+	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_1_floorplan.odb $(call layout,flow/engine_grid.tcl,$(ENGINE)/2_2_grid.log)
+
+$(ENGINE)/2_3_scan.stamp: $(ENGINE)/2_2_grid.odb flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(ENGINE)/2_3_scan.odb: $(ENGINE)/2_3_scan.stamp
+	@echo "scan swap: ntt_engine"
+	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_2_grid.odb $(call layout,flow/scan_swap.tcl,$(ENGINE)/2_3_scan.log)
+
+$(ENGINE)/3_1_gplace.stamp: $(ENGINE)/2_3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(NTT_MODE))
+$(ENGINE)/3_1_gplace.odb: $(ENGINE)/3_1_gplace.stamp
+	@echo "global placement and scan stitch: ntt_engine"
+	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_3_scan.odb $(call layout,flow/global_place.tcl,$(ENGINE)/3_1_gplace.log)
+
+$(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(NTT_MODE))
+$(ENGINE)/3_2_place.odb: $(ENGINE)/3_2_place.stamp
+	@echo "repair and detailed placement: ntt_engine"
+	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/3_1_gplace.odb $(call layout,flow/place.tcl,$(ENGINE)/3_2_place.log)
+	@cat $(ENGINE)/3_2_place.wns.txt
+
+# pictures
+VIEWER ?= openroad
+$(ENGINE)/%.png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(LANE)/ntt_lane.lef
+$(BUILD)/picture.stamp: flow/picture.tcl FORCE
+	$(call stamp,)
+$(BUILD)/%.png: $(BUILD)/%.def $(BUILD)/picture.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_1_floorplan.odb
+lane-grid: $(LANE)/2_2_grid.odb
+lane-scan: $(LANE)/2_3_scan.odb
+lane-gplace: $(LANE)/3_1_gplace.odb
+lane-place: $(LANE)/3_2_place.odb $(LANE)/3_2_place.png
+lane-views: $(LANE_VIEWS)
+
+engine-synth: $(ENGINE)/1_synth.v
+engine-floorplan: $(ENGINE)/2_1_floorplan.odb $(ENGINE)/2_1_floorplan.png
+engine-grid: $(ENGINE)/2_2_grid.odb
+engine-scan: $(ENGINE)/2_3_scan.odb
+engine-gplace: $(ENGINE)/3_1_gplace.odb
+engine-place: $(ENGINE)/3_2_place.odb $(ENGINE)/3_2_place.png
+
+ci-flow: lane-gplace
+
+ci: ci-flow
+
+FORCE:
+.PHONY: FORCE lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.DELETE_ON_ERROR:

@@ -1,0 +1,48 @@
+# Engine power grid: rails and M5/M6 straps in the spine, M7 straps that land
+# on the lanes' M6 pins, and M8/M9 straps that carry power alone
+
+source flow/load.tcl
+source flow/save.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The bumps sit on a 50 um checkerboard at any phase, so M8 and M9 are
+# uniform and fine enough that a 16 um bump square always covers straps of
+# its own net.
+define_pdn_grid -name engine -voltage_domains CORE -pins M9
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+add_pdn_connect -grid engine -layers {M5 M6}
+# ASAP7's spacing rules on V6 and V8 want wider cut pitches than pdngen's own.
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M7 M8}
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: their M6 supply pins take the M7 straps
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ntt_lane \
+  -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# reorder-buffer banks, from the spine's M5 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_supplies
+
+save_stage 2_2_grid

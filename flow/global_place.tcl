@@ -1,0 +1,25 @@
+# Global placement, timing-driven, with the scan chains stitched between a
+# first pass and an incremental one
+
+source flow/load.tcl
+source flow/save.tcl
+
+set density 0.60
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+
+global_placement -timing_driven -density $density
+source flow/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $density
+
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 3_1_gplace

@@ -1,0 +1,23 @@
+# Kit, design and constraints of one stage
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(STAGE_NETLIST)]} {
+  read_verilog $::env(STAGE_NETLIST)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(STAGE_DB)
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/checks.tcl

@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+lane-place-1,ntt_lane,3_2_place,73.3,0.0,-7.2,0.100,,12588,26127,uncommitted
+lane-place-2,ntt_lane,3_2_place,87.1,0.0,-5.8,0.100,,12471,24894,uncommitted
+engine-place-1,ntt_engine,3_2_place,124.0,0.0,40.1,0.098,,110917,18376,uncommitted
+engine-place-2,ntt_engine,3_2_place,94.4,0.0,40.4,0.100,,110898,18026,uncommitted
+lane-place-3,ntt_lane,3_2_place,80.7,0.0,-5.7,0.099,,12484,24916,uncommitted
+engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitted
