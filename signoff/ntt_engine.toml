@@ -1,0 +1,145 @@
+# Engine top with four hardened lanes
+include = "signoff/ntt_engine.limits.toml"
+design = "designs/ntt_engine.json"
+
+[files]
+synth = "build/engine/1_synth.v"
+def = "build/engine/6_final.def"
+gds = "build/engine/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ntt_engine.sdc"]
+vars = { NTT_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntt_engine.sdc"]
+vars = { NTT_MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ntt_engine.sdc"]
+vars = { NTT_MODE = "mbist" }
+
+# port budgets that the specification leaves open
+# rp_err is valid with rp_ack and keeps its budget.
+[[timing.port]]
+name = "rp_err"
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# The column and register ports are idle in scan shift, and keep their
+# functional budgets against the shift clocks.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rp_req", "rp_we", "rp_addr*", "rp_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rp_ack", "rp_err", "rp_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# Scan ports are timed against clk in every mode, with 40% of its period
+# outside the engine (4 ns of the 10 ns shift cycle).
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+load_ff = 10
+
+# macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "ntt_lane"
+lef = "build/lane/ntt_lane.lef"
+gds = "build/lane/6_final.gds"
+lib = { slow = "build/lane/ntt_lane_slow.lib", typical = "build/lane/ntt_lane_typical.lib", fast = "build/lane/ntt_lane_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched in the layout, so synthesis and the RTL have the scan ports unconnected"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes clock or passes between a lane and the top"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset asserts asynchronously and is released through a synchronizer in every clock that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_port*req_q*", "u_tap*req_q*"]
+to = ["u_regs_core*u_req_sync*", "u_mbist*u_start_sync*"]
+reason = "four-phase requests, the register port's to the core and the TAP's BIST start to the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_core*ack_q*", "u_mbist*ack_q*"]
+to = ["u_regs_port*u_ack_sync*", "u_tap*u_ack_sync*"]
+reason = "four-phase acknowledges from the core, back to the register port and to the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist*busy_q*", "u_mbist*done_q*", "u_mbist*refused_q*"]
+to = ["u_tap*u_status_sync*"]
+reason = "BIST status levels into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_port*hold_*"]
+reason = "register request words and twiddle words, held in the register port until the core acknowledges the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core*rdata_q*", "u_regs_core*stored_q*"]
+reason = "register response, held in the core until the request drops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist*flags_q*"]
+reason = "BIST fail flags, taken into MBSTAT only while the synchronized done is set, and held from done until the next start"
+
+# power at the peak workload window
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+# The IR sources come from the bump map, which writes its own
+# [power] sources.VDD and sources.VSS into signoff/ntt_engine.bumps.toml.
+# That file then joins the include list above, beside the limits.
