@@ -82,8 +82,9 @@ the 1,024th beat is taken until the next load opens, and the engine never
 holds beats of the next column while it waits.
 
 A column is started when its first beat is taken. A started column always
-completes, whatever ``CTRL`` does. Clearing ``CTRL.enable`` while a load is
-open and no beat has been taken closes that load, and no column is started.
+completes, whatever ``CTRL`` does. Clearing ``CTRL.enable`` or
+``CTRL.tw_valid`` while a load is open and no beat has been taken closes that
+load, and no column is started.
 
 Column output
 -------------
@@ -95,9 +96,10 @@ follow any pattern. The 1,024 beats of a column leave in order, beat 0
 first.
 
 The unload of a column overlaps the load and transform of the next one. A
-column's round 0 waits until the previous column has fully left, so
-back-pressure slows the engine only once the hash engine takes fewer than
-1,024 beats in about 3,660 cycles.
+column's round 0 waits until the previous column has been read out of the
+reorder buffer (up to four of its beats may still wait in the output skid
+buffer), so back-pressure slows the engine only once the hash engine takes
+fewer than 1,024 beats in about 3,660 cycles.
 
 With ``out_ready`` held high, ``in_valid`` held high and the twiddles
 loaded, the engine takes a column every 3,934 cycles.
@@ -182,6 +184,9 @@ BIST start while not idle                       refused, ``ERROR.bist_refused`` 
                                                 ``refused`` set, nothing else changes
 BIST start while idle                           runs, ``in_ready`` and ``out_valid`` stay low,
                                                 ``tw_valid`` cleared at its start
+BIST start and ``TW_WRITE`` in one core cycle   the BIST runs, the write is dropped and
+                                                ``ERROR.tw_busy`` set
+BIST start and a ``CTRL`` write in one cycle    the BIST's clear of ``tw_valid`` wins
 Register request while ``rst_n`` is asserted    acknowledged with ``rp_err``, no effect
 Register request in the cycle ``rst_n`` ends    acknowledged with ``rp_err`` until the core's
                                                 release reaches the register port, then normal
@@ -215,7 +220,12 @@ Reset        Minimum length           What it does alone
 
 No port takes a transfer while the logic behind it is in reset: ``in_ready``
 and ``out_valid`` are low while ``rst_n`` is asserted and until its release
-has reached the core, and ``rp_ack`` stays low while ``rp_rst_n`` is.
+has reached the core, and ``rp_ack`` stays low while ``rp_rst_n`` is and for
+two ``rp_clk`` edges after it rises, while its release passes the
+synchronizer. A request presented in the first cycle after ``rp_rst_n``
+rises is therefore sampled on the third edge and acknowledged in the cycle
+after, like any other. The TAP leaves Test-Logic-Reset on the first rising
+edge of ``tck`` after ``trst_n`` rises, as IEEE 1149.1 requires.
 
 TAP
 ---

@@ -23,4 +23,24 @@ package ntt_pkg;
   // lane command rounds
   localparam int ROUND_W = 4;
 
+  // lane timing at its ports, counted from the cycle a command or beat is
+  // presented to the cycle whose closing edge takes the macro address
+  localparam int LANE_CMD_READ = 2;
+  localparam int LANE_LOAD_WRITE = 2;
+
+  // column schedule of the top
+  localparam int BEATS = LANES * ROWS;
+  localparam int BEAT_INDEX_W = $clog2(BEATS);
+
+  // last beat taken to the round-10 command, so that its first read follows
+  // the last load write, and at least two for the registered start
+  localparam int LOAD_LAND = 3 + LANE_LOAD_WRITE - LANE_CMD_READ;
+  localparam int LOAD_TO_CMD = (LOAD_LAND > 2) ? LOAD_LAND : 2;
+
+  // branch clocks stay on this long after their last activity or a reset
+  localparam int GATE_TAIL = 8;
+
+  // last BIST read to the fail flags being final at the top
+  localparam int MBIST_DRAIN = 8;
+
 endpackage

@@ -1,0 +1,37 @@
+// Reset synchronizer, asynchronous assertion and synchronous release
+module ntt_rst #(
+  parameter int STAGES = 2,
+  // release on the falling edge, for a clock whose logic must see the release
+  // by the next rising edge
+  parameter bit FALLING = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_in_n,
+  // scan shift and capture take the reset straight from its pin
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [STAGES-1:0] stages_q;
+
+  if (FALLING) begin : g_falling
+    always_ff @(negedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stages_q <= '0;
+      end else begin
+        stages_q <= STAGES'({stages_q, 1'b1});
+      end
+    end
+  end else begin : g_rising
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stages_q <= '0;
+      end else begin
+        stages_q <= STAGES'({stages_q, 1'b1});
+      end
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stages_q[STAGES-1];
+
+endmodule
