@@ -571,9 +571,9 @@ module ntt_engine
   // branch clocks must be running for every access they carry
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (lane_clock_en || !(cmd_valid || ld_valid != '0 || tw_we != '0 || bist_en))
+      assert ((lane_clock_en || !(cmd_valid || ld_valid != '0 || tw_we != '0 || bist_en)) !== 1'b0)
         else $error("ntt_engine: lane command with the lane clocks stopped");
-      assert (rob_clock_en || !(rob_we != '0 || rob_read_en || bist_en))
+      assert ((rob_clock_en || !(rob_we != '0 || rob_read_en || bist_en)) !== 1'b0)
         else $error("ntt_engine: reorder-buffer access with its clock stopped");
     end
   end

@@ -155,9 +155,9 @@ module ntt_out_if
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(column_written && unload_q))
+      assert ((!(column_written && unload_q)) !== 1'b0)
         else $error("ntt_out_if: new column written before the last was read");
-      assert (!(pending_q && held_q && !pop && !push_stay))
+      assert ((!(pending_q && held_q && !pop && !push_stay)) !== 1'b0)
         else $error("ntt_out_if: read data lost");
     end
   end

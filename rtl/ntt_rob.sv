@@ -123,9 +123,9 @@ module ntt_rob
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        assert (!(func_we[b] && func_re[b]))
+        assert ((!(func_we[b] && func_re[b])) !== 1'b0)
           else $error("ntt_rob: write and unload read of bank %0d in one cycle", b);
-        assert (!(bist_en && (func_we[b] || func_re[b])))
+        assert ((!(bist_en && (func_we[b] || func_re[b]))) !== 1'b0)
           else $error("ntt_rob: functional access to bank %0d during BIST", b);
       end
     end

@@ -93,9 +93,9 @@ module ntt_xbar
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (rob_we == '0 || rob_we == '1)
+      assert ((rob_we == '0 || rob_we == '1) !== 1'b0)
         else $error("ntt_xbar: round-0 results of the lanes out of step");
-      assert (!(beat_valid && tw_commit))
+      assert ((!(beat_valid && tw_commit)) !== 1'b0)
         else $error("ntt_xbar: load beat and twiddle write in one cycle");
     end
   end
