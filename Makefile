@@ -1,6 +1,7 @@
 # Pewter-NTT engine: synthesis and layout of ntt_lane, then ntt_engine
 #
-#   make lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-views
+#   make lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place
+#   make lane-cts lane-grt lane-route lane-final lane-views
 #   make engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place
 #   make ci-flow            the lane through global placement
 #
@@ -113,8 +114,53 @@ $(LANE)/3_2_place.odb: $(LANE)/3_2_place.stamp
 	@$(LANE_ENV) STAGE_DB=$(LANE)/3_1_gplace.odb $(call layout,flow/place.tcl,$(LANE)/3_2_place.log)
 	@cat $(LANE)/3_2_place.wns.txt
 
-# lane views from the placed database, a session for each corner
-LANE_VIEW_DB := $(LANE)/3_2_place.odb
+# lane clock tree and routing, timed at the slow, fast and typical corners
+LANE_CORNER_ENV = $(LANE_ENV) SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" \
+  FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_SLOW_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_SLOW_LIBS)"
+FLOW_CORNERS := flow/load_corners.tcl flow/save.tcl flow/checks.tcl flow/reports.tcl flow/clock_report.tcl
+
+$(LANE)/4_1_cts.stamp: $(LANE)/3_2_place.odb $(LANE_SDC) flow/cts.tcl $(FLOW_CORNERS) FORCE
+	$(call stamp,$(VT) $(NTT_MODE))
+$(LANE)/4_1_cts.odb: $(LANE)/4_1_cts.stamp
+	@echo "clock tree and repair: ntt_lane"
+	@$(LANE_CORNER_ENV) STAGE_DB=$(LANE)/3_2_place.odb $(call layout,flow/cts.tcl,$(LANE)/4_1_cts.log)
+	@cat $(LANE)/4_1_cts.wns.txt
+
+$(LANE)/5_1_grt.stamp: $(LANE)/4_1_cts.odb $(LANE_SDC) flow/global_route.tcl $(FLOW_CORNERS) FORCE
+	$(call stamp,$(VT) $(NTT_MODE))
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
+	@echo "global route and repair: ntt_lane"
+	@$(LANE_CORNER_ENV) CLOCK_TREE_BUILT=1 STAGE_DB=$(LANE)/4_1_cts.odb $(call layout,flow/global_route.tcl,$(LANE)/5_1_grt.log)
+	@cat $(LANE)/5_1_grt.wns.txt
+
+$(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb $(LANE_SDC) flow/detail_route.tcl $(FLOW_CORNERS) FORCE
+	$(call stamp,$(VT) $(NTT_MODE) $(THREADS))
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
+	@echo "detailed route and antennas: ntt_lane"
+	@$(LANE_CORNER_ENV) CLOCK_TREE_BUILT=1 STAGE_DB=$(LANE)/5_1_grt.odb $(call layout,flow/detail_route.tcl,$(LANE)/5_2_route.log)
+	@cat $(LANE)/5_2_route.wns.txt
+
+LANE_FINAL := $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v
+$(LANE)/6_final.stamp: $(LANE)/5_2_route.odb $(LANE_SDC) flow/finish.tcl $(FLOW_CORNERS) FORCE
+	$(call stamp,$(VT) $(NTT_MODE))
+$(LANE_FINAL) &: $(LANE)/6_final.stamp
+	@echo "fill and final database: ntt_lane"
+	@$(LANE_CORNER_ENV) CLOCK_TREE_BUILT=1 STAGE_DB=$(LANE)/5_2_route.odb $(call layout,flow/finish.tcl,$(LANE)/6_final.log)
+	@cat $(LANE)/6_final.wns.txt
+
+# GDS: the final DEF with the cells' layouts, merged by KLayout
+KIT_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(LANE)/6_gds.stamp: $(LANE)/6_final.def flow/gds.py FORCE
+	$(call stamp,$(VT))
+$(LANE)/6_final.gds: $(LANE)/6_gds.stamp
+	@echo "GDS: ntt_lane"
+	klayout -zz -r flow/gds.py -rd design=ntt_lane -rd def_file=$(LANE)/6_final.def -rd gds_file=$@ \
+	  -rd lyt_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds="$(KIT_GDS)" -rd empty_cells='fakeram_.*' > $(LANE)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(LANE)/6_final.gds.log; exit 1; }
+
+# lane views from the routed database, a session for each corner
+LANE_VIEW_DB := $(LANE)/6_final.odb
 LANE_VIEWS := $(LANE)/ntt_lane.lef $(LANE)/ntt_lane.slow.lib $(LANE)/ntt_lane.fast.lib $(LANE)/ntt_lane.typical.lib
 
 $(LANE)/views.stamp: $(LANE_VIEW_DB) $(LANE_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
@@ -185,6 +231,10 @@ lane-grid: $(LANE)/2_2_grid.odb
 lane-scan: $(LANE)/2_3_scan.odb
 lane-gplace: $(LANE)/3_1_gplace.odb
 lane-place: $(LANE)/3_2_place.odb $(LANE)/3_2_place.png
+lane-cts: $(LANE)/4_1_cts.odb $(LANE)/4_1_cts.png
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE_FINAL) $(LANE)/6_final.gds $(LANE)/6_final.png
 lane-views: $(LANE_VIEWS)
 
 engine-synth: $(ENGINE)/1_synth.v
@@ -196,8 +246,8 @@ engine-place: $(ENGINE)/3_2_place.odb $(ENGINE)/3_2_place.png
 
 ci-flow: lane-gplace
 
-ci: ci-flow
+include ci.mk
 
 FORCE:
-.PHONY: FORCE lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:

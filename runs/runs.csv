@@ -5,3 +5,6 @@ engine-place-1,ntt_engine,3_2_place,124.0,0.0,40.1,0.098,,110917,18376,uncommitt
 engine-place-2,ntt_engine,3_2_place,94.4,0.0,40.4,0.100,,110898,18026,uncommitted
 lane-place-3,ntt_lane,3_2_place,80.7,0.0,-5.7,0.099,,12484,24916,uncommitted
 engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitted
+lane-route-1,ntt_lane,6_final,82.6,0.0,5.4,0,0,12627,26239,uncommitted
+lane-route-2,ntt_lane,6_final,82.6,0.0,12.5,0,0,12648,26541,uncommitted
+lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,uncommitted

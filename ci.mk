@@ -1,0 +1,100 @@
+# Landing checks, run by make ci
+
+CI := $(BUILD)/ci
+CI_THREADS ?= 4
+SIGNOFF ?= signoff
+
+# Mutants and coverage join this list as the bench matures.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# The flow runs into a build folder of its own, so a landing check never
+# rebuilds the stages that layout work holds in build/lane and build/engine.
+CI_BUILD := $(CI)/flow
+CI_LANE := $(CI_BUILD)/lane
+CI_ENGINE := $(CI_BUILD)/engine
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CI_FLOW = $(CI_MAKE) BUILD=$(CI_BUILD) THREADS=$(CI_THREADS)
+
+include tools/equiv.mk
+
+CI_STEPS := ci-function-engine ci-function-lane ci-flow-lane ci-equiv ci-early-lane ci-early-engine ci-floorplan
+
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/steps.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(CI_MAKE) $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-20s %-5s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI)/steps.txt; \
+	done; \
+	echo "== summary"; \
+	cat $(CI)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# signoff_partial CONFIG, OUT, ARGUMENTS: only SIGNOFF PARTIAL with exit 0 passes
+define signoff_partial
+	@mkdir -p $(dir $(2))
+	@$(SIGNOFF) run $(1) -j $(CI_THREADS) $(3) --out $(2) > $(2).log 2>&1; status=$$?; \
+	  cat $(2).log; \
+	  verdict=$$(grep -v '^ *$$' $(2).log | tail -n 1 | cut -d' ' -f1-2); \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "SIGNOFF PARTIAL" ]; then \
+	    echo "$(1): exit $$status and '$$verdict', where SIGNOFF PARTIAL with exit 0 was due"; exit 1; \
+	  fi
+endef
+
+# function and lock at both levels
+ci-function-engine:
+	$(call signoff_partial,signoff/ntt_engine.toml,$(CI)/engine_function,--only $(CI_FUNCTION_CHECKS))
+
+ci-function-lane:
+	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_function,--only $(CI_FUNCTION_CHECKS))
+
+# the lane through global placement and scan stitching
+ci-flow-lane:
+	@$(CI_FLOW) ci-flow
+
+ci-equiv:
+	$(call equivalence,ntt_lane,$(CI_LANE)/3_1_gplace.odb,$(CI_LANE)/synth/stages,$(CI)/equiv)
+
+ci-equiv-bad:
+	$(call equivalence_bad,$(CI)/equiv,$(CI)/equiv_bad)
+
+# early sign-off: the placed lane, and the engine from its synthesis
+ci-early-lane:
+	@test -f $(CI_LANE)/3_1_gplace.def || { echo "early: no $(CI_LANE)/3_1_gplace.def"; exit 1; }
+	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_early,--early $(CI_LANE)/3_1_gplace.def)
+
+ci-early-engine:
+	@$(CI_FLOW) engine-synth
+	$(call signoff_partial,signoff/ntt_engine.toml,$(CI)/engine_early,--early $(CI_ENGINE)/1_synth.v)
+
+# floorplan and scan targets of the placed lane
+CI_FLOORPLAN_DEF ?= $(CI_LANE)/3_1_gplace.def
+CI_ROUTE_SCRIPTS := flow/global_route.tcl flow/detail_route.tcl
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --floorplan flow/lane_floorplan.tcl --route $(CI_ROUTE_SCRIPTS) --limits signoff/ntt_lane.limits.toml --def
+
+ci-floorplan:
+	@test -f $(CI_FLOORPLAN_DEF) || { echo "floorplan: no $(CI_FLOORPLAN_DEF)"; exit 1; }
+	@$(FLOORPLAN_CHECK) $(CI_FLOORPLAN_DEF)
+
+# A copy of the placed lane with one fault for each of four targets must
+# fail, and name every fault.
+CI_BAD := $(CI)/floorplan_bad
+ci-check-floorplan-bad:
+	@test -f $(CI_FLOORPLAN_DEF) || { echo "floorplan: no $(CI_FLOORPLAN_DEF)"; exit 1; }
+	@mkdir -p $(CI_BAD)
+	@sed -f tests/cases/floorplan_bad.sed $(CI_FLOORPLAN_DEF) > $(CI_BAD)/3_1_gplace.def
+	@if $(FLOORPLAN_CHECK) $(CI_BAD)/3_1_gplace.def > $(CI_BAD)/check.log; then \
+	  cat $(CI_BAD)/check.log; echo "floorplan: the check passed a doctored layout"; exit 1; fi
+	@cat $(CI_BAD)/check.log
+	@for fault in 'enters the halo' 'not on the north edge' 'away from the channel' 'chain 0 stops'; do \
+	  grep -q "$$fault" $(CI_BAD)/check.log || { echo "floorplan: the check missed '$$fault'"; exit 1; }; \
+	done
+	@echo "floorplan: the doctored layout fails on all four faults, as it must"
+
+.PHONY: ci $(CI_STEPS) ci-equiv-bad ci-check-floorplan-bad
