@@ -570,10 +570,17 @@ the measured area and is not rounded to the bump pitch.
 As placed for lane 2 (R0), the ports sit at the east end of the north edge
 and the macros stand along the south edge in three facing pairs, from west to
 east S0A S1A, T0 T1 and S0B S1B. A macro has all its pins on one long edge, so
-in each pair the west macro is R180 and the east one MX. Their pin edges then
-face across a pin channel of 15 to 20 um, and the read data pins, the lower
-37 um of the edge in the abstract, come out at the north end of the channel,
-next to the datapath. Along the 173 um edge, 100.3 um of macros and 45 to
+in each pair the west macro is MY and the east one R0. Their pin edges then
+face across a pin channel of 15 to 20 um. The clock, address and enable pins,
+the upper 10 um of the edge in the abstract, sit at the north end of the
+channel next to the datapath and the clock, and the read data pins, the lower
+37 um, at the south end. We tried the pairs flipped north to south (R180 and
+MX), which brings the read data north but takes each macro's clock pin 84 um
+away from its gate: placed setup slack fell from +80.7 to +57.7 ps, and four
+delay buffers ahead of the register tree gave the macros only 52 ps of the
+105 ps early tap at the slow corner (run lane-orientation). The read cycle
+keeps its margin with the read data at the far end (+199 ps placed, run
+lane-place-3). Along the 173 um edge, 100.3 um of macros and 45 to
 60 um of channels leave 13 to 28 um for the gaps between pairs and the
 halos.
 

@@ -8,3 +8,4 @@ engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitt
 lane-route-1,ntt_lane,6_final,82.6,0.0,5.4,0,0,12627,26239,uncommitted
 lane-route-2,ntt_lane,6_final,82.6,0.0,12.5,0,0,12648,26541,uncommitted
 lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,uncommitted
+lane-orientation,ntt_lane,4_1_cts,57.7,0.0,-5.6,,,,,uncommitted

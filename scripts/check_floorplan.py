@@ -376,7 +376,7 @@ def check_macros(lane):
 
     # pin edge and read data end of each macro as placed
     sides = {}
-    read_south = []
+    read_north = []
     for macro in macros:
         component = lane.design["components"][macro]
         master = lane.masters[component["master"]]
@@ -403,21 +403,21 @@ def check_macros(lane):
         sides[macro] = edges.pop()
         if not read_y:
             misses.append(f"{macro} has no {READ_DATA_PINS} pins in its LEF")
-        elif sum(read_y) / len(read_y) < placed_height / 2:
-            read_south.append(f"{macro.split('.')[0]} {orient}")
+        elif sum(read_y) / len(read_y) > placed_height / 2:
+            read_north.append(f"{macro.split('.')[0]} {orient}")
 
     for west, east in zip(macros[0::2], macros[1::2]):
         for macro, side, partner in ((west, "east", east), (east, "west", west)):
             if macro in sides and sides[macro] != side:
                 orient = lane.design["components"][macro]["place"][3]
                 misses.append(f"{macro} ({orient}) turns its pins {sides[macro]}, away from the channel to {partner}")
-    if read_south:
-        misses.append(f"read data pins at the south end of the channel in {len(read_south)} macros "
-                      f"({', '.join(read_south)}), where west macros turn S (R180) and east ones FS (MX)")
+    if read_north:
+        misses.append(f"clock and address pins at the south end of the channel in {len(read_north)} macros "
+                      f"({', '.join(read_north)}), where west macros turn FN (MY) and east ones N (R0)")
     if misses:
         raise Failed("; ".join(misses))
     orients = ", ".join(f"{m.split('.')[0]} {lane.design['components'][m]['place'][3]}" for m in macros)
-    return f"three facing pairs with the read data at the north end of each channel ({orients})"
+    return f"three facing pairs with the clock and address pins at the north end of each channel ({orients})"
 
 
 def check_chains(lane):
