@@ -246,6 +246,7 @@ engine-place: $(ENGINE)/3_2_place.odb $(ENGINE)/3_2_place.png
 
 ci-flow: lane-gplace
 
+include tools/xcheck.mk
 include ci.mk
 
 FORCE:

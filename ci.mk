@@ -4,8 +4,10 @@ CI := $(BUILD)/ci
 CI_THREADS ?= 4
 SIGNOFF ?= signoff
 
-# Mutants and coverage join this list as the bench matures.
+# The engine's mutants are drawn over the lanes' RTL as well, so the lane's
+# own run stops at the bench. Coverage joins at RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_ENGINE_FUNCTION_CHECKS ?= $(CI_FUNCTION_CHECKS),mutants
 
 # The flow runs into a build folder of its own, so a landing check never
 # rebuilds the stages that layout work holds in build/lane and build/engine.
@@ -17,7 +19,7 @@ CI_FLOW = $(CI_MAKE) BUILD=$(CI_BUILD) THREADS=$(CI_THREADS)
 
 include tools/equiv.mk
 
-CI_STEPS := ci-function-engine ci-function-lane ci-flow-lane ci-equiv ci-early-lane ci-early-engine ci-floorplan
+CI_STEPS := ci-function-engine ci-function-lane ci-xcheck ci-flow-lane ci-equiv ci-early-lane ci-early-engine ci-floorplan
 
 ci:
 	@mkdir -p $(CI)
@@ -48,10 +50,14 @@ endef
 
 # function and lock at both levels
 ci-function-engine:
-	$(call signoff_partial,signoff/ntt_engine.toml,$(CI)/engine_function,--only $(CI_FUNCTION_CHECKS))
+	$(call signoff_partial,signoff/ntt_engine.toml,$(CI)/engine_function,--only $(CI_ENGINE_FUNCTION_CHECKS))
 
 ci-function-lane:
 	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_function,--only $(CI_FUNCTION_CHECKS))
+
+# no control output unknown after reset, in four states
+ci-xcheck:
+	@$(CI_MAKE) xcheck BUILD=$(CI_BUILD)
 
 # the lane through global placement and scan stitching
 ci-flow-lane:
