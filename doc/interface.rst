@@ -207,7 +207,10 @@ Reset        Minimum length           What it does alone
              and 4 ``tck`` edges      the register and BIST crossings, and ``CTRL``,
                                       ``ERROR`` and ``COLUMNS``. A column in flight is
                                       lost and ``out_valid`` drops. Twiddle entries
-                                      survive, but ``tw_valid`` is cleared.
+                                      survive, but ``tw_valid`` is cleared. A running
+                                      BIST stops, and ``STATUS.bist_busy`` and
+                                      ``MBSTAT.busy`` read 0 once the release has
+                                      reached the core.
 ``rp_rst_n`` 4 ``rp_clk`` and 4       Clears the register port, ``TW_INDEX``,
              ``clk`` edges            ``TW_DATA*`` and both halves of its crossing. A
                                       request in flight gets no acknowledge, and a write
@@ -252,5 +255,8 @@ buffer bank b is bit 28 + b. A new BIST start clears ``done``, ``fail``,
 ``refused`` and the flags. ``done`` stays set until the next start.
 
 The BIST runs March C- on every macro at once, on solid data backgrounds,
-and takes about 2,600 core cycles. A start request reaches the core within
+and takes about 2,570 core cycles (256 rows of ten operations and an
+eight-cycle drain). A BIST that completes leaves 0, its last background, in
+every word of the twiddle tables. The round-10 register is not a memory, so
+the host writes it again with the tables. A start request reaches the core within
 about eight core cycles of Update-DR.

@@ -60,6 +60,10 @@ module ntt_engine_tb;
   localparam int PATTERN_DRAIN = 4;
   localparam int PATTERN_OFF = 5;
 
+  // BIST length, about 2,600 core cycles with 10% either way
+  localparam int BIST_CYCLES_MIN = 2340;
+  localparam int BIST_CYCLES_MAX = 2860;
+
   localparam int MAX_COLUMNS = 64;
   localparam int RING = 4;
 
@@ -1238,6 +1242,8 @@ module ntt_engine_tb;
   task automatic run_bist();
     bit [35:0] status;
     int polls;
+    longint busy_from;
+    longint busy_cycles;
 
     power_up(2, 0);
     check_idcode();
@@ -1275,22 +1281,46 @@ module ntt_engine_tb;
     rp_write(ADDR_ERROR, ERROR_BIST_REFUSED);
     bist_request();
     wait_status(STATUS_BIST_BUSY, 1'b1, 10);
+    busy_from = cycle;
     rp_expect(ADDR_STATUS, 32'h04, 32'h07);
     rp_expect(ADDR_CTRL, 32'h0, 32'h2);
     set_ctrl(CTRL_ENABLE);
+    wait_status(STATUS_BIST_BUSY, 1'b0, 400);
+    busy_cycles = cycle - busy_from;
+    $display("STATUS.bist_busy seen for %0d core cycles", busy_cycles);
+    if (busy_cycles < BIST_CYCLES_MIN || busy_cycles > BIST_CYCLES_MAX) begin
+      fail($sformatf("the BIST ran for about %0d core cycles", busy_cycles));
+    end
     bist_wait_pass();
 
     // no column until the twiddles are loaded again
     queue_columns(1);
     expect_no_start(300);
     rp_expect(ADDR_STATUS, 32'h09, 32'h3F);
+
+    // March C- ends by writing 0 to every row, so with only the round-10
+    // register written again the column runs on a table of zeros. A macro
+    // or a row that the BIST missed still holds the old domain.
     set_ctrl(32'h0);
+    for (int i = 0; i < POINTS - 1; i++) begin
+      active_tw[i] = '0;
+    end
+    active_tw[heap_index(10, 0)] = rand_elem();
     tw_data_known = 1'b0;
+    rp_write(ADDR_TW_INDEX, INDEX_ROUND10);
+    write_twiddle(active_tw[heap_index(10, 0)]);
+    set_ctrl(CTRL_RUN);
+    wait_columns_out(3);
+
+    // a full reload, and no column until tw_valid is set
+    set_ctrl(32'h0);
+    wait_status(STATUS_IDLE, 1'b1, 50);
+    queue_columns(1);
     load_domain(rand_elem());
     set_ctrl(CTRL_ENABLE);
     expect_no_start(100);
     set_ctrl(CTRL_RUN);
-    wait_columns_out(3);
+    wait_columns_out(4);
     rp_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF);
   endtask
 
@@ -1635,6 +1665,7 @@ module ntt_engine_tb;
     bit acked;
     bit err;
     bit [31:0] data;
+    bit [35:0] status;
 
     // from a random start, all three at their minimum lengths
     power_up(1, 200);
@@ -1656,6 +1687,22 @@ module ntt_engine_tb;
       end
     end
     check_idcode();
+
+    // rst_n alone in a running BIST stops it for good
+    bist_request();
+    wait_status(STATUS_BIST_BUSY, 1'b1, 10);
+    wait_cycles(500 + rand_below(1500));
+    apply_resets(1'b1, 1'b0, 1'b0, 1);
+    read_after_core_reset(ADDR_STATUS, data);
+    if (data[STATUS_BIST_BUSY] !== 1'b0 || data[STATUS_IDLE] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h after rst_n in a running BIST", data));
+    end
+    wait_cycles(3000);
+    rp_expect(ADDR_STATUS, 32'h01, 32'h07);
+    read_mbstat(status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("MBSTAT %h after rst_n in a running BIST", status));
+    end
 
     // all together in each cycle of a crossing request
     for (int offset = 0; offset < 12; offset++) begin
