@@ -50,13 +50,14 @@ module ntt_rob
 
   // macro collars
   // A BIST and a column never overlap, so the enables are ORed rather than
-  // muxed, which keeps bist_en off the path to the macro clock gates.
+  // muxed, which keeps bist_en off the path to the macro clock gates. The
+  // reset holds every macro still, whatever state its drivers wake up in.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       func_we[b] = write_en[b / 2];
       func_re[b] = read_en & (read_pair == 2'(b / 2));
-      bank_we[b] = func_we[b] | bist_we;
-      bank_re[b] = func_re[b] | bist_re;
+      bank_we[b] = (func_we[b] | bist_we) & rst_n;
+      bank_re[b] = (func_re[b] | bist_re) & rst_n;
       if (bist_en) begin
         bank_addr[b] = bist_addr;
       end else if (func_we[b]) begin

@@ -976,9 +976,9 @@ module ntt_engine_tb;
 
   task automatic power_up(int scale, int noise_cycles);
     bit [31:0] data;
-    rst_n = 1'b1;
-    rp_rst_n = 1'b1;
-    trst_n = 1'b1;
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    trst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b0;
@@ -993,7 +993,7 @@ module ntt_engine_tb;
     scan_in = '0;
     judge = 1'b0;
 
-    // inputs toggle at random before any reset when asked to
+    // inputs toggle at random while the resets are held, when asked to
     noise = noise_cycles > 0;
     repeat (noise_cycles) begin
       @(negedge clk);
@@ -1927,6 +1927,12 @@ module ntt_engine_tb;
     tap_state = TLR;
     init_model();
     make_sequence();
+
+    // A netlist starts from a random state, so the resets are held from the
+    // first instant, before any clock edge.
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    trst_n = 1'b0;
     start_clocks();
 
     $display("test %s, seed %0d, clk %0.4f ns, rp_clk %0.4f ns, tck %0.4f ns", test_name, seed,
