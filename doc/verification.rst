@@ -1,0 +1,114 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``ntt_engine_tb``, written from the interface specification and the plan.
+It carries its own model of the tower field, the twiddles and the
+transform, and compares every output beat with it. The lanes are tested
+where they stand, inside the engine. The sign-off command runs the bench on
+the RTL, on the synthesized and final netlists, for coverage and against
+mutants.
+
+Reference model
+---------------
+
+The Python model in ``model/`` is the reference. It checks the in-place
+transform against direct evaluation of the polynomial in the novel basis,
+at every point for sizes 4 to 64 and at random points of the full 2,048, and
+the Karatsuba product against a schoolbook product at every leaf width.
+``python3 -m model.selftest`` runs it, and ``--flip-twiddle`` shows it failing.
+The model writes the fixed cases in ``tests/cases/`` (one coset domain, one
+plain subspace), which tie the bench's own model to it in the ``vectors``
+run.
+
+Bench runs
+----------
+
+All runs together take about 22 s in the simulator that sign-off uses, with
+the bench built in about three and a half minutes.
+
+=============== ================================================================
+Run             What it checks
+=============== ================================================================
+workload        columns back to back on random data in a random coset domain,
+                with the output held off for about 1,800 cycles and then
+                drained at full rate over the in-lane rounds. Prints the column
+                interval (``FIGURE column_cycles``) and the peak and idle
+                windows for power
+back_to_back    full input rate, the interval exactly 3,934 cycles
+stalls          random input gaps and output stalls in every cycle pattern
+reset_core      ``rst_n`` alone in mid-column and in every cycle of a register
+                transfer, at its minimum length, with an access in the first
+                cycle after it
+reset_port      the same for ``rp_rst_n``, including a write cut by the reset
+reset_tap       the same for ``trst_n``, including a BIST request in flight
+reset_all       all three together from a random start state, around a BIST
+                start, and ``rst_n`` inside a running BIST
+twiddles        a reload between columns, a ``TW_WRITE`` while busy (flagged,
+                column unchanged), and ``CTRL.enable`` cleared while the fabric
+                streams: the next column waits, new twiddles load, and it is
+                encoded in the new domain
+bist            BIST through the TAP with every flag clear, its length, the
+                zero tables it leaves, a start refused in mid-column, and no
+                column before the twiddles are valid again
+tap             IDCODE, BYPASS and the instruction register's capture value
+vectors         the engine and the bench model against both fixed cases
+=============== ================================================================
+
+Assertions in the RTL fail on two accesses to one macro in a cycle (the SRAM
+wrapper and the reorder buffer), a lane or reorder-buffer access with its
+branch clock stopped, lane commands that overlap, and round-0 results of
+the lanes out of step. They fail only on a known false value, so the
+unknown state before the first reset doesn't trip them.
+
+``make xcheck`` runs a short four-state simulation in which no control
+output (``in_ready``, ``out_valid``, ``rp_ack``, ``rp_err``, ``tdo``) may be
+unknown once the resets have acted. ``make xcheck-bad`` shows it failing on a
+copy of the RTL whose input port register leaves reset unknown.
+
+Coverage and mutants
+--------------------
+
+Line and branch coverage passes the sign-off bar at both levels (runs
+``engine_mut`` and ``lane_full`` of the sign-off command). The mutant check
+caught 28 of 30 mutants drawn over all modules and 15 of 20 in control
+logic. The seven survivors change nothing that a legal test can see at the
+ports:
+
+=================================== ===============================================
+Mutant                              Why no port shows it
+=================================== ===============================================
+reset value of a lane's step count  every round command loads the counter before
+                                    any read is enabled
+lane clock tail count in ``seq``    the lane clocks stay open longer, which
+                                    changes power only, since every lane command
+                                    comes from a register on the free clock
+BIST priority over a twiddle read   needs a twiddle read during a BIST, and a BIST
+address in lane 3                   starts only from idle
+held twiddle data recaptured every  the held value comes from ``TW_DATA*``, which
+``rp_clk`` cycle                    cannot change before the core has taken it
+reorder buffer's BIST compare off   shows only with a faulty macro, which no port
+                                    can make
+BIST enable kept one cycle into     only macro address pins move, during the reset
+``rst_n``
+lane 3 writes back in round 0 too   round 10 of the next column rewrites the whole
+                                    of pair B before it is read
+=================================== ===============================================
+
+Equivalence
+-----------
+
+The landing checks prove the lane's netlist after global placement, with
+its scan chains stitched, equal to the RTL (``scan_en`` held low, the scan
+outputs taken off both sides). ``make ci-equiv-bad`` shows the proof failing
+on a netlist with one gate changed. The sign-off command proves the final
+netlist of each level against its synthesized netlist and against the RTL.
+
+Not yet run
+-----------
+
+A scan shift simulation through every chain of the final netlists, the
+BIST on the final netlist of the engine, flat timing across the two levels,
+the static IR drop of the engine at 1.25 times peak power over the bump
+offsets, and the idle power measurement are planned for the first full pass
+and have not been run.
