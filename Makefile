@@ -11,6 +11,9 @@
 THREADS ?= 8
 BUILD := build
 
+# every result, from committed files
+all: lane-final lane-views engine-place
+
 include tools/flow.mk
 
 # ASAP7 kit, slow corner for synthesis and placement
@@ -249,6 +252,13 @@ ci-flow: lane-gplace
 include tools/xcheck.mk
 include ci.mk
 
+# whole sign-off of each level, lane first, one run at a time, and the
+# project's own checks
+SIGNOFF_CORES ?= 6
+signoff: all xcheck
+	signoff run signoff/ntt_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ntt_engine.toml -j $(SIGNOFF_CORES)
+
 FORCE:
-.PHONY: FORCE lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE all signoff lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:
