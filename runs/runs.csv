@@ -7,5 +7,8 @@ lane-place-3,ntt_lane,3_2_place,80.7,0.0,-5.7,0.099,,12484,24916,uncommitted
 engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitted
 lane-route-1,ntt_lane,6_final,82.6,0.0,5.4,0,0,12627,26239,uncommitted
 lane-route-2,ntt_lane,6_final,82.6,0.0,12.5,0,0,12648,26541,uncommitted
-lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,uncommitted
+lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,0763998
 lane-orientation,ntt_lane,4_1_cts,57.7,0.0,-5.6,,,,,uncommitted
+engine-route-1,ntt_engine,5_1_grt,-181.5,-72981.3,4.3,12519,,111926,,uncommitted
+engine-route-2,ntt_engine,5_1_grt,-49.6,-307.7,9.2,149,,112154,32444,uncommitted
+engine-route-3,ntt_engine,6_final,10.3,0.0,12.8,172,0,112483,36534,uncommitted
