@@ -3,6 +3,9 @@
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
+# the layout tool's own commands behind plain names, sourced by every stage
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # synthesize LEVEL_TOP, OUT_DIR, RTL, SDC, BLACKBOXES
 define synthesize
 	@env SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_SDC_DIR='$(SDC_HELPERS)' SYNTH_BLACKBOX='$(5)' \

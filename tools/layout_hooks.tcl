@@ -1,0 +1,29 @@
+# The layout tool's own commands, under plain names for the scripts in flow/
+
+# slew bound at the registers' clock pins, as options of clock_tree_synthesis
+proc sink_slew_options {slew_ps} {
+  return [list -max_sink_slew $slew_ps]
+}
+
+# setup and hold repair on extracted wires after detailed routing, with the
+# changed nets rerouted
+proc repair_after_route {hold_margin_ps rules bottom_layer top_layer} {
+  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin_ps \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# opens and dangling wires of the routed database, as a count
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# the failing endpoints with their causes, as a table
+proc write_failing_paths {file} {
+  report_failing_paths -format tsv -file $file
+}
+
+# extraction rules for estimated and extracted parasitics
+proc use_extraction_rules {file} {
+  set_extraction_rules_file $file
+}
