@@ -3,6 +3,7 @@
 #   make lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place
 #   make lane-cts lane-grt lane-route lane-final lane-views
 #   make engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place
+#   make engine-cts engine-grt engine-route engine-final engine-bumps engine-bump-sweep
 #   make ci-flow            the lane through global placement
 #
 # Each stage leaves NAME.odb and NAME.def in build/lane or build/engine, and
@@ -12,7 +13,7 @@ THREADS ?= 8
 BUILD := build
 
 # every result, from committed files
-all: lane-final lane-views engine-place
+all: lane-final lane-views engine-final engine-bumps
 
 include tools/flow.mk
 
@@ -72,7 +73,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-FLOW_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl
+FLOW_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl $(LAYOUT_HOOKS)
 
 # lane synthesis
 $(LANE)/1_synth.stamp: designs/ntt_lane.json $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk FORCE
@@ -120,7 +121,7 @@ $(LANE)/3_2_place.odb: $(LANE)/3_2_place.stamp
 # lane clock tree and routing, timed at the slow, fast and typical corners
 LANE_CORNER_ENV = $(LANE_ENV) SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" \
   FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_SLOW_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_SLOW_LIBS)"
-FLOW_CORNERS := flow/load_corners.tcl flow/save.tcl flow/checks.tcl flow/reports.tcl flow/clock_report.tcl
+FLOW_CORNERS := $(LAYOUT_HOOKS) flow/load_corners.tcl flow/save.tcl flow/checks.tcl flow/reports.tcl flow/clock_report.tcl
 
 $(LANE)/4_1_cts.stamp: $(LANE)/3_2_place.odb $(LANE_SDC) flow/cts.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(VT) $(NTT_MODE))
@@ -249,6 +250,7 @@ engine-place: $(ENGINE)/3_2_place.odb $(ENGINE)/3_2_place.png
 
 ci-flow: lane-gplace
 
+include flow/engine_route.mk
 include tools/xcheck.mk
 include ci.mk
 

@@ -90,7 +90,7 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  -max_sink_slew 70
+  {*}[sink_slew_options 70]
 
 # macro branch
 # One buffer at the middle of the gates drives all six from the clock port's

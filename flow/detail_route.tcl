@@ -14,9 +14,7 @@ detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routin
 # again on the extracted wires.
 extract_parasitics -for_timing -ext_model_file $rules
 write_stage_reports 5_2_route_first
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 8 \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+repair_after_route 8 $rules M2 M6
 
 detailed_route -check_only -output_drc $reports.drc.rpt
 set markers [count_markers $reports.drc.rpt]

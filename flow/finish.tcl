@@ -17,7 +17,7 @@ check_placement
 check_supplies
 check_macros
 
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} {
   error "$faults wiring faults after fill"
 }

@@ -2,6 +2,7 @@
 #
 # klayout -zz -r flow/gds.py -rd design=TOP -rd def_file=DEF -rd gds_file=OUT
 #   -rd lyt_file=LYT -rd lef_files="LEF ..." -rd cell_gds="GDS ..." -rd empty_cells=REGEX
+#   [-rd block_gds="GDS ..."]
 
 import re
 import sys
@@ -15,6 +16,7 @@ gds_file = globals()["gds_file"]
 lyt_file = globals()["lyt_file"]
 lef_files = globals()["lef_files"].split()
 cell_gds = globals()["cell_gds"].split()
+block_gds = globals().get("block_gds", "").split()
 empty_cells = re.compile(globals().get("empty_cells", "^$"))
 
 # The technology file lists its LEF relative to the DEF's folder, and a DEF
@@ -38,6 +40,13 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds:
     layout.read(path)
+
+# A hardened block's GDS holds the kit's cells as well. Its cells replace
+# those of the same name, so that the kit's cells are not drawn twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in block_gds:
+    layout.read(path, block_options)
 
 # Pin shapes stand on the pin datatype alone. They are copied to the drawn
 # metal of their layer, so that a wire of the level above that ends on a pin

@@ -1,5 +1,7 @@
 # Kit, design and constraints of one stage
 
+source $::env(LAYOUT_HOOKS)
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -17,7 +19,7 @@ if {[info exists ::env(STAGE_NETLIST)]} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 
 source flow/checks.tcl

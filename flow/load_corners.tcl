@@ -1,5 +1,7 @@
 # Kit, design and constraints of a stage that times several corners
 
+source $::env(LAYOUT_HOOKS)
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -28,7 +30,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The platform's clock wire estimate is about M2's; the tree runs on M5.

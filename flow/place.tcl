@@ -24,7 +24,7 @@ report_tns >> $reports.wns.txt
 report_worst_slack -min >> $reports.wns.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports.paths.txt
 report_checks -path_delay min -group_path_count 5 > $reports.hold.txt
-report_failing_paths -format tsv -file $reports.failing.tsv
+write_failing_paths $reports.failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
 report_design_area > $reports.area.txt
 puts [exec cat $reports.wns.txt]

@@ -1,5 +1,5 @@
 # Engine top with four hardened lanes
-include = "signoff/ntt_engine.limits.toml"
+include = ["signoff/ntt_engine.limits.toml", "signoff/ntt_engine.bumps.toml"]
 design = "designs/ntt_engine.json"
 
 [files]
@@ -81,7 +81,7 @@ name = "fakeram_256x128"
 name = "ntt_lane"
 lef = "build/lane/ntt_lane.lef"
 gds = "build/lane/6_final.gds"
-lib = { slow = "build/lane/ntt_lane_slow.lib", typical = "build/lane/ntt_lane_typical.lib", fast = "build/lane/ntt_lane_fast.lib" }
+lib = { slow = "build/lane/ntt_lane.slow.lib", typical = "build/lane/ntt_lane.typical.lib", fast = "build/lane/ntt_lane.fast.lib" }
 
 # scan
 [[inserted]]
@@ -140,6 +140,10 @@ reason = "BIST fail flags, taken into MBSTAT only while the synchronized done is
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-# The IR sources come from the bump map, which writes its own
-# [power] sources.VDD and sources.VSS into signoff/ntt_engine.bumps.toml.
-# That file then joins the include list above, beside the limits.
+# The IR sources come from the bump map (make engine-bumps), whose
+# [power] sources.VDD and sources.VSS are committed as
+# signoff/ntt_engine.bumps.toml and held to the built copy.
+
+[[rebuilt]]
+committed = "signoff/ntt_engine.bumps.toml"
+built = "build/engine/ntt_engine.bumps.toml"

@@ -1,0 +1,375 @@
+# Engine clock tree: register tree, early branches for the lanes and the
+# reorder buffer's banks, then repair
+
+source flow/load_corners.tcl
+source flow/save.tcl
+source flow/reports.tcl
+source flow/engine_clock.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_name {inst pin} {
+  return "[$inst getName]/$pin"
+}
+
+# port buffers
+# Inputs that reach logic other than registers and buffers get a buffer of
+# their own at the pin. Clock ports, scan_en and test_mode are left out,
+# because they are tree roots or held constant in every mode.
+set skipped {clk rp_clk tck scan_en test_mode}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $skipped} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || !([$master isSequential] || [string match BUF* [$master getName]])} {
+      lappend buffered $name
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name input_buffer -net_name input_net
+      break
+    }
+  }
+}
+puts "input buffers: [llength $buffered]"
+
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffered [$bterm getName]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+        -buffer_name output_buffer -net_name output_net
+    }
+  }
+}
+puts "output buffers: [llength $buffered]"
+detailed_placement
+
+# branch gates
+# Each lane and each bank is clocked through a gate of the top. The banks'
+# gates sit behind the reorder buffer's own gate.
+set lane_gates {}
+set lane_pins {}
+set lane_insts {}
+set bank_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set gate [net_driver [[$inst findITerm clk] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked through a clock gate"
+  }
+  if {[$master getName] eq "ntt_lane"} {
+    lappend lane_gates $gate
+    dict set lane_pins $gate [pin_name $inst clk]
+    dict set lane_insts $gate $inst
+  } else {
+    lappend bank_gates $gate
+  }
+}
+set rob_gate [net_driver [[[lindex $bank_gates 0] findITerm CLK] getNet]]
+foreach gate $bank_gates {
+  if {[net_driver [[$gate findITerm CLK] getNet]] ne $rob_gate} {
+    error "bank gate [$gate getName] is not behind [$rob_gate getName]"
+  }
+}
+if {[llength $lane_gates] != 4 || [llength $bank_gates] != 8} {
+  error "expected 4 lane gates and 8 bank gates, found [llength $lane_gates] and [llength $bank_gates]"
+}
+
+# The wrappers' ICGx1 is slow into a lane's 14 fF clock pin, a macro's
+# 25 fF one or a subtree's root. ICGx5 has the same function and pins.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# The lane and bank gates leave the tree while it is built. The tree builder
+# would balance a lane on its own figure for the lane's insertion delay,
+# about 50 ps below the mean of the lane's registers, and the banks on the
+# registers' mean. Both come back on early branches.
+foreach gate [concat $bank_gates $lane_gates] {
+  [$gate findITerm CLK] disconnect
+}
+
+# register tree
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 \
+  {*}[sink_slew_options 70]
+estimate_parasitics -placement
+
+# bank branch
+# The reorder buffer's gate moves to the middle of the bank gates, which
+# lie along the spine's north edge up to 130 um to either side, and their
+# own tree starts from a buffer beside it.
+set sum_x 0
+set sum_y 0
+foreach gate $bank_gates {
+  lassign [$gate getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+$rob_gate setLocation [expr {$sum_x / 8}] [expr {$sum_y / 8}]
+set bank_root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_bank_root]
+set bank_net [odb::dbNet_create $block clk_bank]
+$bank_net setSigType CLOCK
+odb::dbITerm_connect [$bank_root findITerm A] [[$rob_gate findITerm GCLK] getNet]
+odb::dbITerm_connect [$bank_root findITerm Y] $bank_net
+foreach gate $bank_gates {
+  odb::dbITerm_connect [$gate findITerm CLK] $bank_net
+}
+$bank_root setLocation {*}[$rob_gate getLocation]
+$bank_root setPlacementStatus PLACED
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets clk_bank \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 \
+  {*}[sink_slew_options 70] \
+  -no_insertion_delay
+
+# reorder-buffer gate
+# With only 36 registers behind it, the reorder buffer's gate would get the
+# latest tap of all. It takes the clock straight from the port instead,
+# through a repeater every 45 um.
+proc least_bank_tap {scene} {
+  set tap 1e9
+  dict for {pin values} [dict get [engine_clock_figures $scene] banks] {
+    set tap [expr {min($tap, [lindex $values 1])}]
+  }
+  return $tap
+}
+
+proc clock_wire {from_net from_location to_iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  lassign $from_location x1 y1
+  lassign [[$to_iterm getInst] getLocation] x2 y2
+  set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / 45000.0))}]
+  set net $from_net
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index - 1) / $count}]
+    set repeater [odb::dbInst_create $block $master ${name}_$index]
+    set next [odb::dbNet_create $block ${name}_net_$index]
+    $next setSigType CLOCK
+    odb::dbITerm_connect [$repeater findITerm A] $net
+    odb::dbITerm_connect [$repeater findITerm Y] $next
+    $repeater setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set net $next
+  }
+  odb::dbITerm_connect $to_iterm $net
+  return $repeaters
+}
+
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_pin ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_pin [pin_name [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+}
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set rob_clock [$rob_gate findITerm CLK]
+$rob_clock disconnect
+set repeaters [clock_wire $clock_net [list [$port_box xMin] [$port_box yMin]] $rob_clock clk_rob_repeater]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# lane branch
+# Each lane gate moves beside its lane's clock pin, and the port feeds them
+# through repeaters to the middle of the spine and a small tree.
+set sum_x 0
+set sum_y 0
+foreach gate $lane_gates {
+  lassign [[[dict get $lane_insts $gate] findITerm clk] getAvgXY] found x y
+  $gate setLocation $x $y
+  incr sum_x $x
+  incr sum_y $y
+}
+detailed_placement
+set lane_root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_lane_root]
+set lane_net [odb::dbNet_create $block clk_lanes]
+$lane_net setSigType CLOCK
+odb::dbITerm_connect [$lane_root findITerm Y] $lane_net
+foreach gate $lane_gates {
+  odb::dbITerm_connect [$gate findITerm CLK] $lane_net
+}
+$lane_root setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
+$lane_root setPlacementStatus PLACED
+set lane_repeaters [clock_wire $clock_net [list [$port_box xMin] [$port_box yMin]] [$lane_root findITerm A] clk_lane_repeater]
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets clk_lanes \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 \
+  {*}[sink_slew_options 70] \
+  -no_insertion_delay
+estimate_parasitics -placement
+
+# root delay
+# Buffers ahead of the register tree's root delay the top's registers until
+# the banks lie 50 ps ahead of their mean at the fast corner, against the
+# 45 ps that macro hold needs, and no lane's registers lie more than 12 ps
+# behind it at the slow corner.
+proc latest_lane {scene} {
+  set offset -1e9
+  dict for {pin values} [dict get [engine_clock_figures $scene] lanes] {
+    set offset [expr {max($offset, [lindex $values 1])}]
+  }
+  return $offset
+}
+
+set tap_target 50.0
+set lane_band 12.0
+set delay_buffers {}
+for {set stage 1} {$stage <= 12} {incr stage} {
+  set tap [least_bank_tap fast]
+  set lane_offset [latest_lane slow]
+  puts [format "clock tree: %d delay buffers at the root, least bank tap %.1f ps at the fast corner, latest lane %+.1f ps at the slow corner" \
+    [llength $delay_buffers] $tap $lane_offset]
+  if {$tap >= $tap_target && $lane_offset <= $lane_band} {
+    break
+  }
+  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $root_pin] \
+    -buffer_name clk_root_delay -net_name clk_root_delay]
+  lappend delay_buffers $delay_buffer
+  set root_pin "[get_full_name $delay_buffer]/A"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay buffers ahead of a lane's gate bring a lane that is now early to
+# within 12 ps of the top's mean.
+set lane_band 12.0
+foreach gate $lane_gates {
+  set lane_pin [dict get $lane_pins $gate]
+  for {set stage 1} {$stage <= 8} {incr stage} {
+    set offset [lindex [dict get [dict get [engine_clock_figures slow] lanes] $lane_pin] 1]
+    puts [format "clock tree: %s registers %+.1f ps from the top's mean" $lane_pin $offset]
+    if {$offset >= -$lane_band} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name $gate CLK]] \
+      -buffer_name clk_lane_delay -net_name clk_lane_delay
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if {$offset > $lane_band} {
+    puts [format "clock tree: %s registers stay %.1f ps behind the top's mean" $lane_pin $offset]
+  }
+}
+
+# The reorder buffer's registers are then early, and delay buffers ahead of
+# their subtree take them back to the top's mean.
+set load_pins {}
+foreach iterm [[[$rob_gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $bank_root} {
+    lappend load_pins [pin_name [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+}
+set rob_net [[[$rob_gate findITerm GCLK] getNet] getName]
+set top_mean [dict get [clock_figures [lindex [clock_tree_pins clk] 1] slow] mean]
+for {set stage 1} {$stage <= 16} {incr stage} {
+  set rob_mean [subtree_mean $rob_net slow]
+  puts [format "clock tree: reorder-buffer registers at %.1f ps, top mean %.1f ps, %d delay buffers" \
+    $rob_mean $top_mean [expr {$stage - 1}]]
+  if {$rob_mean >= $top_mean - 10.0} {
+    break
+  }
+  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pins] \
+    -buffer_name clk_rob_delay -net_name clk_rob_delay]
+  set load_pins [list "[get_full_name $delay_buffer]/A"]
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$rob_mean < $top_mean - 10.0} {
+  error [format "clock tree: reorder-buffer registers still %.1f ps ahead" [expr {$top_mean - $rob_mean}]]
+}
+foreach scene {slow fast} {
+  set tap [least_bank_tap $scene]
+  puts [format "clock tree: least bank tap %.1f ps at the %s corner" $tap $scene]
+}
+if {$tap < 45.0} {
+  error [format "clock tree: the bank tap is %.1f ps at the fast corner" $tap]
+}
+
+# port wires
+# The register port's and the TAP's trees start at the spine, 140 um from
+# their pins on the north edge, so that wire gets repeaters too. The channel
+# between lanes 0 and 1 has no rows, so the first repeater lands in the
+# spine and the wire down the channel stays unbuffered.
+foreach port {clk rp_clk tck} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [$box xMin] [$box yMin]]
+  set root_input [lindex $loads 0]
+  $root_input disconnect
+  set repeaters [clock_wire $port_net $location $root_input clk_port_${port}]
+  puts "clock tree: $port reaches its root through [llength $repeaters] repeaters"
+}
+global_connect
+detailed_placement
+
+set_dont_touch [get_cells {clk_bank_root clk_lane_* clk_rob_* clk_root_delay* clk_port_*}]
+set_dont_touch [get_nets {clk_bank clk_lane* clk_rob_* clk_root_delay* clk_port_*}]
+
+# constraints again, with port budgets at the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+write_engine_clock_report $::env(RESULTS_DIR)/4_1_cts.tree.txt
+
+# setup, then hold at both corners
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin 10
+report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
+  > $::env(RESULTS_DIR)/4_1_cts.hold_before.txt
+repair_timing -hold -hold_margin 10
+detailed_placement
+improve_placement
+check_placement
+puts "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+estimate_parasitics -placement
+write_engine_clock_report $::env(RESULTS_DIR)/4_1_cts.clock.txt
+write_stage_reports 4_1_cts
+
+save_stage 4_1_cts

@@ -1,0 +1,52 @@
+# Engine global route on M2 to M7, repair on the routes, and a second route
+
+source flow/load_corners.tcl
+source flow/save.tcl
+source flow/reports.tcl
+
+# Signals stop at M7, because M8 and M9 carry power alone. Over a bank only
+# M5 to M7 are free, so the 256-bit buses across the reorder buffer take M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M6 is the only horizontal layer over the banks, and the buses across the
+# reorder buffer need most of its 1,075 free tracks there. With the usual
+# 25% held back it overflowed by 9,200 edges, so it keeps none. The rest
+# keep 15%, because the lane port groups of lanes 1 and 3 end right at
+# bank 2, and their wires to banks 2, 3, 6 and 7 crowd M2 and M4 in the
+# rows above and below it.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0.0
+
+set reports $::env(RESULTS_DIR)/5_1_grt
+global_route -congestion_report_file $reports.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The scan enable tree came out just over the slew limit at sign-off, so
+# repair keeps 10% off it.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# again, on the repaired placement, and once more after a last setup
+# repair on the new routes
+global_route -congestion_report_file $reports.congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports.congestion.rpt -verbose
+
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+estimate_parasitics -global_routing
+write_stage_reports 5_1_grt
+
+save_stage 5_1_grt
