@@ -38,7 +38,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - ``seq`` starts a phase when the last write of the one before has
        landed, with the depths of ``ntt_pkg``. A column's phases sum to 3,952
        cycles, and columns follow every 3,934.
-     - ``backtoback`` and ``workload``, with the same assertion
+     - ``back_to_back`` and ``workload``, with the same assertion
    * - R3
      - moderate
      - In a plain subspace every first-block twiddle is zero, and with the
@@ -57,7 +57,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - The lane gates are open while ``rst_n`` is asserted and for eight
        edges after, and for twiddle writes and the BIST.
      - ``reset_core`` with the four-state check of control outputs and the
-       next column against the model, ``twiddle``, ``bist``
+       next column against the model, ``twiddles``, ``bist``
    * - R5
      - serious
      - Each half of a crossing was cleared only by its own reset. ``rst_n``
@@ -67,7 +67,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - Either reset clears both halves of every crossing. Core registers
        live in the core domain, and core-bound requests get ``rp_err`` while
        the core is in reset. ``rst_n`` clears a BIST start on both sides.
-     - ``reset_core``, ``reset_rp`` and ``reset_all``, each reset at its
+     - ``reset_core``, ``reset_port`` and ``reset_all``, each reset at its
        minimum length in every cycle of a transfer, then an access in the
        first cycle after
    * - R6
@@ -87,7 +87,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - ``CTRL.enable`` low stops at a column boundary and ``STATUS.idle``
        reports it. A write while not idle is acknowledged, dropped and
        flagged in ``ERROR.tw_busy``.
-     - ``twiddle``, with the column's output against the model
+     - ``twiddles``, with the column's output against the model
    * - R8
      - moderate
      - The kit's macro model drives X on its read data while the enable is
@@ -142,7 +142,8 @@ coverage without being caught. The bench runs are named as in the testbench.
        ``idle`` means no started column, an empty skid buffer, no open load
        and no BIST, formed from core registers and read through the register
        crossing. Twiddle writes and BIST starts are checked in the core.
-     - ``idle``, ``backtoback``, ``twiddle``
+     - ``twiddles`` (``CTRL.enable`` cleared while the fabric streams) and
+       ``back_to_back``
    * - S2
      - serious
      - A reset of one domain clears flops asynchronously that feed running
@@ -152,7 +153,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - A foreign reset enters each domain through a reset synchronizer
        there and is asserted and released synchronously. Only a domain's
        own reset asserts asynchronously.
-     - ``reset_core``, ``reset_rp``, ``reset_all``, and the sign-off
+     - ``reset_core``, ``reset_port``, ``reset_all``, and the sign-off
        clock-domain crossing check
    * - S3
      - serious
