@@ -257,10 +257,19 @@ include ci.mk
 # whole sign-off of each level, lane first, one run at a time, and the
 # project's own checks
 SIGNOFF_CORES ?= 6
-signoff: all xcheck
+signoff: all xcheck vt-share
 	signoff run signoff/ntt_lane.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/ntt_engine.toml -j $(SIGNOFF_CORES)
 
+# SLVT share of all instances, the lane counted four times
+vt-share: $(LANE)/6_final.v $(ENGINE)/6_final.v
+	python3 scripts/check_vt_share.py ntt_lane=$(LANE)/6_final.v:4 ntt_engine=$(ENGINE)/6_final.v
+
+vt-share-bad:
+	@if python3 scripts/check_vt_share.py bad=tests/cases/vt_share_bad.v; then \
+	  echo "vt-share-bad: half the cells SLVT passed"; exit 1; \
+	else echo "vt-share-bad: refused, as it must be"; fi
+
 FORCE:
-.PHONY: FORCE all signoff lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE all signoff vt-share vt-share-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:
