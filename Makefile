@@ -252,12 +252,13 @@ ci-flow: lane-gplace
 
 include flow/engine_route.mk
 include tools/xcheck.mk
+include tools/latency.mk
 include ci.mk
 
 # whole sign-off of each level, lane first, one run at a time, and the
 # project's own checks
 SIGNOFF_CORES ?= 6
-signoff: all xcheck vt-share
+signoff: all xcheck latency vt-share
 	signoff run signoff/ntt_lane.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/ntt_engine.toml -j $(SIGNOFF_CORES)
 
