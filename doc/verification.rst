@@ -104,6 +104,15 @@ outputs taken off both sides). ``make ci-equiv-bad`` shows the proof failing
 on a netlist with one gate changed. The sign-off command proves the final
 netlist of each level against its synthesized netlist and against the RTL.
 
+Targets that the sign-off command doesn't measure
+-------------------------------------------------
+
+``make latency`` simulates one lane through an in-lane round and reads the
+cycles from the first read of a stripe macro to the first write of the
+results into the other pair (6, against the limit of 8). ``make vt-share``
+counts the SLVT instances of both final netlists, the lane four times.
+Each has a ``-bad`` target that shows it failing.
+
 Not yet run
 -----------
 
