@@ -13,3 +13,4 @@ engine-route-1,ntt_engine,5_1_grt,-181.5,-72981.3,4.3,12519,,111926,,uncommitted
 engine-route-2,ntt_engine,5_1_grt,-49.6,-307.7,9.2,149,,112154,32444,uncommitted
 engine-route-3,ntt_engine,6_final,10.3,0.0,12.8,172,0,112483,36534,uncommitted
 engine-route-4,ntt_engine,6_final,12.8,0.0,12.6,171,0,112299,34560,09321e5
+engine-signoff-1,ntt_engine,signoff,7.4,0.0,12.4,,,112299,34560,09321e5
