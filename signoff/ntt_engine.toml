@@ -135,6 +135,13 @@ scheme = "qualified"
 from = ["u_mbist*flags_q*"]
 reason = "BIST fail flags, taken into MBSTAT only while the synchronized done is set, and held from done until the next start"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_lane"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan chains from a top segment on rp_clk into a lane chain on clk through a lockup latch; the lane's scan flops take scan_in only with scan_en high, in shift mode, where both clocks run at 10 ns"
+
 # power at the peak workload window
 [power]
 workload = "test=workload"
