@@ -63,3 +63,7 @@ Four faults stand open, each now a row in ``signoff/pending``.
 The IR figure covers one bump phase. The other fifteen offsets of the
 checkerboard's period are written by ``make engine-bump-sweep`` and were not
 analysed.
+
+After the run, the scan hop got a ``[[crossing]]`` entry with its reason, and
+a crossings-only rerun gave ``11 of 12 items passed``, the register port's
+reset path being the one left.
