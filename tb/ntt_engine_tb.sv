@@ -925,7 +925,7 @@ module ntt_engine_tb;
     rp_expect(ADDR_STATUS, 32'h08, 32'h1C);
   endtask
 
-  // column helpers
+  // column tasks
 
   task automatic queue_columns(int count);
     in_columns_left += count;
