@@ -4,8 +4,8 @@ Engine sign-off, first whole run
 The first whole run of the sign-off command on the routed engine (run
 engine-route-4, reproduced byte for byte by ``make`` from the final commit),
 in every mode at the slow, typical and fast corners, with the lanes taken
-from their routed views. The run was cut before its DRC finished, to land
-the work; every other check ran.
+from their routed views. Every check ran, and the run ended ``SIGNOFF FAIL``
+with 19 checks passed.
 
 ::
 
@@ -28,6 +28,9 @@ the work; every other check ran.
   OPEN  lvs          1 of 3 items passed
           fail gds/cells: 6 cells differ between the GDS and the database:
           u_lane0 (ntt_lane) is not at its place in the GDS, ...
+  OPEN  drc          2 of 51 items passed
+          fail rule/LIG.LISD.S.9A: 252328 of 'Min. vertical spacing between LIG
+          and GATE (not cut using GCUT) : 14nm' ...; stock blocks have none
   OPEN  equiv        5 of 6 items passed
           fail macros: 16 of 2328 macro inputs differ from the synthesised
           netlist: u_lane3/scan_in[0], ...
@@ -56,7 +59,8 @@ Four faults stand open, each now a row in ``signoff/pending``.
   acted. The reorder buffer had the same fault and now gates its enables
   with the reset; the lane needs the same, which moves its layout.
 - The GDS merge places three of the four mirrored lanes away from their
-  places in the database, so LVS could not trace the engine.
+  places in the database, so LVS could not trace the engine and DRC found
+  their front-end layers overlapping the spine's cells in 45 rules.
 - The stitched chains drive 16 lane ``scan_in`` pins that the RTL ties, and
   the configuration does not yet list them as inserted.
 
