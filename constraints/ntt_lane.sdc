@@ -70,3 +70,9 @@ set_input_delay {*}$clk_mean -max $outside $lane_inputs
 set_input_delay {*}$clk_mean -min 0 $lane_inputs
 set_output_delay {*}$clk_mean -max $outside $lane_outputs
 set_output_delay {*}$clk_mean -min 0 $lane_outputs
+
+# The reset also holds the banks' enables low, into the macro clock gates,
+# which are clocked about 190 ps ahead of the registers. The top drives it
+# from its reset synchronizer through buffers alone, so it takes 45% of the
+# period, which leaves those gates their setup.
+set_input_delay {*}$clk_mean -max [expr {0.45 * $clk_period}] [get_ports rst_n]

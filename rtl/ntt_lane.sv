@@ -262,6 +262,8 @@ module ntt_lane
   logic [7:0]   macro_addr_q [MACROS];
   logic [MACROS-1:0] macro_rd_q;
   logic [MACROS-1:0] macro_wr_q;
+  logic [MACROS-1:0] macro_rd;
+  logic [MACROS-1:0] macro_wr;
   logic [127:0] wdata_q [2];
   logic [127:0] macro_rdata [MACROS];
 
@@ -352,6 +354,11 @@ module ntt_lane
     end
   end
 
+  // The enable registers are cleared only at the first clock edge in reset,
+  // so the reset input holds the banks idle until then.
+  assign macro_rd = macro_rd_q & {MACROS{rst_n}};
+  assign macro_wr = macro_wr_q & {MACROS{rst_n}};
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (bist_en_q) begin
@@ -378,8 +385,8 @@ module ntt_lane
   ntt_sram u_s0a (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[S0A]),
-    .wr_en(macro_wr_q[S0A]),
+    .rd_en(macro_rd[S0A]),
+    .wr_en(macro_wr[S0A]),
     .addr(macro_addr_q[S0A]),
     .wdata(wdata_q[0]),
     .rdata(macro_rdata[S0A])
@@ -388,8 +395,8 @@ module ntt_lane
   ntt_sram u_s1a (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[S1A]),
-    .wr_en(macro_wr_q[S1A]),
+    .rd_en(macro_rd[S1A]),
+    .wr_en(macro_wr[S1A]),
     .addr(macro_addr_q[S1A]),
     .wdata(wdata_q[1]),
     .rdata(macro_rdata[S1A])
@@ -398,8 +405,8 @@ module ntt_lane
   ntt_sram u_s0b (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[S0B]),
-    .wr_en(macro_wr_q[S0B]),
+    .rd_en(macro_rd[S0B]),
+    .wr_en(macro_wr[S0B]),
     .addr(macro_addr_q[S0B]),
     .wdata(wdata_q[0]),
     .rdata(macro_rdata[S0B])
@@ -408,8 +415,8 @@ module ntt_lane
   ntt_sram u_s1b (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[S1B]),
-    .wr_en(macro_wr_q[S1B]),
+    .rd_en(macro_rd[S1B]),
+    .wr_en(macro_wr[S1B]),
     .addr(macro_addr_q[S1B]),
     .wdata(wdata_q[1]),
     .rdata(macro_rdata[S1B])
@@ -418,8 +425,8 @@ module ntt_lane
   ntt_sram u_t0 (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[T0]),
-    .wr_en(macro_wr_q[T0]),
+    .rd_en(macro_rd[T0]),
+    .wr_en(macro_wr[T0]),
     .addr(macro_addr_q[T0]),
     .wdata(wdata_q[0]),
     .rdata(macro_rdata[T0])
@@ -428,8 +435,8 @@ module ntt_lane
   ntt_sram u_t1 (
     .clk(clk),
     .test_enable(test_mode),
-    .rd_en(macro_rd_q[T1]),
-    .wr_en(macro_wr_q[T1]),
+    .rd_en(macro_rd[T1]),
+    .wr_en(macro_wr[T1]),
     .addr(macro_addr_q[T1]),
     .wdata(wdata_q[0]),
     .rdata(macro_rdata[T1])

@@ -24,15 +24,21 @@ sdc = ["constraints/ntt_lane.sdc"]
 vars = { NTT_MODE = "mbist" }
 
 # port budgets
-# Every port has a register in the lane and one in the top, and the top
-# takes 60% of the clk period, as the lane's constraints derive.
+# Every port but the reset has a register in the lane and one in the top,
+# and the top takes 60% of the clk period, as the lane's constraints derive.
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["rst_n", "lane_id*", "cmd_*", "ld_*", "tw_*", "xi_*", "bist_en", "bist_we", "bist_re", "bist_addr*", "bist_data", "bist_clear", "scan_in*"]
+name = ["lane_id*", "cmd_*", "ld_*", "tw_*", "xi_*", "bist_en", "bist_we", "bist_re", "bist_addr*", "bist_data", "bist_clear", "scan_in*"]
 input_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The reset comes from the top's synchronizer through buffers alone.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 45.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
