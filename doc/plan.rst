@@ -201,7 +201,8 @@ commands in the same cycle.
 Port             Dir   Width  Meaning
 ================ ===== ====== ===================================================
 ``clk``          in    1      lane branch of the core clock, gated in the top
-``rst_n``        in    1      synchronous reset, active low, registered in the top
+``rst_n``        in    1      synchronous reset, active low, registered in the top,
+                               which also holds the bank enables low
 ``lane_id``      in    2      lane number l, tied in the top
 ``cmd_valid``    in    1      start a round in this cycle
 ``cmd_round``    in    4      the round, 10 down to 0
@@ -493,8 +494,12 @@ Every flop on ``clk`` and ``rp_clk`` is on a scan chain, except the reset
 synchronizers. The TAP is not. ASAP7's scan flop has only QN, so a chain
 inverts at every flop and the patterns count the inversions. It also has no
 asynchronous reset, so no functional flop has one, and the synchronizers,
-whose flops do, are bypassed by a mux on ``test_mode`` so that the resets come
-straight from the ports in test. ``test_mode`` also holds every clock gate
+whose flops do, are bypassed on ``test_mode`` so that the resets come
+straight from the ports in test. The bypass is an AO21 cell in the
+synchronizer's wrapper (last stage OR ``test_mode`` AND the pin), which
+synthesis keeps, so that with ``test_mode`` low the raw reset reaches only
+the synchronizer's flops. Merged into the logic behind the reset, the mux had
+let the register port's raw reset reach its data registers. ``test_mode`` also holds every clock gate
 open. The macros are not on chains, and their read registers are masked in
 capture, since the BIST covers the macros.
 
@@ -748,7 +753,15 @@ port register to ``out_*``       output delay 470 ps on clk   440 ps for inserti
 ``tdo``                          8 ns on tck, falling edge    about 2 ns from the falling edge
 lane ports                       registers on both sides      a whole cycle, about 830 ps less the skew
                                                               between the top's and the lane's leaves
+lane ``rst_n``                   45% of the period outside    the top's synchronizer and buffers outside,
+                                                              the macro clock gates' enables inside
 ================================ ============================ ===============================================
+
+A lane's ``rst_n`` also holds its bank enables low until the enable
+registers have seen a clock edge in reset, so that no bank is accessed from
+their power-up state. That path ends at the macro clock gates, which are
+clocked about 190 ps ahead of the lane's registers, so it gets 45% of the
+period outside the lane, against 60% for the other lane ports.
 
 The port registers sit at the edge. The lanes' clock trees are built to a
 target insertion delay, which the top's tree balances at each lane's ``clk``

@@ -32,6 +32,15 @@ module ntt_rst #(
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stages_q[STAGES-1];
+  // Test bypass as a kit cell, so that synthesis can't merge it into the
+  // logic behind the reset. With test_mode held low the raw reset then
+  // reaches only the synchronizer. In test mode the last stage is low
+  // whenever rst_in_n is, so the OR gives the pin's level.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B(stages_q[STAGES-1]),
+    .Y(rst_out_n)
+  );
 
 endmodule
