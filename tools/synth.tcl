@@ -32,12 +32,18 @@ link_design
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# hand-placed clock gates stay, also those that are always open
+# hand-placed clock gates stay, also those that are always open, and so do
+# the reset wrappers' test bypass cells
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 puts "synth: [llength $gates] instantiated clock gates held"
+set bypasses [get_cells -hierarchical -quiet -filter "ref_name =~ AO21*"]
+if {[llength $bypasses] > 0} {
+  set_dont_touch $bypasses
+}
+puts "synth: [llength $bypasses] instantiated reset bypass cells held"
 
 synthesize -stages $out/stages
 

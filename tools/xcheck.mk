@@ -3,8 +3,10 @@
 XCHECK_TOOL ?= poppy
 XCHECK := $(BUILD)/xcheck
 
-# kit models: the clock gate's cell, the latch primitive it uses, the macro
+# kit models: the clock gate's cell, the latch primitive it uses, the reset
+# bypass cell, the macro
 XCHECK_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(KIT)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(KIT)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(KIT)/verilog/fakeram_256x128.v
 
