@@ -4,6 +4,7 @@
 #   -rd lyt_file=LYT -rd lef_files="LEF ..." -rd cell_gds="GDS ..." -rd empty_cells=REGEX
 #   [-rd block_gds="GDS ..."]
 
+import os
 import re
 import sys
 
@@ -14,17 +15,20 @@ design = globals()["design"]
 def_file = globals()["def_file"]
 gds_file = globals()["gds_file"]
 lyt_file = globals()["lyt_file"]
-lef_files = globals()["lef_files"].split()
+lef_files = [os.path.abspath(path) for path in globals()["lef_files"].split()]
 cell_gds = globals()["cell_gds"].split()
 block_gds = globals().get("block_gds", "").split()
 empty_cells = re.compile(globals().get("empty_cells", "^$"))
 
-# The technology file lists its LEF relative to the DEF's folder, and a DEF
-# read from elsewhere then loses its vias with only a warning, so the LEF
-# files are given in full.
+# The reader takes LEF paths from the DEF's folder and replaces a file that
+# it can't find by a dummy macro with only a warning, which placed mirrored
+# blocks off their places. The paths are therefore made absolute and checked.
 technology = pya.Technology()
 technology.load(lyt_file)
 options = technology.load_layout_options
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: missing LEF {' '.join(missing)}")
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = True
 
