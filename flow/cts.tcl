@@ -132,10 +132,10 @@ foreach iterm [$clock_net getITerms] {
 }
 estimate_parasitics -placement
 set delay_buffers {}
-for {set stage 1} {$stage <= 4} {incr stage} {
+for {set stage 1} {1} {incr stage} {
   set tap [least_macro_tap slow]
   puts [format "clock tree: macro tap %.1f ps at the slow corner with %d delay buffers" $tap [llength $delay_buffers]]
-  if {$tap >= $tap_target} {
+  if {$tap >= $tap_target || $stage > 4} {
     break
   }
   set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $root_pin] \
