@@ -23,6 +23,7 @@ detailed_route -check_only -output_drc $reports.drc.rpt
 puts "router markers after fill: [count_markers $reports.drc.rpt]"
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_final.spef
 check_constraints
 
 # The register port's and the TAP's clock pins sit on the north edge, and

@@ -28,6 +28,7 @@ if {$markers > 0} {
 }
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_final.spef
 check_constraints
 set slow_pins [write_clock_report $reports.clock.txt]
 if {$slow_pins > 0} {
