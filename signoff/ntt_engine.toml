@@ -85,10 +85,10 @@ lib = { slow = "build/lane/ntt_lane.slow.lib", typical = "build/lane/ntt_lane.ty
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are swapped in and stitched in the layout, so synthesis and the RTL have the scan ports unconnected"
+reason = "the chains are swapped in and stitched in the layout, so synthesis and the RTL have the scan ports unconnected and the lanes' scan inputs tied low; a lane reads scan_in only with scan_en high"
 
 [[allow]]
 what = "latch"
