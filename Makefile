@@ -93,25 +93,25 @@ $(LANE)/2_1_floorplan.odb: $(LANE)/2_1_floorplan.stamp
 	@echo "floorplan: ntt_lane"
 	@$(LANE_ENV) STAGE_NETLIST=$(LANE)/1_synth.v $(call layout,flow/lane_floorplan.tcl,$(LANE)/2_1_floorplan.log)
 
-$(LANE)/2_2_grid.stamp: $(LANE)/2_1_floorplan.odb flow/lane_grid.tcl $(FLOW_COMMON) FORCE
+$(LANE)/2_2_grid.stamp: $(LANE)/2_1_floorplan.odb $(LANE_SDC) flow/lane_grid.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(LANE)/2_2_grid.odb: $(LANE)/2_2_grid.stamp
 	@echo "power grid: ntt_lane"
 	@$(LANE_ENV) STAGE_DB=$(LANE)/2_1_floorplan.odb $(call layout,flow/lane_grid.tcl,$(LANE)/2_2_grid.log)
 
-$(LANE)/2_3_scan.stamp: $(LANE)/2_2_grid.odb flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(LANE)/2_3_scan.stamp: $(LANE)/2_2_grid.odb $(LANE_SDC) flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(LANE)/2_3_scan.odb: $(LANE)/2_3_scan.stamp
 	@echo "scan swap: ntt_lane"
 	@$(LANE_ENV) STAGE_DB=$(LANE)/2_2_grid.odb $(call layout,flow/scan_swap.tcl,$(LANE)/2_3_scan.log)
 
-$(LANE)/3_1_gplace.stamp: $(LANE)/2_3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(LANE)/3_1_gplace.stamp: $(LANE)/2_3_scan.odb $(LANE_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(LANE)/3_1_gplace.odb: $(LANE)/3_1_gplace.stamp
 	@echo "global placement and scan stitch: ntt_lane"
 	@$(LANE_ENV) STAGE_DB=$(LANE)/2_3_scan.odb $(call layout,flow/global_place.tcl,$(LANE)/3_1_gplace.log)
 
-$(LANE)/3_2_place.stamp: $(LANE)/3_1_gplace.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(LANE)/3_2_place.stamp: $(LANE)/3_1_gplace.odb $(LANE_SDC) flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(LANE)/3_2_place.odb: $(LANE)/3_2_place.stamp
 	@echo "repair and detailed placement: ntt_lane"
@@ -195,25 +195,25 @@ $(ENGINE)/2_1_floorplan.odb: $(ENGINE)/2_1_floorplan.stamp
 	@echo "floorplan: ntt_engine"
 	@$(ENGINE_ENV) STAGE_NETLIST=$(ENGINE)/1_synth.v $(call layout,flow/engine_floorplan.tcl,$(ENGINE)/2_1_floorplan.log)
 
-$(ENGINE)/2_2_grid.stamp: $(ENGINE)/2_1_floorplan.odb flow/engine_grid.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/2_2_grid.stamp: $(ENGINE)/2_1_floorplan.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/engine_grid.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(ENGINE)/2_2_grid.odb: $(ENGINE)/2_2_grid.stamp
 	@echo "power grid: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_1_floorplan.odb $(call layout,flow/engine_grid.tcl,$(ENGINE)/2_2_grid.log)
 
-$(ENGINE)/2_3_scan.stamp: $(ENGINE)/2_2_grid.odb flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/2_3_scan.stamp: $(ENGINE)/2_2_grid.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(ENGINE)/2_3_scan.odb: $(ENGINE)/2_3_scan.stamp
 	@echo "scan swap: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_2_grid.odb $(call layout,flow/scan_swap.tcl,$(ENGINE)/2_3_scan.log)
 
-$(ENGINE)/3_1_gplace.stamp: $(ENGINE)/2_3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/3_1_gplace.stamp: $(ENGINE)/2_3_scan.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(ENGINE)/3_1_gplace.odb: $(ENGINE)/3_1_gplace.stamp
 	@echo "global placement and scan stitch: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_3_scan.odb $(call layout,flow/global_place.tcl,$(ENGINE)/3_1_gplace.log)
 
-$(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(ENGINE)/3_2_place.odb: $(ENGINE)/3_2_place.stamp
 	@echo "repair and detailed placement: ntt_engine"
@@ -251,8 +251,10 @@ engine-place: $(ENGINE)/3_2_place.odb $(ENGINE)/3_2_place.png
 ci-flow: lane-gplace
 
 include flow/engine_route.mk
+include flow/flat_timing.mk
 include tools/xcheck.mk
 include tools/latency.mk
+include tools/netsim.mk
 include ci.mk
 
 # whole sign-off of each level, lane first, one run at a time, and the
