@@ -130,6 +130,15 @@ set_input_delay {*}$clk_mean -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_mean -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 
+# A lane takes scan_in only with scan_en high, which func and mbist hold low.
+# Its timing views carry no such condition, so the paths from the top's
+# lockup latches into the lanes are cut in those modes. The lane's
+# equivalence check, with scan_in free and scan_en held low, proves that no
+# lane register reads scan_in there.
+if {$ntt_mode ne "shift"} {
+    set_false_path -to [get_pins u_lane*/scan_in*]
+}
+
 # clock crossings
 # A crossing must settle within one core cycle, the shortest time in which a
 # synchronizer can pass its qualifier. Scan chains change clock only through
