@@ -136,7 +136,7 @@ set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 # equivalence check, with scan_in free and scan_en held low, proves that no
 # lane register reads scan_in there.
 if {$ntt_mode ne "shift"} {
-    set_false_path -to [get_pins u_lane*/scan_in*]
+    set_false_path -through [get_pins u_lane*/scan_in*]
 }
 
 # clock crossings
