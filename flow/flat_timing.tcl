@@ -1,0 +1,193 @@
+# Flat timing of the engine and its lanes, at one corner in one mode
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(NTT_MODE)
+set report $::env(FLAT_REPORT)
+
+# libraries and netlists
+foreach lib $::env(FLAT_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
+link_design ntt_engine
+
+set lanes {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "ntt_lane"} {
+    lappend lanes [get_full_name $cell]
+  }
+}
+set lanes [lsort $lanes]
+if {[llength $lanes] != 4} {
+  error "found [llength $lanes] instances of ntt_lane, not 4"
+}
+
+# parasitics
+read_spef $::env(FLAT_ENGINE_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+
+# A driver without parasitics would be timed as if its wire were free, so a
+# loaded one stops the session. Drivers without a load (unused adder
+# carries, spare tie cells) have none in the extraction and are passed over.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    lappend bare $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend bare $name
+  }
+}
+if {[llength $bare] > 0} {
+  error "[llength $bare] loaded drivers have no parasitics, among them [lrange $bare 0 4]"
+}
+
+# Port budgets count from the built tree's mean register arrival, which
+# here takes in the lanes' registers as well as the top's. Port paths are
+# therefore reported but judged only by the top's own sign-off, where the
+# budgets count from the top's registers alone.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# whole design
+set scene [lindex [sta::scenes] 0]
+set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+
+with_output_to_variable untimed {check_setup -verbose -unconstrained_endpoints}
+if {[string trim $untimed] eq ""} {
+  set unconstrained 0
+} elseif {![regexp {(\d+) unconstrained endpoints?} $untimed -> unconstrained]} {
+  error "can't read the count of unconstrained endpoints from: $untimed"
+}
+
+set sides {min}
+if {$corner eq "slow"} {
+  set sides {max min}
+}
+
+set file [open $report.rpt w]
+puts $file "Flat timing at the $corner corner in $mode mode"
+puts $file "engine parasitics $::env(FLAT_ENGINE_SPEF)"
+puts $file "lane parasitics $::env(FLAT_LANE_SPEF), for [join $lanes {, }]"
+foreach clock [get_clocks *] {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] == 4} {
+    puts $file "[get_full_name $clock] port budgets count from [get_full_name [lindex $words end]]"
+  }
+}
+puts $file [format "\nsetup %+.1f ps, tns %.1f ps, hold %+.1f ps, unconstrained endpoints %d" \
+  $setup $tns $hold $unconstrained]
+if {$unconstrained > 0} {
+  puts $file [string trim $untimed]
+}
+puts $file "\nworst paths of the design"
+close $file
+foreach side $sides {
+  report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack -format full_clock_expanded -fields {slew cap} -digits 1 >> $report.rpt
+}
+
+# registers by level, ports with the top
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set top_registers {}
+set lane_cells {}
+foreach cell [all_registers -cells] {
+  if {[regexp {^(u_lane[0-3])/} [get_full_name $cell] -> lane]} {
+    dict lappend lane_cells $lane $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+set top_cells [concat $inputs $outputs $top_registers]
+set all_lane_cells [concat {*}[dict values $lane_cells]]
+
+# path classes, each a name and one or more sets of path options
+set classes [list top-lane [list [list -from $top_cells -to $all_lane_cells]] \
+  lane-top [list [list -from $all_lane_cells -to $top_cells]] \
+  in-top [list [list -from $top_registers -to $top_registers]]]
+foreach lane $lanes {
+  set others [concat {*}[dict values [dict remove $lane_cells $lane]]]
+  lappend classes $lane-other [list [list -from [dict get $lane_cells $lane] -to $others]]
+}
+foreach lane $lanes {
+  set own [dict get $lane_cells $lane]
+  lappend classes in-$lane [list [list -from $own -to $own]]
+}
+lappend classes ports [list [list -from $inputs] [list -to $outputs]]
+
+# least of a list of slacks, where none stands for no path
+proc least {slacks} {
+  set known [lsearch -all -inline -not -exact $slacks none]
+  if {[llength $known] == 0} {
+    return none
+  }
+  return [tcl::mathfunc::min {*}$known]
+}
+
+proc slack_text {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  return [format %+.1f $slack]
+}
+
+# worst of each class, with its paths
+set figures {}
+foreach {name selections} $classes {
+  foreach side $sides {
+    set slacks {}
+    foreach options $selections {
+      foreach end [find_timing_paths {*}$options -path_delay $side -group_path_count 1 -sort_by_slack] {
+        lappend slacks [get_property $end slack]
+      }
+    }
+    set worst [least $slacks]
+    dict set figures $name $side $worst
+
+    set file [open $report.rpt a]
+    puts $file "\n$name [dict get {max setup min hold} $side], worst [slack_text $worst]"
+    close $file
+    foreach options $selections {
+      report_checks {*}$options -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+        -sort_by_slack -format full_clock_expanded -fields {slew cap} -digits 1 >> $report.rpt
+    }
+  }
+}
+
+# summary line, the four lanes taken together
+set line [format "%-4s %-5s setup %+.1f tns %.1f hold %+.1f unconstrained %d" \
+  $corner $mode $setup $tns $hold $unconstrained]
+set register_classes [concat top-lane lane-top in-top [lmap lane $lanes {string cat $lane -other}] \
+  [lmap lane $lanes {string cat in- $lane}]]
+set groups [list registers $register_classes top-lane top-lane lane-top lane-top in-top in-top \
+  lane-lane [lmap lane $lanes {string cat $lane -other}] in-lane [lmap lane $lanes {string cat in- $lane}] \
+  ports ports]
+foreach {label names} $groups {
+  set worsts [lmap side $sides {slack_text [least [lmap name $names {dict get $figures $name $side}]]}]
+  append line " $label [join $worsts /]"
+}
+append line [expr {$corner eq "slow" ? " (ps, setup/hold)" : " (ps, hold)"}]
+
+set file [open $report.txt w]
+puts $file $line
+close $file
+puts $line
