@@ -97,6 +97,13 @@ reason = "lockup latches where a chain changes clock or passes between a lane an
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap_rst.*"]
+modes = ["func", "mbist"]
+reason = "the TAP's own reset is released by a single stage on the falling edge of tck, so that the TAP follows TMS from the next rising edge as IEEE 1149.1 hosts expect; the stage has half a TCK period (10 ns) to settle, and the reset_tap and reset_all bench runs assert and release trst_n in mid-traffic"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "rp_rst_n", "trst_n"]
 modes = ["func", "mbist"]
