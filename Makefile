@@ -252,17 +252,39 @@ ci-flow: lane-gplace
 
 include flow/engine_route.mk
 include flow/flat_timing.mk
+include flow/power.mk
 include tools/xcheck.mk
 include tools/latency.mk
 include tools/netsim.mk
 include ci.mk
 
 # whole sign-off of each level, lane first, one run at a time, and the
-# project's own checks
+# project's own checks. Every step runs, and only SIGNOFF PASS at both levels
+# with every check passed ends with exit 0.
 SIGNOFF_CORES ?= 6
-signoff: all xcheck latency vt-share
-	signoff run signoff/ntt_lane.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/ntt_engine.toml -j $(SIGNOFF_CORES)
+OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+signoff: all
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for level in ntt_lane ntt_engine; do \
+	  echo "== sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  grep -v '^ *$$' $(BUILD)/signoff/$$level.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels signed off, every own check passed"
+
+# each own check on a broken input, which it must refuse
+checks-bad:
+	@failed=""; \
+	for check in $(OWN_CHECKS_BAD); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: failed:$$failed"; exit 1; fi
 
 # SLVT share of all instances, the lane counted four times
 vt-share: $(LANE)/6_final.v $(ENGINE)/6_final.v
@@ -274,5 +296,5 @@ vt-share-bad:
 	else echo "vt-share-bad: refused, as it must be"; fi
 
 FORCE:
-.PHONY: FORCE all signoff vt-share vt-share-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE all signoff checks-bad vt-share vt-share-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:

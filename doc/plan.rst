@@ -503,13 +503,14 @@ let the register port's raw reset reach its data registers. ``test_mode`` also h
 open. The macros are not on chains, and their read registers are masked in
 capture, since the BIST covers the macros.
 
-Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, about
-740 flops each. Top chain 4l + c is a top segment followed by chain c of lane
-l, with a lockup latch where the chain enters and leaves the lane and
-wherever it changes between ``clk`` and ``rp_clk``. With about 3,500 flops of
-its own the top adds about 220 to each chain, so a chain is about 960 flops
-long and a load takes about 9.6 us at 100 MHz (*estimate*, from the flop
-counts below). The chains are stitched after placement, in placement order,
+Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, of
+1,091 or 1,092 flops. Top chain 4l + c is a top segment followed by chain c
+of lane l, with a lockup latch where the chain enters the lane and wherever
+it changes between ``clk`` and ``rp_clk``. The chain ends at ``scan_out``
+right after the lane, so no latch is needed where it leaves. The top adds
+about 250 flops to each chain, so a chain is 1,339 to 1,342 stages long and a
+load takes about 13.4 us at 100 MHz (``make scan-shift`` on the final
+netlists). The chains are stitched after placement, in placement order,
 and ``scan_out`` is driven low in the RTL until then.
 
 Memory BIST

@@ -107,17 +107,47 @@ netlist of each level against its synthesized netlist and against the RTL.
 Targets that the sign-off command doesn't measure
 -------------------------------------------------
 
-``make latency`` simulates one lane through an in-lane round and reads the
-cycles from the first read of a stripe macro to the first write of the
-results into the other pair (6, against the limit of 8). ``make vt-share``
-counts the SLVT instances of both final netlists, the lane four times.
-Each has a ``-bad`` target that shows it failing.
+Each of these is a make target, and each has a ``-bad`` target that runs it
+on a broken input and passes only when the check refuses it.
 
-Not yet run
------------
+==================== =============================================================
+Target               What it checks
+==================== =============================================================
+``latency``          one lane through an in-lane round, cycles from the first
+                     read of a stripe macro to the first write of the results
+                     into the other pair (at most 8)
+``vt-share``         SLVT instances of both final netlists, the lane counted
+                     four times (at most 28%)
+``scan-shift``       a random pattern through every chain of the final netlists
+                     in shift mode, the lane alone (4 chains) and the engine with
+                     its lanes (16 chains). Each chain's delay and polarity must
+                     match the stitch listing's flops and lockup latches, with
+                     no unknown at ``scan_out``
+``bist-netlist``     the bench's ``bist`` and ``tap`` runs on the engine's final
+                     netlist with the four lanes' final netlists. The bad input
+                     is a macro model that can't hold an all-ones word, which
+                     the BIST must flag in every macro
+``flat-timing``      both final netlists and SPEF files in one session for each
+                     corner and mode. Register to register paths across the
+                     lane boundary and inside either level must meet setup at
+                     SS and hold at SS and FF
+``power``            standard-cell power in the workload's peak and idle windows
+``ir``               static IR drop at 1.25 times the peak window's power over
+                     the 16 bump offsets, at both levels
+==================== =============================================================
 
-A scan shift simulation through every chain of the final netlists, the
-BIST on the final netlist of the engine, flat timing across the two levels,
-the static IR drop of the engine at 1.25 times peak power over the bump
-offsets, and the idle power measurement are planned for the first full pass
-and have not been run.
+The netlist simulations use a copy of the kit's macro model that writes the
+word as given (the kit's model ORs it into the old word) and copies of the
+RVT cell models renamed for LVT and SLVT. They run without delays, with
+``clk`` and ``rp_clk`` in phase, so the lockup latches are not tested against
+clock skew there.
+
+In a flat session the constraints' mean clock arrival takes in the lanes'
+registers as well as the top's, so the port budgets count from another
+register than in the top's own sign-off. Port paths are therefore reported
+by ``flat-timing`` but judged only by the engine's sign-off. The paths from
+the top's lockup latches into the lanes' scan inputs are cut in func and
+mbist, because a lane takes ``scan_in`` only with ``scan_en`` high. The
+landing checks prove this: the lane's netlist with its chains stitched
+equals the RTL, which has no scan, with ``scan_en`` held low and ``scan_in``
+free.
