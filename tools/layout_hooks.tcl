@@ -7,8 +7,8 @@ proc sink_slew_options {slew_ps} {
 
 # setup and hold repair on extracted wires after detailed routing, with the
 # changed nets rerouted
-proc repair_after_route {hold_margin_ps rules bottom_layer top_layer} {
-  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin_ps \
+proc repair_after_route {hold_margin_ps rules bottom_layer top_layer {setup_margin_ps 0}} {
+  repair_routed_timing -rounds 2 -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
