@@ -190,6 +190,8 @@ module ntt_seq
   assign cmd_valid = cmd_valid_q;
   assign cmd_round = cmd_round_q;
   assign pair_low = pair_low_q;
-  assign lane_rst_n = lane_rst_q;
+  // The registered copy is cleared only by the first clock edge in reset, so
+  // the synchronized reset holds the lanes (and their banks) from its start.
+  assign lane_rst_n = lane_rst_q & {LANES{rst_n}};
 
 endmodule
