@@ -131,12 +131,13 @@ set_output_delay {*}$clk_mean -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 
 # A lane takes scan_in only with scan_en high, which func and mbist hold low.
-# Its timing views carry no such condition, so the paths from the top's
+# Its timing views carry no such condition, so the paths from the top's clk
 # lockup latches into the lanes are cut in those modes. The lane's
 # equivalence check, with scan_in free and scan_en held low, proves that no
-# lane register reads scan_in there.
+# lane register reads scan_in there. The latches on rp_clk keep the crossing
+# bound below.
 if {$ntt_mode ne "shift"} {
-    set_false_path -through [get_pins u_lane*/scan_in*]
+    set_false_path -from [get_clocks clk] -through [get_pins u_lane*/scan_in*]
 }
 
 # clock crossings
