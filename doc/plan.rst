@@ -442,9 +442,12 @@ one-sided reset can neither replay nor lose a transfer. Registers that the
 core uses live in the core domain. Control flops that start an action are
 reset, and the valid pipelines behind them are flushed with zeros, so a reset
 must last as long as the longest of them. Lanes get ``rst_n`` as a
-synchronous reset registered in the top and again at the lane's edge, and the
-lane branch gates are held open while ``rst_n`` is asserted and for
-``GATE_TAIL`` (8) edges after the core's release.
+synchronous reset registered in the top and again at the lane's edge. The
+top's register is ANDed with the synchronized reset, because after power-up
+it is cleared only by the first clock edge, and the lane gates its bank
+enables with its ``rst_n`` pin, so that no bank is accessed from the start
+of a reset. The lane branch gates are held open while ``rst_n`` is asserted
+and for ``GATE_TAIL`` (8) edges after the core's release.
 
 ============ ======== ===== ===============================================
 Reset        Clock    Edges Derivation
@@ -688,9 +691,12 @@ is about three times the drop we estimate for the stock M5 and M6 density.
 Macros draw 3 mW each in cycles where they are accessed.
 
 A script writes the bump map from the outline and an offset of the grid. It
-is a hand-off view, and for the analysis it gives each bump as a source point
-on every strap of the bump's net inside a 16 um square at the site, because
-one point a bump roughly doubles the drop that a real bump shows.
+is a hand-off view, and for the analysis it gives each bump as source points
+every 1.6 um along every strap of the bump's net inside a 16 um square at the
+site, since the pad lands on those straps over their whole overlap. A single
+point on each strap read 3.19% at peak where points along the overlap read
+2.49%, with M7 to M9 at a 10.8 um pitch (run engine-signoff-2). M7 to M9 now
+run at 5.4 um.
 
 The engine is analysed with the VDD bump at offsets of 0, 25, 50 and 75 um in
 x and y from the south-west corner, 16 analyses, each reading both nets. A
@@ -762,7 +768,9 @@ A lane's ``rst_n`` also holds its bank enables low until the enable
 registers have seen a clock edge in reset, so that no bank is accessed from
 their power-up state. That path ends at the macro clock gates, which are
 clocked about 190 ps ahead of the lane's registers, so it gets 45% of the
-period outside the lane, against 60% for the other lane ports.
+period outside the lane, against 60% for the other lane ports. Outside, it
+is the top's reset register and synchronizer through an AND gate and
+buffers.
 
 The port registers sit at the edge. The lanes' clock trees are built to a
 target insertion delay, which the top's tree balances at each lane's ``clk``

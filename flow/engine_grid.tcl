@@ -18,9 +18,14 @@ add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M8 and M9 run at the lanes' own M6 pitch, since each lane draws about
+# 47 mA at peak through them. At 10.8 um the top's drop at peak was 2.5%
+# against its 1.8%. M7 stays at 10.8 um: at 5.4 um a clock wire of the
+# output interface's branch took 200 ps at global route and its outputs
+# missed by 136 ps.
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}

@@ -8,6 +8,9 @@ import sys
 
 PITCH = 50.0
 SQUARE = 16.0
+# A bump's pad lands on the straps under it over their whole overlap, so the
+# overlap gets a source every 1.6 um, the size of the analysis' source box.
+STEP = 1.6
 NETS = ("VDD", "VSS")
 
 
@@ -73,19 +76,27 @@ def sites(die, offset_x, offset_y):
     return result
 
 
+def along(centre, low, high):
+    """Source points every STEP um over the part of a strap under the square."""
+    start = max(centre - SQUARE / 2 + STEP / 2, low)
+    end = min(centre + SQUARE / 2 - STEP / 2, high)
+    count = int((end - start) // STEP) + 1
+    return [start + index * STEP for index in range(count)]
+
+
 def sources_under(strap_list, x, y):
-    """A point on each strap whose centre line crosses the bump's square."""
+    """Points along each strap whose centre line crosses the bump's square."""
     half = SQUARE / 2
     points = []
     for _, x1, y1, x2, y2 in strap_list:
         if x1 == x2:
             low, high = sorted((y1, y2))
             if abs(x1 - x) <= half and low <= y + half and high >= y - half:
-                points.append((x1, min(max(y, low), high)))
+                points.extend((x1, position) for position in along(y, low, high))
         elif y1 == y2:
             low, high = sorted((x1, x2))
             if abs(y1 - y) <= half and low <= x + half and high >= x - half:
-                points.append((min(max(x, low), high), y1))
+                points.extend((position, y1) for position in along(x, low, high))
     return points
 
 
