@@ -264,7 +264,7 @@ include ci.mk
 SIGNOFF_CORES ?= 6
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
-signoff: all
+signoff: all engine-bump-sweep
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

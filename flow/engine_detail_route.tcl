@@ -10,10 +10,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Hold is repaired again on the extracted wires, which the lane showed to
-# be about 10 ps worse at the fast corner than the global routes.
+# be about 10 ps worse at the fast corner than the global routes. Setup gets
+# a 10 ps margin there too, because sign-off read the top about 5 ps worse
+# than this extraction, and the output interface's ready fanout ended at
+# +0.6 ps without it.
 extract_parasitics -for_timing -ext_model_file $rules
 write_stage_reports 5_2_route_first
-repair_after_route 8 $rules M2 M7
+repair_after_route 8 $rules M2 M7 10
 
 detailed_route -check_only -output_drc $reports.drc.rpt
 set markers [count_markers $reports.drc.rpt]
