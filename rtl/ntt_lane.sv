@@ -598,9 +598,11 @@ module ntt_lane
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // A new round must wait until the last write of the one before.
+  // A new round must wait until the last write of the one before. The check
+  // waits for the reset input as well, since reset_n_q itself is random
+  // until the first clock edge.
   always_ff @(posedge clk) begin
-    if (reset_n_q && cmd_valid_q) begin
+    if (rst_n && reset_n_q && cmd_valid_q) begin
       assert (!active_q && !(cross_q ? |valid_q : |valid_q[WRITE_STAGE:0]))
         else $error("ntt_lane: round command while a round is in flight");
     end
