@@ -167,8 +167,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # resets
 # Every reset asserts asynchronously and is released through a synchronizer
 # in each clock it clears, so its paths to registers are bounded like a
-# crossing. Its paths on to rp_ack, in_ready and out_valid only hold them low
-# during a reset that lasts several cycles, and are left untimed.
+# crossing, by one clk period. In shift the synchronizers are bypassed and
+# the tester holds the resets while it shifts, so the bound is the 10 ns
+# shift period there. Their paths on to rp_ack, in_ready and out_valid only
+# hold them low during a reset that lasts several cycles, and are left
+# untimed.
 set reset_pins [get_ports {rst_n rp_rst_n trst_n}]
-set_max_delay -ignore_clock_latency $crossing_bound -from $reset_pins -to [all_registers]
+set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
