@@ -35,9 +35,17 @@ add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 supply pins take the M7 straps
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ntt_lane \
-  -orient {R0 MY MX R180} -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+# A lane's grid replaces the engine's M7 over it, at 5.4 um, so that each
+# lane M6 strap is fed every 5.4 um. The offsets keep the straps in line
+# with the engine's over the spine, from the west and east lanes' edges.
+set lane_pitch_offset {u_lane0 2.0 u_lane2 2.0 u_lane1 1.736 u_lane3 1.736}
+foreach {side lanes} {west {u_lane0 u_lane2} east {u_lane1 u_lane3}} {
+  define_pdn_grid -name lanes_$side -voltage_domains CORE -macro -instances $lanes -halo {0 0 0 0}
+  add_pdn_stripe -grid lanes_$side -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
+    -offset [dict get $lane_pitch_offset [lindex $lanes 0]]
+  add_pdn_connect -grid lanes_$side -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid lanes_$side -layers {M7 M8}
+}
 
 # reorder-buffer banks, from the spine's M5 straps
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
