@@ -50,8 +50,9 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_gds.stamp
 	  > $(ENGINE)/6_final.gds.log 2>&1 || { tail -20 $(ENGINE)/6_final.gds.log; exit 1; }
 
 # Bump map and IR sources. BUMP_OFFSET is the VDD bump's place in um from
-# the south-west corner, for the analyses over the checkerboard's period.
-BUMP_OFFSET ?= 25 25
+# the south-west corner. The committed map is the worst of the 16 offsets
+# that make ir analyses, for the top's VDD (run own-checks-1).
+BUMP_OFFSET ?= 75 25
 ENGINE_BUMPS := $(ENGINE)/ntt_engine.bumps.csv $(ENGINE)/ntt_engine.bumps.toml
 $(ENGINE)/bumps.stamp: $(ENGINE)/6_final.def scripts/bump_map.py FORCE
 	$(call stamp,$(BUMP_OFFSET))
