@@ -695,15 +695,16 @@ is a hand-off view, and for the analysis it gives each bump as source points
 every 1.6 um along every strap of the bump's net inside a 16 um square at the
 site, since the pad lands on those straps over their whole overlap. A single
 point on each strap read 3.19% at peak where points along the overlap read
-2.49%, with M7 to M9 at a 10.8 um pitch (run engine-signoff-2). M7 to M9 now
-run at 5.4 um.
+2.49%, with M7 to M9 at a 10.8 um pitch (run engine-signoff-2). M8 and M9
+now run at 5.4 um over the whole engine, and M7 at 5.4 um over the lanes and
+10.8 um over the spine, where a denser M7 slowed the output interface.
 
 The engine is analysed with the VDD bump at offsets of 0, 25, 50 and 75 um in
 x and y from the south-west corner, 16 analyses, each reading both nets. A
 50 um shift swaps VDD and VSS, so this covers the whole 100 um period of
-either net. The worst offset is then refined at 12.5 um steps around it. M8
-and M9 are sized so that the worst offset meets 1.8%, and the sign-off IR
-check is run at that offset. This settles S3 of the design review.
+either net. M8 and M9 are sized so that the worst offset meets 1.8%, and
+the sign-off IR check is run at that offset. Offsets between the 25 um
+steps are not analysed. This settles S3 of the design review.
 
 The BIST accesses all 32 macros every cycle, 96 mW by the 3 mW rule
 (*estimate*), more than the peak workload's 66 mW. The spine's eight macros
