@@ -76,20 +76,25 @@ scan-shift-engine: netsim-models
 	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v tests/scan_shift_tb.sv,$(NETSIM_RUNS)/scan_engine/files.f)
 	$(call netsim_run,scan-shift engine,$(NETSIM_RUNS)/scan_engine,scan_shift_tb,+define+SCAN_ENGINE +chains=$(NETSIM_RUNS)/scan_engine/chains.txt,$(SCAN_LINES),SCAN PASS)
 
-# The same on a copy of the lane's netlist in which one flop (the 100th in
-# the file) takes its own output as scan input and its successor takes the
-# flop's scan input instead. That chain loses a flop, which both levels must
-# refuse. The flop's QN is three lines above its SI, in the writer's pin order.
+# The same on a copy of the lane's netlist in which one flop (the first from
+# the 100th in the file whose output is the next flop's scan input) takes its
+# own output as scan input, and its successor takes the flop's scan input
+# instead. That chain loses a flop, which both levels must refuse. The flop's
+# QN is three lines above its SI, in the writer's pin order.
 scan-shift-bad:
 	@$(call netsim_inputs,$(NETSIM_LANE)/6_final.v $(NETSIM_LANE)/scan_chains.txt)
 	@mkdir -p $(NETSIM)/bad/lane
 	@cp $(NETSIM_LANE)/scan_chains.txt $(NETSIM)/bad/lane/scan_chains.txt
 	@netlist=$(NETSIM_LANE)/6_final.v; \
-	  set -- $$(grep -n '\.SI(' $$netlist | sed -n '100s/^\([0-9]*\):.*\.SI(\([^)]*\)).*/\1 \2/p'); \
-	  output=$$(sed -n "$$(($$1 - 3))s/^ *\.QN(\([^)]*\)).*/\1/p" $$netlist); \
-	  next=$$(grep -n "\.SI($$output)" $$netlist | cut -d: -f1); \
+	  grep -n '\.SI(' $$netlist | sed 's/^\([0-9]*\):.*\.SI(\([^)]*\)).*/\1 \2/' > $(NETSIM)/bad/lane/si.txt; \
+	  for index in $$(seq 100 400); do \
+	    set -- $$(sed -n "$${index}p" $(NETSIM)/bad/lane/si.txt); \
+	    output=$$(sed -n "$$(($$1 - 3))s/^ *\.QN(\([^)]*\)).*/\1/p" $$netlist); \
+	    next=$$(grep -n "\.SI($$output)" $$netlist | cut -d: -f1); \
+	    if [ -n "$$output" ] && [ -n "$$next" ]; then break; fi; \
+	  done; \
 	  echo "scan-shift-bad: line $$1 takes $$output, line $$next takes $$2"; \
-	  sed -e "$$1s/\.SI($$2)/.SI($$output)/" -e "$${next:-0}s/\.SI($$output)/.SI($$2)/" $$netlist \
+	  sed -e "$$1s/\.SI($$2)/.SI($$output)/" -e "$${next:-1}s/\.SI($$output)/.SI($$2)/" $$netlist \
 	    > $(NETSIM)/bad/lane/6_final.v
 	@test $$(diff $(NETSIM_LANE)/6_final.v $(NETSIM)/bad/lane/6_final.v | grep -c '^>') -eq 2 \
 	  || { echo "scan-shift-bad: the edit did not apply"; exit 1; }
