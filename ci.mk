@@ -4,10 +4,10 @@ CI := $(BUILD)/ci
 CI_THREADS ?= 4
 SIGNOFF ?= signoff
 
-# The engine's mutants are drawn over the lanes' RTL as well, so the lane's
-# own run stops at the bench. Coverage joins at RTL freeze.
+# The engine's mutants and coverage take in the lanes' RTL as well, so the
+# lane's own run stops at the bench. Coverage runs since the RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_ENGINE_FUNCTION_CHECKS ?= $(CI_FUNCTION_CHECKS),mutants
+CI_ENGINE_FUNCTION_CHECKS ?= $(CI_FUNCTION_CHECKS),coverage,mutants
 
 # The flow runs into a build folder of its own, so a landing check never
 # rebuilds the stages that layout work holds in build/lane and build/engine.
