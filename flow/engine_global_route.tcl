@@ -24,9 +24,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The scan enable tree came out just over the slew limit at sign-off, so
-# repair keeps 10% off it.
-repair_design -slew_margin 10
+# Sign-off read the scan enable tree at up to 363 ps against the 320 ps
+# limit at SS, where the flow saw no pin over it, so repair keeps 25% off
+# the limit.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
