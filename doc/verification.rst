@@ -59,7 +59,10 @@ Assertions in the RTL fail on two accesses to one macro in a cycle (the SRAM
 wrapper and the reorder buffer), a lane or reorder-buffer access with its
 branch clock stopped, lane commands that overlap, and round-0 results of
 the lanes out of step. They fail only on a known false value, so the
-unknown state before the first reset doesn't trip them.
+unknown state before the first reset doesn't trip them. The gate-level runs
+start from random and all-ones states as well, so the banks' enables are
+held by the reset from its start, and the lane's command check waits for
+its reset input.
 
 ``make xcheck`` runs a short four-state simulation in which no control
 output (``in_ready``, ``out_valid``, ``rp_ack``, ``rp_err``, ``tdo``) may be
@@ -69,10 +72,10 @@ copy of the RTL whose input port register leaves reset unknown.
 Coverage and mutants
 --------------------
 
-Line and branch coverage passes the sign-off bar at both levels (runs
-``engine_mut`` and ``lane_full`` of the sign-off command). The mutant check
-caught 28 of 30 mutants drawn over all modules and 15 of 20 in control
-logic. The seven survivors change nothing that a legal test can see at the
+Line and branch coverage passes the sign-off bar at both levels, 99.2% of
+lines and 97.2% of branches at the engine (run engine-signoff-4), and the
+landing checks run it since the RTL freeze. The mutant check caught 28 of
+30 mutants drawn over all modules and 15 of 20 in control logic. The seven survivors change nothing that a legal test can see at the
 ports:
 
 =================================== ===============================================
