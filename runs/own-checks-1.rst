@@ -13,24 +13,24 @@ results within a few ps and a few hundredths of a percent.
 Results
 -------
 
-================ ================================================ ==========
-Check            Result                                           Verdict
-================ ================================================ ==========
-xcheck           no control output unknown after the resets       pass
-latency          6 cycles from stripe read to write               pass
-vt-share         0 SLVT among 136,362 instances (lane 26,431 x 4, pass
-                 engine 30,638)
-scan-shift       lane chains 1,091 and 1,092 flops; engine chains pass
-                 1,339 to 1,342 stages, each with its polarity
-bist-netlist     BIST busy 2,561 core cycles, all flags clear, and pass
-                 the TAP run, on the netlists of both levels
-flat-timing      registers +62.8 / +29.1 ps at SS, +10.0 ps hold  pass
-                 at FF; ports -64.5 ps setup at SS (reported)
-power            idle 1.064 mW against 88.209 mW at peak, 1.21%   pass
-ir               sum of the levels at most 1.89% (VDD, VDD bump   fail
-                 at 75, 25 um); top at most 1.08%; lane 0.81% VDD
-                 against its 0.75% share
-================ ================================================ ==========
+============== ==================================================== =======
+Check          Result                                               Verdict
+============== ==================================================== =======
+xcheck         no control output unknown after the resets           pass
+latency        6 cycles from stripe read to write                   pass
+vt-share       0 SLVT among 136,362 instances (lane 26,431 x 4,     pass
+               engine 30,638)
+scan-shift     lane chains 1,091 and 1,092 flops, engine chains     pass
+               1,339 to 1,342 stages, each with its polarity
+bist-netlist   BIST busy 2,561 core cycles with every flag clear,   pass
+               and the TAP run, on the netlists of both levels
+flat-timing    registers +62.8 / +29.1 ps at SS, +10.0 ps hold at   pass
+               FF, ports -64.5 ps setup at SS (reported)
+power          idle 1.064 mW against 88.209 mW at peak, 1.21%       pass
+ir             sum of the levels at most 1.89% (VDD, VDD bump at    fail
+               75, 25 um), top at most 1.08%, lane 0.81% VDD
+               against its 0.75% share
+============== ==================================================== =======
 
 The flat session's port paths miss because the constraints' mean clock
 arrival then takes in the lanes' registers, which are clocked earlier than

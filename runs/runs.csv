@@ -14,3 +14,12 @@ engine-route-2,ntt_engine,5_1_grt,-49.6,-307.7,9.2,149,,112154,32444,uncommitted
 engine-route-3,ntt_engine,6_final,10.3,0.0,12.8,172,0,112483,36534,uncommitted
 engine-route-4,ntt_engine,6_final,12.8,0.0,12.6,171,0,112299,34560,09321e5
 engine-signoff-1,ntt_engine,signoff,7.4,0.0,12.4,,,112299,34560,09321e5
+lane-route-4,ntt_lane,6_final,62.8,0.0,10.0,0,0,12643,26431,ca3aa6a
+lane-signoff-3,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,cfe8a6e
+engine-signoff-2,ntt_engine,signoff,,,,,,,,6b088ca
+engine-signoff-3,ntt_engine,signoff,-73.1,-1472.0,,,,,,6e31c37
+lane-signoff-4,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,823aa35
+engine-signoff-4,ntt_engine,signoff,11.4,0.0,12.3,,0,112009,31458,823aa35
+own-checks-1,both,own checks,62.8,,10.0,,,,136362,e93ef6e
+engine-route-5,ntt_engine,6_final,11.6,0.0,12.8,0,0,111948,30638,e93ef6e
+engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e
