@@ -94,9 +94,11 @@ def main():
             inner = lane_worst[net][0]
             total = pct(drop) + pct(inner)
             verdict = "pass"
-            if pct(drop) > top_limit or pct(inner) > lane_limit or total > args.total_pct:
+            reasons = [name for name, over in (("top", pct(drop) > top_limit), ("lane", pct(inner) > lane_limit),
+                                               ("sum", total > args.total_pct)) if over]
+            if reasons:
                 verdict = "FAIL"
-                failed.append(f"{offset} {net}")
+                failed.append(f"{offset} {net} ({'+'.join(reasons)})")
             lines.append(f"{offset:8}{net:5}{sources:>7}{drop * 1e3:>9.2f}{pct(drop):>8.2f}{inner * 1e3:>9.2f}"
                          f"{pct(inner):>8.2f}{total:>8.2f}  {verdict:8}{instance} ({x:.1f}, {y:.1f})")
     lines += ["", "Bumps counts the source points on the M9 straps under the net's bumps. Each lane draws its",
@@ -108,7 +110,10 @@ def main():
     for (label, net), (drop, sources, instance, x, y) in sorted(lane.items()):
         lines.append(f"{label:8}{net:5}{sources:>7}{drop * 1e3:>9.2f}{pct(drop):>8.2f}  {instance} ({x:.1f}, {y:.1f})")
     worst = max(pct(top[key][0]) + pct(lane_worst[key[1]][0]) for key in top)
-    lines += ["", f"worst sum {worst:.2f}%, limit {args.total_pct:g}%: " +
+    worst_top = max(pct(top[key][0]) for key in top)
+    worst_lane = max(pct(lane_worst[net][0]) for net in NETS)
+    lines += ["", f"worst top {worst_top:.2f}% (limit {top_limit:g}%), worst lane {worst_lane:.2f}% "
+              f"(limit {lane_limit:g}%), worst sum {worst:.2f}% (limit {args.total_pct:g}%): " +
               (f"FAIL at {', '.join(failed)}" if failed else "pass")]
     with open(args.out, "w") as report:
         report.write("\n".join(lines) + "\n")
