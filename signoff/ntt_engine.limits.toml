@@ -144,3 +144,8 @@ driver = "BUFx2_ASAP7_75t_R"
 [[goal]]
 figure = "bench_column_cycles"
 max = 4400
+
+# outline at RTL freeze: four lanes, two 12 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 134500
