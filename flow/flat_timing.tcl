@@ -53,13 +53,55 @@ if {[llength $bare] > 0} {
   error "[llength $bare] loaded drivers have no parasitics, among them [lrange $bare 0 4]"
 }
 
-# Port budgets count from the built tree's mean register arrival, which
-# here takes in the lanes' registers as well as the top's. Port paths are
-# therefore reported but judged only by the top's own sign-off, where the
-# budgets count from the top's registers alone.
+# port reference, from the top's own registers
+proc top_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set name [get_full_name [get_clocks $clock]]
+  set head "($name ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[lindex [split [get_full_name $cell] /] 0] in $::lanes || [get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {get_property $out is_clock}]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals $pin [expr {($early + $late) / 2}]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no register of the top has an arrival of $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lmap {pin time} $arrivals {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label nearest
+  dict set ::references $name [list $label $mean [dict size $arrivals]]
+  return [list -clock $name -reference_pin $nearest]
+}
+
+# The constraints count port budgets from at_mean_arrival, whose mean would
+# here take in the lanes' registers too. The engine's own layout and
+# sign-off see each lane as a timing view and count from the top's
+# registers alone, so the helper's proc is replaced by top_reference as
+# soon as the constraints source it.
+proc use_top_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} {top_reference $clock}
+  }
+}
+set references {}
 set ::clock_tree_built 1
+trace add execution source leave use_top_reference
 read_sdc $::env(FLAT_SDC)
+trace remove execution source leave use_top_reference
 set_propagated_clock [all_clocks]
+if {[dict size $references] == 0} {
+  error "the constraints set no port budget from the top's registers"
+}
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -71,11 +113,35 @@ set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
 set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
 set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
 
+# unconstrained endpoints
 with_output_to_variable untimed {check_setup -verbose -unconstrained_endpoints}
+set untimed_pins [lmap line [lrange [split [string trim $untimed] \n] 1 end] {string trim $line}]
 if {[string trim $untimed] eq ""} {
   set unconstrained 0
-} elseif {![regexp {(\d+) unconstrained endpoints?} $untimed -> unconstrained]} {
-  error "can't read the count of unconstrained endpoints from: $untimed"
+} elseif {![regexp {(\d+) unconstrained endpoints?} $untimed -> unconstrained]
+    || $unconstrained != [llength $untimed_pins]} {
+  error "can't read the unconstrained endpoints from: $untimed"
+}
+
+# The constraints cut clk from the lanes' scan inputs in func and mbist.
+# Each scan input feeds only the scan data pin of its chain's first
+# register, so where a clk lockup latch drives it that pin has no timed
+# path left. In the engine's own runs the cut ends at the scan input of the
+# lane's timing view, which is left untimed in the same way.
+set cut_heads {}
+foreach name $::env(FLAT_CUT_SCAN_INPUTS) {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set ends [expr {$pin eq "" ? {} : [get_fanout -from $pin -endpoints_only -flat]}]
+  if {[llength $ends] != 1} {
+    error "$name should feed exactly one register, not [llength $ends]"
+  }
+  dict set cut_heads [get_full_name [lindex $ends 0]] $name
+}
+set cut_untimed 0
+foreach pin $untimed_pins {
+  if {[dict exists $cut_heads $pin]} {
+    incr cut_untimed
+  }
 }
 
 set sides {min}
@@ -87,16 +153,24 @@ set file [open $report.rpt w]
 puts $file "Flat timing at the $corner corner in $mode mode"
 puts $file "engine parasitics $::env(FLAT_ENGINE_SPEF)"
 puts $file "lane parasitics $::env(FLAT_LANE_SPEF), for [join $lanes {, }]"
-foreach clock [get_clocks *] {
-  set words [at_mean_arrival $clock]
-  if {[llength $words] == 4} {
-    puts $file "[get_full_name $clock] port budgets count from [get_full_name [lindex $words end]]"
+dict for {clock reference} $references {
+  lassign $reference pin mean count
+  puts $file [format "%s port budgets count from %s, nearest the mean arrival of %.1f ps over the top's %d registers" \
+    $clock $pin $mean $count]
+}
+puts $file [format "\nsetup %+.1f ps, tns %.1f ps, hold %+.1f ps, unconstrained endpoints %d, %d of them behind a cut scan input" \
+  $setup $tns $hold $unconstrained $cut_untimed]
+foreach pin $untimed_pins {
+  if {[dict exists $cut_heads $pin]} {
+    puts $file "  $pin, behind [dict get $cut_heads $pin]"
+  } else {
+    puts $file "  $pin"
   }
 }
-puts $file [format "\nsetup %+.1f ps, tns %.1f ps, hold %+.1f ps, unconstrained endpoints %d" \
-  $setup $tns $hold $unconstrained]
-if {$unconstrained > 0} {
-  puts $file [string trim $untimed]
+dict for {pin name} $cut_heads {
+  if {$pin ni $untimed_pins} {
+    puts $file "  $pin, behind $name, is timed"
+  }
 }
 puts $file "\nworst paths of the design"
 close $file
@@ -105,7 +179,7 @@ foreach side $sides {
     -sort_by_slack -format full_clock_expanded -fields {slew cap} -digits 1 >> $report.rpt
 }
 
-# registers by level, ports with the top
+# registers by level, and the ports
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set top_registers {}
@@ -117,12 +191,11 @@ foreach cell [all_registers -cells] {
     lappend top_registers $cell
   }
 }
-set top_cells [concat $inputs $outputs $top_registers]
 set all_lane_cells [concat {*}[dict values $lane_cells]]
 
 # path classes, each a name and one or more sets of path options
-set classes [list top-lane [list [list -from $top_cells -to $all_lane_cells]] \
-  lane-top [list [list -from $all_lane_cells -to $top_cells]] \
+set classes [list top-lane [list [list -from $top_registers -to $all_lane_cells]] \
+  lane-top [list [list -from $all_lane_cells -to $top_registers]] \
   in-top [list [list -from $top_registers -to $top_registers]]]
 foreach lane $lanes {
   set others [concat {*}[dict values [dict remove $lane_cells $lane]]]
@@ -174,8 +247,8 @@ foreach {name selections} $classes {
 }
 
 # summary line, the four lanes taken together
-set line [format "%-4s %-5s setup %+.1f tns %.1f hold %+.1f unconstrained %d" \
-  $corner $mode $setup $tns $hold $unconstrained]
+set line [format "%-4s %-5s setup %+.1f tns %.1f hold %+.1f unconstrained %d cut-scan %d" \
+  $corner $mode $setup $tns $hold $unconstrained $cut_untimed]
 set register_classes [concat top-lane lane-top in-top [lmap lane $lanes {string cat $lane -other}] \
   [lmap lane $lanes {string cat in- $lane}]]
 set groups [list registers $register_classes top-lane top-lane lane-top lane-top in-top in-top \
