@@ -5,11 +5,18 @@ proc sink_slew_options {slew_ps} {
   return [list -max_sink_slew $slew_ps]
 }
 
+# hold repair to a margin, with no padding of ends that already meet it
+proc repair_hold {hold_margin_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps -hold_missed_only
+}
+
 # setup and hold repair on extracted wires after detailed routing, with the
-# changed nets rerouted
-proc repair_after_route {hold_margin_ps rules bottom_layer top_layer {setup_margin_ps 0}} {
+# changed nets rerouted; with pad_hold 0, ends that meet the hold margin get
+# no padding
+proc repair_after_route {hold_margin_ps rules bottom_layer top_layer {setup_margin_ps 0} {pad_hold 1}} {
+  set hold_args [expr {$pad_hold ? {} : {-hold_missed_only}}]
   repair_routed_timing -rounds 2 -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args [list -ext_model_file $rules] -hold_args $hold_args \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
