@@ -207,11 +207,12 @@ $(ENGINE)/2_3_scan.odb: $(ENGINE)/2_3_scan.stamp
 	@echo "scan swap: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_2_grid.odb $(call layout,flow/scan_swap.tcl,$(ENGINE)/2_3_scan.log)
 
-$(ENGINE)/3_1_gplace.stamp: $(ENGINE)/2_3_scan.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/3_1_gplace.stamp: $(ENGINE)/2_3_scan.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/global_place.tcl flow/engine_port_registers.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(ENGINE)/3_1_gplace.odb: $(ENGINE)/3_1_gplace.stamp
 	@echo "global placement and scan stitch: ntt_engine"
-	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_3_scan.odb $(call layout,flow/global_place.tcl,$(ENGINE)/3_1_gplace.log)
+	@$(ENGINE_ENV) PORT_REGISTERS_TCL=flow/engine_port_registers.tcl STAGE_DB=$(ENGINE)/2_3_scan.odb \
+	  $(call layout,flow/global_place.tcl,$(ENGINE)/3_1_gplace.log)
 
 $(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))

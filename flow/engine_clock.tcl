@@ -111,6 +111,10 @@ proc write_engine_clock_report {path {slew_limit 60.0}} {
       lappend lines [format "%-8s registers with derates, earliest %.1f ps, latest %.1f ps, spread %.1f ps" \
         $scene $earliest $latest [expr {$latest - $earliest}]]
     }
+    set split [clock_arrival clk_lane_root/A $scene]
+    if {$split ne ""} {
+      lappend lines [format "%-8s trunk common to lanes, banks and registers %.1f ps" $scene [lindex $split 1]]
+    }
     dict for {pin values} [dict get $figures lanes] {
       lassign $values late offset
       lappend lines [format "%-8s lane %-12s pin %.1f ps, lane registers %+.1f ps from the top's mean" \
@@ -124,11 +128,17 @@ proc write_engine_clock_report {path {slew_limit 60.0}} {
   }
 
   lassign [clock_slews typical $slew_limit] count worst worst_pin over
+  set typical_over [llength $over]
   foreach item $over {
     lappend lines [format "typical  clock pin %s slew %.1f ps" {*}$item]
   }
   lappend lines [format "typical  clock pins %d, worst slew %.1f ps at %s, %d over %.0f ps" \
     $count $worst $worst_pin [llength $over] $slew_limit]
+  foreach scene {slow fast} {
+    lassign [clock_slews $scene $slew_limit] count worst worst_pin over
+    lappend lines [format "%-8s clock pins %d, worst slew %.1f ps at %s, %d over %.0f ps" \
+      $scene $count $worst $worst_pin [llength $over] $slew_limit]
+  }
   lassign [clock_tree_pins clk] cells sinks
   lappend lines "tree cells of clk [llength $cells]"
 
@@ -136,5 +146,5 @@ proc write_engine_clock_report {path {slew_limit 60.0}} {
   puts $file [join $lines \n]
   close $file
   puts [join $lines \n]
-  return [llength $over]
+  return $typical_over
 }

@@ -120,17 +120,83 @@ clock_tree_synthesis \
   {*}[sink_slew_options 70]
 estimate_parasitics -placement
 
+# A clock wire from a pin or a buffer through repeaters at the given
+# points, and then one every 45 um to the load.
+proc clock_route {from_net points to_iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  lassign [lindex $points end] x1 y1
+  lassign [[$to_iterm getInst] getLocation] x2 y2
+  set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / 45000.0)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    lappend points [list [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]]
+  }
+  set net $from_net
+  set index 0
+  foreach point $points {
+    incr index
+    set repeater [odb::dbInst_create $block $master ${name}_$index]
+    set next [odb::dbNet_create $block ${name}_net_$index]
+    $next setSigType CLOCK
+    odb::dbITerm_connect [$repeater findITerm A] $net
+    odb::dbITerm_connect [$repeater findITerm Y] $next
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    set net $next
+  }
+  odb::dbITerm_connect $to_iterm $net
+  return $index
+}
+
+# split point
+# The register tree's own trunk runs from the west pin to the spine's
+# centre. The lane and bank branches leave it where it first fans out, so
+# that the trunk is common to every check across the lane boundary and
+# between the banks and the top's registers, and the timer's pessimism
+# removal gives its derated part back.
+set clock_net [[$block findBTerm clk] getNet]
+set split_net $clock_net
+while {1} {
+  set loads [lmap iterm [$split_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set next [[[lindex $loads 0] getInst] findITerm Y]
+  set split_net [$next getNet]
+}
+set split_buffer [net_driver $split_net]
+if {$split_buffer eq ""} {
+  error "clock tree: the register tree does not fan out behind a buffer"
+}
+set register_loads [lmap iterm [$split_net getITerms] {expr {[$iterm isInputSignal] ? [pin_name [$iterm getInst] [[$iterm getMTerm] getName]] : [continue]}}]
+lassign [$split_buffer getLocation] split_x split_y
+puts [format "clock tree: trunk splits at %s (%.1f, %.1f) um into %d branches" \
+  [$split_buffer getName] [expr {$split_x / 1000.0}] [expr {$split_y / 1000.0}] [llength $register_loads]]
+
 # bank branch
-# The reorder buffer's gate moves to the middle of the bank gates, which
-# lie along the spine's north edge up to 130 um to either side, and their
-# own tree starts from a buffer beside it.
+# Each bank gate moves beside its macro's clock pin, since the placer puts
+# the west banks' gates by their enables in the middle of the spine, up to
+# 170 um from the macro. The reorder buffer's gate moves to the middle of
+# the bank gates, and their own tree starts from a buffer beside it.
 set sum_x 0
 set sum_y 0
 foreach gate $bank_gates {
-  lassign [$gate getLocation] x y
+  set macro_clock ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_clock $iterm
+    }
+  }
+  if {$macro_clock eq ""} {
+    error "bank gate [$gate getName] clocks no macro"
+  }
+  lassign [$macro_clock getAvgXY] found x y
+  $gate setLocation $x $y
   incr sum_x $x
   incr sum_y $y
 }
+detailed_placement
 $rob_gate setLocation [expr {$sum_x / 8}] [expr {$sum_y / 8}]
 set bank_root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_bank_root]
 set bank_net [odb::dbNet_create $block clk_bank]
@@ -142,6 +208,9 @@ foreach gate $bank_gates {
 }
 $bank_root setLocation {*}[$rob_gate getLocation]
 $bank_root setPlacementStatus PLACED
+set rob_clock [$rob_gate findITerm CLK]
+$rob_clock disconnect
+odb::dbITerm_connect $rob_clock $split_net
 global_connect
 detailed_placement
 clock_tree_synthesis -clk_nets clk_bank \
@@ -150,61 +219,9 @@ clock_tree_synthesis -clk_nets clk_bank \
   {*}[sink_slew_options 70] \
   -no_insertion_delay
 
-# reorder-buffer gate
-# With only 36 registers behind it, the reorder buffer's gate would get the
-# latest tap of all. It takes the clock straight from the port instead,
-# through a repeater every 45 um.
-proc least_bank_tap {scene} {
-  set tap 1e9
-  dict for {pin values} [dict get [engine_clock_figures $scene] banks] {
-    set tap [expr {min($tap, [lindex $values 1])}]
-  }
-  return $tap
-}
-
-proc clock_wire {from_net from_location to_iterm name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  lassign $from_location x1 y1
-  lassign [[$to_iterm getInst] getLocation] x2 y2
-  set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / 45000.0))}]
-  set net $from_net
-  set repeaters {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index - 1) / $count}]
-    set repeater [odb::dbInst_create $block $master ${name}_$index]
-    set next [odb::dbNet_create $block ${name}_net_$index]
-    $next setSigType CLOCK
-    odb::dbITerm_connect [$repeater findITerm A] $net
-    odb::dbITerm_connect [$repeater findITerm Y] $next
-    $repeater setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]
-    $repeater setPlacementStatus PLACED
-    lappend repeaters $repeater
-    set net $next
-  }
-  odb::dbITerm_connect $to_iterm $net
-  return $repeaters
-}
-
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
-set root_pin ""
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root_pin [pin_name [$iterm getInst] [[$iterm getMTerm] getName]]
-  }
-}
-set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set rob_clock [$rob_gate findITerm CLK]
-$rob_clock disconnect
-set repeaters [clock_wire $clock_net [list [$port_box xMin] [$port_box yMin]] $rob_clock clk_rob_repeater]
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
 # lane branch
-# Each lane gate moves beside its lane's clock pin, and the port feeds them
-# through repeaters to the middle of the spine and a small tree.
+# Each lane gate moves beside its lane's clock pin, and a small tree from a
+# buffer among them takes the clock from the split.
 set sum_x 0
 set sum_y 0
 foreach gate $lane_gates {
@@ -217,13 +234,13 @@ detailed_placement
 set lane_root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_lane_root]
 set lane_net [odb::dbNet_create $block clk_lanes]
 $lane_net setSigType CLOCK
+odb::dbITerm_connect [$lane_root findITerm A] $split_net
 odb::dbITerm_connect [$lane_root findITerm Y] $lane_net
 foreach gate $lane_gates {
   odb::dbITerm_connect [$gate findITerm CLK] $lane_net
 }
 $lane_root setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
 $lane_root setPlacementStatus PLACED
-set lane_repeaters [clock_wire $clock_net [list [$port_box xMin] [$port_box yMin]] [$lane_root findITerm A] clk_lane_repeater]
 global_connect
 detailed_placement
 clock_tree_synthesis -clk_nets clk_lanes \
@@ -233,11 +250,11 @@ clock_tree_synthesis -clk_nets clk_lanes \
   -no_insertion_delay
 estimate_parasitics -placement
 
-# root delay
-# Buffers ahead of the register tree's root delay the top's registers until
-# the banks lie 50 ps ahead of their mean at the fast corner, against the
-# 45 ps that macro hold needs, and no lane's registers lie more than 12 ps
-# behind it at the slow corner.
+# register delay
+# The lanes' registers sit about 270 ps behind their clock pins, so the
+# top's registers are early. Buffers after the split, on the register
+# branches alone, delay them until no lane lies more than 12 ps behind the
+# top's mean at the slow corner.
 proc latest_lane {scene} {
   set offset -1e9
   dict for {pin values} [dict get [engine_clock_figures $scene] lanes] {
@@ -246,28 +263,33 @@ proc latest_lane {scene} {
   return $offset
 }
 
-set tap_target 50.0
+proc least_bank_tap {scene} {
+  set tap 1e9
+  dict for {pin values} [dict get [engine_clock_figures $scene] banks] {
+    set tap [expr {min($tap, [lindex $values 1])}]
+  }
+  return $tap
+}
+
 set lane_band 12.0
-set delay_buffers {}
-for {set stage 1} {$stage <= 12} {incr stage} {
-  set tap [least_bank_tap fast]
+set register_delays 0
+for {set stage 1} {$stage <= 16} {incr stage} {
   set lane_offset [latest_lane slow]
-  puts [format "clock tree: %d delay buffers at the root, least bank tap %.1f ps at the fast corner, latest lane %+.1f ps at the slow corner" \
-    [llength $delay_buffers] $tap $lane_offset]
-  if {$tap >= $tap_target && $lane_offset <= $lane_band} {
+  puts [format "clock tree: %d register delay buffers, latest lane %+.1f ps at the slow corner" \
+    $register_delays $lane_offset]
+  if {$lane_offset <= $lane_band} {
     break
   }
-  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $root_pin] \
-    -buffer_name clk_root_delay -net_name clk_root_delay]
-  lappend delay_buffers $delay_buffer
-  set root_pin "[get_full_name $delay_buffer]/A"
+  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_loads] \
+    -buffer_name clk_register_delay -net_name clk_register_delay]
+  set register_loads [list "[get_full_name $delay_buffer]/A"]
+  incr register_delays
   detailed_placement
   estimate_parasitics -placement
 }
 
 # Delay buffers ahead of a lane's gate bring a lane that is now early to
 # within 12 ps of the top's mean.
-set lane_band 12.0
 foreach gate $lane_gates {
   set lane_pin [dict get $lane_pins $gate]
   for {set stage 1} {$stage <= 8} {incr stage} {
@@ -286,8 +308,8 @@ foreach gate $lane_gates {
   }
 }
 
-# The reorder buffer's registers are then early, and delay buffers ahead of
-# their subtree take them back to the top's mean.
+# The reorder buffer's own registers are then early, and delay buffers
+# ahead of their subtree take them back to the top's mean.
 set load_pins {}
 foreach iterm [[[$rob_gate findITerm GCLK] getNet] getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $bank_root} {
@@ -312,6 +334,24 @@ for {set stage 1} {$stage <= 16} {incr stage} {
 if {$rob_mean < $top_mean - 10.0} {
   error [format "clock tree: reorder-buffer registers still %.1f ps ahead" [expr {$top_mean - $rob_mean}]]
 }
+# bank tap
+# Macro hold needs the banks 45 ps ahead of the top's registers at the fast
+# corner. Any more costs hold buffers on the read data into the output
+# interface, so buffers of about 13 ps ahead of the bank tree take the
+# least tap back to between 49 and 62 ps.
+set tap_high 62.0
+for {set stage 1} {$stage <= 12} {incr stage} {
+  set tap [least_bank_tap fast]
+  puts [format "clock tree: least bank tap %.1f ps at the fast corner" $tap]
+  if {$tap <= $tap_high} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [pin_name $bank_root A]] \
+    -buffer_name clk_bank_delay -net_name clk_bank_delay
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 foreach scene {slow fast} {
   set tap [least_bank_tap $scene]
   puts [format "clock tree: least bank tap %.1f ps at the %s corner" $tap $scene]
@@ -321,29 +361,57 @@ if {$tap < 45.0} {
 }
 
 # port wires
-# The register port's and the TAP's trees start at the spine, 140 um from
-# their pins on the north edge, so that wire gets repeaters too. The channel
-# between lanes 0 and 1 has no rows, so the first repeater lands in the
-# spine and the wire down the channel stays unbuffered.
+# The register port's and the TAP's trees start in the spine, 140 um from
+# their pins on the north edge. Their wires take a repeater in each band of
+# channel rows and one at the channel's mouth, and the core clock's wire
+# one at its pin, then all take one every 45 um.
+set bands {}
+foreach row [$block getRows] {
+  if {[regexp {^channel_(north|middle)_} [$row getName] -> band]} {
+    set box [$row getBBox]
+    dict lappend bands $band [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {[dict size $bands] != 2} {
+  error "clock tree: the channel has no bands of repeater rows"
+}
+set channel_points {}
+foreach band {north middle} {
+  set xs {}
+  set ys {}
+  foreach {x y} [dict get $bands $band] {
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $ys] / 2}]
+  lappend channel_points [list [lindex $xs 0] [lindex [lsort -integer $ys] $middle]]
+}
+set lane0_box [[$block findInst u_lane0] getBBox]
+lappend channel_points [list [lindex $channel_points 0 0] [expr {[$lane0_box yMin] - 2 * [$block getDbUnitsPerMicron]}]]
+
 foreach port {clk rp_clk tck} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
   set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] != 1} {
-    continue
+    error "clock tree: $port has [llength $loads] loads, where its tree's root was due"
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [$box xMin] [$box yMin]]
+  if {$port eq "clk"} {
+    set points [list [list [$box xMin] [$box yMin]]]
+  } else {
+    set points $channel_points
+  }
   set root_input [lindex $loads 0]
   $root_input disconnect
-  set repeaters [clock_wire $port_net $location $root_input clk_port_${port}]
-  puts "clock tree: $port reaches its root through [llength $repeaters] repeaters"
+  set count [clock_route $port_net $points $root_input clk_port_${port}]
+  puts "clock tree: $port reaches its root through $count repeaters"
 }
 global_connect
 detailed_placement
 
-set_dont_touch [get_cells {clk_bank_root clk_lane_* clk_rob_* clk_root_delay* clk_port_*}]
-set_dont_touch [get_nets {clk_bank clk_lane* clk_rob_* clk_root_delay* clk_port_*}]
+set_dont_touch [get_cells -quiet {clk_bank_root clk_bank_delay* clk_lane_* clk_rob_delay* clk_register_delay* clk_port_*}]
+set_dont_touch [get_nets -quiet {clk_bank clk_bank_delay* clk_lane* clk_rob_delay* clk_register_delay* clk_port_*}]
 
 # constraints again, with port budgets at the tree's mean arrival
 set ::clock_tree_built 1
@@ -357,7 +425,13 @@ repair_design
 repair_timing -setup -setup_margin 10
 report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
   > $::env(RESULTS_DIR)/4_1_cts.hold_before.txt
-repair_timing -hold -hold_margin 10
+# Hold repair may use the kit's two slowest delay cells. HB4xp67 gives
+# about 35 ps at the fast corner in the area of a BUFx4, against 15 ps for a
+# BUFx2, and the other repairs keep to buffers.
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_hold 10
+set_dont_use $delay_cells
 detailed_placement
 improve_placement
 check_placement

@@ -16,7 +16,10 @@ detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routin
 # +0.6 ps without it.
 extract_parasitics -for_timing -ext_model_file $rules
 write_stage_reports 5_2_route_first
-repair_after_route 8 $rules M2 M7 10
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_after_route 8 $rules M2 M7 10 0
+set_dont_use $delay_cells
 
 detailed_route -check_only -output_drc $reports.drc.rpt
 set markers [count_markers $reports.drc.rpt]

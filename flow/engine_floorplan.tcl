@@ -144,10 +144,50 @@ foreach span $bank_channels {
 check_macros
 
 # rows and taps
-# Rows in the 12 um channels between lanes are too short for taps and are
-# dropped, so the channels carry wires alone.
+# The tap command drops the rows of the 12 um channels between lanes, which
+# are too short for its taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.5 -halo_width_y 1.0 -row_min_width 14.0
+
+# repeater rows in the north channel
+# The register port, TAP and scan pins enter the channel between lanes 0
+# and 1, 136 um from the spine. Two bands of rows, at the pins and halfway
+# down, take the first repeaters of rp_clk and tck, so that no clock wire
+# runs more than 70 um unbuffered. Soft blockages keep the placer's own
+# cells out of them.
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set lane0_box [[dict get $lanes 0] getBBox]
+set lane1_box [[dict get $lanes 1] getBBox]
+set band_x0 [expr {int(ceil(([$lane0_box xMax] + $dbu) / double($site_dbu))) * $site_dbu}]
+set band_x1 [expr {int(floor(([$lane1_box xMin] - $dbu) / double($site_dbu))) * $site_dbu}]
+set band_sites [expr {($band_x1 - $band_x0) / $site_dbu}]
+set band_rows 16
+set die_top [expr {round($die_h * $dbu)}]
+set channel_bottom [$lane0_box yMin]
+set north_band [expr {$die_top / $row_dbu - $band_rows - 1}]
+set middle_band [expr {(($channel_bottom + $die_top) / 2) / $row_dbu - $band_rows / 2}]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_dbu [$tap_master getWidth]
+set band_area 0.0
+foreach {name first} [list north $north_band middle $middle_band] {
+  for {set row $first} {$row < $first + $band_rows} {incr row} {
+    set y [expr {$row * $row_dbu}]
+    set orient [expr {$row % 2 == 0 ? "R0" : "MX"}]
+    odb::dbRow_create $block channel_${name}_$row $site $band_x0 $y $orient HORIZONTAL $band_sites $site_dbu
+    foreach {side x} [list west $band_x0 east [expr {$band_x1 - $tap_dbu}]] {
+      set tap [odb::dbInst_create $block $tap_master channel_tap_${name}_${row}_$side]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $band_x0 [expr {$first * $row_dbu}] \
+    $band_x1 [expr {($first + $band_rows) * $row_dbu}]]
+  $blockage setSoft
+  set band_area [expr {$band_area + [um [expr {$band_x1 - $band_x0}]] * $band_rows * [um $row_dbu]}]
+}
 
 source flow/engine_pins.tcl
 
@@ -156,6 +196,7 @@ lappend lines [format "die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_
 lappend lines [format "lane %.3f x %.3f um, ports from x %.3f to %.3f" $lane_w $lane_h $pin_min $pin_max]
 lappend lines [format "top cells %.1f um2 at scan size, spine needs %.1f um for them" $cell_area $spine_for_cells]
 lappend lines [format "crossbar from x %.3f to %.3f um, spine ends %.1f and %.1f um" $crossbar_west $crossbar_east $west_end $east_end]
+lappend lines [format "channel repeater rows %d of %.3f um in two bands, %.1f um2" [expr {2 * $band_rows}] [um [expr {$band_x1 - $band_x0}]] $band_area]
 set report [open $::env(RESULTS_DIR)/2_1_floorplan.txt w]
 puts $report [join $lines \n]
 close $report

@@ -38,7 +38,10 @@ report_worst_slack -min
 # the limit.
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_hold 10
+set_dont_use $delay_cells
 detailed_placement
 check_placement
 

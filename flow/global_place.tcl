@@ -9,9 +9,20 @@ if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
 }
 
+# A level may fix some registers beside their pins first.
+if {[info exists ::env(PORT_REGISTERS_TCL)]} {
+  source $::env(PORT_REGISTERS_TCL)
+}
+
 global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $density
+
+if {[info exists ::port_registers]} {
+  foreach inst $::port_registers {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 global_connect
 check_supplies
