@@ -13,7 +13,7 @@ THREADS ?= 8
 BUILD := build
 
 # every result, from committed files
-all: lane-final lane-views engine-final engine-bumps
+all: lane-final lane-views engine-final engine-bumps engine-bump-handoff
 
 include tools/flow.mk
 

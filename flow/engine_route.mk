@@ -1,6 +1,6 @@
 # Engine clock tree, routing, final database, GDS and bump map
 #
-#   make engine-cts engine-grt engine-route engine-final engine-bumps engine-bump-sweep
+#   make engine-cts engine-grt engine-route engine-final engine-bumps engine-bump-handoff engine-bump-sweep
 
 # timed at the slow, fast and typical corners, each with the lane's own view
 ENGINE_CORNER_ENV = $(ENGINE_ENV) \
@@ -72,10 +72,21 @@ engine-bump-sweep: $(ENGINE)/6_final.def scripts/bump_map.py
 	    --csv $(ENGINE)/bumps/bumps_$${x}_$${y}.csv --toml $(ENGINE)/bumps/bumps_$${x}_$${y}.toml || exit 1; \
 	done; done
 
+# The hand-off view of the committed map: every site with the M8 and M9 straps
+# that it lands on, the rule for any other phase, and a picture.
+ENGINE_BUMP_HANDOFF := $(ENGINE)/ntt_engine.bump_map.csv $(ENGINE)/ntt_engine.bump_map.png
+$(ENGINE)/bump_handoff.stamp: $(ENGINE)/6_final.def scripts/bump_map.py scripts/layout_picture.py FORCE
+	$(call stamp,$(BUMP_OFFSET))
+$(ENGINE_BUMP_HANDOFF) &: $(ENGINE)/bump_handoff.stamp
+	@echo "bump hand-off: ntt_engine"
+	python3 scripts/bump_map.py --def $(ENGINE)/6_final.def --offset $(BUMP_OFFSET) --handoff-layers M8 M9 \
+	  --handoff $(ENGINE)/ntt_engine.bump_map.csv --picture $(ENGINE)/ntt_engine.bump_map.png
+
 engine-cts: $(ENGINE)/4_1_cts.odb $(ENGINE)/4_1_cts.png
 engine-grt: $(ENGINE)/5_1_grt.odb
 engine-route: $(ENGINE)/5_2_route.odb
 engine-final: $(ENGINE_FINAL) $(ENGINE)/6_final.gds $(ENGINE)/6_final.png
 engine-bumps: $(ENGINE_BUMPS)
+engine-bump-handoff: $(ENGINE_BUMP_HANDOFF)
 
-.PHONY: engine-cts engine-grt engine-route engine-final engine-bumps engine-bump-sweep
+.PHONY: engine-cts engine-grt engine-route engine-final engine-bumps engine-bump-handoff engine-bump-sweep

@@ -72,6 +72,7 @@ proc worst_pin {path supply} {
 set output [open $results w]
 puts $output "label\tnet\tsources\tdrop_v\tinstance\tx_um\ty_um"
 set loaded ""
+set worst [dict create]
 set jobs [open $::env(IR_JOBS)]
 while {[gets $jobs line] >= 0} {
   lassign [split $line \t] label net sources powers count
@@ -88,7 +89,17 @@ while {[gets $jobs line] >= 0} {
   }
   puts $output [join [list $label $net $count [format %.6f $drop] $inst $x $y] \t]
   flush $output
-  file delete $voltages
+
+  # Keep each net's worst voltage file for the drop maps. The drops are
+  # compared as written, so that the first of equal results is kept.
+  set kept [file rootname $results].worst.$net.csv
+  set written [format %.6f $drop]
+  if {![dict exists $worst $net] || $written > [dict get $worst $net]} {
+    dict set worst $net $written
+    file rename -force $voltages $kept
+  } else {
+    file delete $voltages
+  }
 }
 close $jobs
 close $output

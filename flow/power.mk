@@ -1,6 +1,6 @@
 # Standard-cell power in the workload's peak and idle windows, and the static IR drop at 1.25 times peak
 #
-#   make power ir power-bad ir-bad
+#   make power ir power-bad ir-bad ir-maps ir-tables power-tables
 
 include tools/power_sim.mk
 
@@ -130,4 +130,32 @@ ir-bad: $(POWER)/power.peak.instances.json
 	  echo "ir-bad: one source a net passed"; exit 1; \
 	else echo "ir-bad: one source a net was refused, as it must be"; fi
 
-.PHONY: power power-bad ir ir-bad
+# Drop maps of each level, from the voltage files that make ir keeps of each
+# rail's worst analysis
+IR_MAPS := $(IR_RUN)/ntt_engine_ir.png $(IR_RUN)/ntt_lane_ir.png
+IR_MAP_SCRIPTS := scripts/ir_maps.py scripts/layout_picture.py
+$(IR_RUN)/ntt_engine_ir.png: $(IR_RUN)/top.results.tsv $(POWER_ENGINE)/6_final.def $(POWER_LANE)/ntt_lane.lef $(IR_MAP_SCRIPTS)
+	python3 scripts/ir_maps.py --results $< --def $(POWER_ENGINE)/6_final.def --lef $(MACRO_LEFS) $(POWER_LANE)/ntt_lane.lef \
+	  --label ntt_lane --bumps $(POWER_BUMPS) --volts $(POWER_VOLTS) --bin 2 --out $@ \
+	  --title "ntt_engine at each rail's worst bump offset, static IR drop at $(IR_SCALE) times peak"
+$(IR_RUN)/ntt_lane_ir.png: $(IR_RUN)/lane.results.tsv $(POWER_LANE)/6_final.def $(IR_MAP_SCRIPTS)
+	python3 scripts/ir_maps.py --results $< --def $(POWER_LANE)/6_final.def --lef $(MACRO_LEFS) \
+	  --volts $(POWER_VOLTS) --bin 1 --out $@ \
+	  --title "ntt_lane, each rail's worst lane in its own coordinates, static IR drop at $(IR_SCALE) times peak"
+ir-maps: $(IR_MAPS)
+
+# Tables of the IR and power reports, titled with the run that they come
+# from (make ir-tables power-tables REPORT_RUN=NAME)
+REPORT_RUN ?=
+ir-tables: $(IR_RUN)/top.results.tsv $(IR_RUN)/lane.results.tsv
+	@test -n "$(REPORT_RUN)" || { echo "ir-tables: name the run, as in REPORT_RUN=NAME"; exit 1; }
+	python3 scripts/ir_tables.py --ir $(IR_RUN) --cells $(POWER)/power.cells.tsv \
+	  --top-limits signoff/ntt_engine.limits.toml --lane-limits signoff/ntt_lane.limits.toml --scale $(IR_SCALE) \
+	  --total-pct $(IR_TOTAL_PCT) --volts $(POWER_VOLTS) --run $(REPORT_RUN) --out $(POWER_RUN)/ir.rst
+
+power-tables: $(POWER_OUTPUTS)
+	@test -n "$(REPORT_RUN)" || { echo "power-tables: name the run, as in REPORT_RUN=NAME"; exit 1; }
+	python3 scripts/power_tables.py --power $(POWER_RUN)/power --activity $(POWER_RUN)/ --windows $(POWER_WINDOWS_FILE) \
+	  --macro-mw $(MACRO_MW) --limit-pct $(POWER_IDLE_PCT) --run $(REPORT_RUN) --out $(POWER_RUN)/power.rst
+
+.PHONY: power power-bad ir ir-bad ir-maps ir-tables power-tables
