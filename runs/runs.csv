@@ -23,3 +23,5 @@ engine-signoff-4,ntt_engine,signoff,11.4,0.0,12.3,,0,112009,31458,823aa35
 own-checks-1,both,own checks,62.8,,10.0,,,,136362,e93ef6e
 engine-route-5,ntt_engine,6_final,11.6,0.0,12.8,0,0,111948,30638,e93ef6e
 engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e
+lane-route-5,ntt_lane,6_final,48.4,0.0,9.9,90,0,12649,26315,fc0b339
+lane-signoff-5,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26315,fc0b339

@@ -22,15 +22,15 @@ ntt_lane,bench_idle_from_ns,94619.3
 ntt_lane,bench_idle_to_ns,97925.8
 ntt_lane,bench_peak_from_ns,86119
 ntt_lane,bench_peak_to_ns,87078.1
-ntt_lane,cell_area_um2,4113.16
+ntt_lane,cell_area_um2,4119.04
 ntt_lane,core_area_um2,23499.6
 ntt_lane,die_area_um2,24173.2
 ntt_lane,excepted_endpoints,0
 ntt_lane,exceptions,1
-ntt_lane,hold_slack_ns,0.00961
+ntt_lane,hold_slack_ns,0.00952
 ntt_lane,period_ns,0.9375
-ntt_lane,power_mw,32.8042
-ntt_lane,setup_slack_ns,0.079456
+ntt_lane,power_mw,32.923
+ntt_lane,setup_slack_ns,0.064153
 ntt_lane,synth_cells,23091
 ntt_lane,timed_endpoints,29529
-ntt_lane,wire_length_um,305671
+ntt_lane,wire_length_um,308955
