@@ -21,14 +21,11 @@ flat_corner = $(word 1,$(subst _, ,$(1)))
 flat_mode = $(word 2,$(subst _, ,$(1)))
 flat_libs = $(if $(filter slow,$(call flat_corner,$(1))),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_SLOW_LIBS)
 
-# The lanes' scan inputs that a clk lockup latch drives. In func and mbist
-# the constraints cut them, which leaves the first register of each chain
-# behind them untimed, and no other endpoint may be. The other five are
-# driven from rp_clk and stay bounded as a crossing.
-FLAT_CUT_SCAN_INPUTS ?= u_lane0/scan_in[0] u_lane0/scan_in[1] u_lane0/scan_in[2] u_lane0/scan_in[3] \
-  u_lane1/scan_in[1] u_lane1/scan_in[2] u_lane1/scan_in[3] \
-  u_lane3/scan_in[0] u_lane3/scan_in[1] u_lane3/scan_in[2] u_lane3/scan_in[3]
-flat_cut = $(if $(filter shift,$(call flat_mode,$(1))),,$(FLAT_CUT_SCAN_INPUTS))
+# In func and mbist the constraints cut clk from the lanes' scan inputs,
+# which leaves the first register behind each one that a clk lockup latch
+# drives untimed, and no other endpoint may be. The session finds those
+# inputs from the latches.
+flat_cut = $(if $(filter shift,$(call flat_mode,$(1))),,clk)
 
 # The final netlists are targets of the layout, and as prerequisites they
 # would start its stages. The stamp therefore reads the inputs as they stand.
@@ -44,7 +41,7 @@ $(FLAT_SESSIONS:%=$(FLAT)/%.txt): $(FLAT)/%.txt: $(FLAT)/%.stamp
 	@FLAT_CORNER=$(call flat_corner,$*) NTT_MODE=$(call flat_mode,$*) FLAT_LIB_FILES="$(call flat_libs,$*)" \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE)/6_final.v FLAT_LANE_NETLIST=$(FLAT_LANE)/6_final.v \
 	  FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	  FLAT_CUT_SCAN_INPUTS='$(call flat_cut,$*)' \
+	  FLAT_CUT_CLOCK='$(call flat_cut,$*)' \
 	  FLAT_REPORT=$(FLAT)/$* $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
 
 # Register to register paths, across the lane boundary, between lanes and
@@ -52,7 +49,7 @@ $(FLAT_SESSIONS:%=$(FLAT)/%.txt): $(FLAT)/%.txt: $(FLAT)/%.stamp
 # setup at the slow corner and hold at both. The unconstrained endpoints
 # must be exactly those behind the cut scan inputs. A line that does not
 # read as corner, mode and figures fails like a miss.
-flat_judge = awk -v corner=$(call flat_corner,$(1)) -v mode=$(call flat_mode,$(1)) -v cut=$(words $(call flat_cut,$(1))) ' \
+flat_judge = awk -v corner=$(call flat_corner,$(1)) -v mode=$(call flat_mode,$(1)) ' \
   function number(text) { return text ~ /^[-+]?[0-9]+(\.[0-9]+)?$$/ } \
   function judge(label, name,   count, figures) { \
     count = split(value[label], figures, "/"); \
@@ -64,8 +61,10 @@ flat_judge = awk -v corner=$(call flat_corner,$(1)) -v mode=$(call flat_mode,$(1
   END { \
     judge("registers", "register"); judge("ports", "port"); \
     if (NR != 1 || unreadable || !number(value["setup"]) || !number(value["hold"]) \
-      || value["unconstrained"] !~ /^[0-9]+$$/ || value["cut-scan"] !~ /^[0-9]+$$/) { \
+      || value["unconstrained"] !~ /^[0-9]+$$/ || value["cut-scan"] !~ /^[0-9]+$$/ \
+      || value["cut-inputs"] !~ /^[0-9]+$$/ || (mode == "shift") != (value["cut-inputs"] == 0)) { \
       print "flat timing: " FILENAME " does not read as a summary line"; exit 1 } \
+    cut = value["cut-inputs"]; \
     if (value["unconstrained"] != cut || value["cut-scan"] != cut) { \
       print "flat timing: " value["unconstrained"] " unconstrained endpoints at " corner " in " mode \
         ", " value["cut-scan"] " of them behind the cut scan inputs, where " cut " are expected"; failed = 1 } \

@@ -127,16 +127,67 @@ if {[string trim $untimed] eq ""} {
 # Each scan input feeds only the scan data pin of its chain's first
 # register, so where a clk lockup latch drives it that pin has no timed
 # path left. In the engine's own runs the cut ends at the scan input of the
-# lane's timing view, which is left untimed in the same way.
-set cut_heads {}
-foreach name $::env(FLAT_CUT_SCAN_INPUTS) {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  set ends [expr {$pin eq "" ? {} : [get_fanout -from $pin -endpoints_only -flat]}]
-  if {[llength $ends] != 1} {
-    error "$name should feed exactly one register, not [llength $ends]"
+# lane's timing view, which is left untimed in the same way. Which inputs
+# these are follows the stitching, so they are found from the latches.
+proc clock_root {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return [get_full_name $port]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV|HB|ICG)} [get_property $cell ref_name]]} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input && (name == A || name == CLK)"] 0]
   }
-  dict set cut_heads [get_full_name [lindex $ends 0]] $name
+  return ""
 }
+
+# the cell that drives a pin, past repair buffers
+proc scan_driver {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+set cut_heads {}
+set cut_clock $::env(FLAT_CUT_CLOCK)
+foreach lane $lanes {
+  if {$cut_clock eq ""} {
+    break
+  }
+  foreach pin [get_pins $lane/scan_in*] {
+    set latch [scan_driver $pin]
+    if {$latch eq "" || ![string match DLL* [get_property $latch ref_name]]} {
+      error "[get_full_name $pin] is not driven by a lockup latch"
+    }
+    set latch_clock [get_pins "[get_full_name $latch]/CLK"]
+    if {[clock_root $latch_clock] ne $cut_clock} {
+      continue
+    }
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+    if {[llength $ends] != 1} {
+      error "[get_full_name $pin] should feed exactly one register, not [llength $ends]"
+    }
+    dict set cut_heads [get_full_name [lindex $ends 0]] [get_full_name $pin]
+  }
+}
+set cut_inputs [dict size $cut_heads]
 set cut_untimed 0
 foreach pin $untimed_pins {
   if {[dict exists $cut_heads $pin]} {
@@ -247,8 +298,8 @@ foreach {name selections} $classes {
 }
 
 # summary line, the four lanes taken together
-set line [format "%-4s %-5s setup %+.1f tns %.1f hold %+.1f unconstrained %d cut-scan %d" \
-  $corner $mode $setup $tns $hold $unconstrained $cut_untimed]
+set line [format "%-4s %-5s setup %+.1f tns %.1f hold %+.1f unconstrained %d cut-scan %d cut-inputs %d" \
+  $corner $mode $setup $tns $hold $unconstrained $cut_untimed $cut_inputs]
 set register_classes [concat top-lane lane-top in-top [lmap lane $lanes {string cat $lane -other}] \
   [lmap lane $lanes {string cat in- $lane}]]
 set groups [list registers $register_classes top-lane top-lane lane-top lane-top in-top in-top \
