@@ -127,7 +127,7 @@ proc clock_route {from_net points to_iterm name} {
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   lassign [lindex $points end] x1 y1
   lassign [[$to_iterm getInst] getLocation] x2 y2
-  set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / 45000.0)) - 1}]
+  set count [expr {max(0, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / 45000.0)) - 1)}]
   for {set index 1} {$index <= $count} {incr index} {
     set fraction [expr {double($index) / ($count + 1)}]
     lappend points [list [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]]
@@ -254,7 +254,8 @@ estimate_parasitics -placement
 # The lanes' registers sit about 270 ps behind their clock pins, so the
 # top's registers are early. Buffers after the split, on the register
 # branches alone, delay them until no lane lies more than 12 ps behind the
-# top's mean at the slow corner.
+# top's mean at the slow corner. The first drives the branches' 90 um of
+# wire, so it is a BUFx12f.
 proc latest_lane {scene} {
   set offset -1e9
   dict for {pin values} [dict get [engine_clock_figures $scene] lanes] {
@@ -280,7 +281,8 @@ for {set stage 1} {$stage <= 16} {incr stage} {
   if {$lane_offset <= $lane_band} {
     break
   }
-  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_loads] \
+  set cell [expr {$register_delays == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set delay_buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $register_loads] \
     -buffer_name clk_register_delay -net_name clk_register_delay]
   set register_loads [list "[get_full_name $delay_buffer]/A"]
   incr register_delays
@@ -361,10 +363,10 @@ if {$tap < 45.0} {
 }
 
 # port wires
-# The register port's and the TAP's trees start in the spine, 140 um from
-# their pins on the north edge. Their wires take a repeater in each band of
-# channel rows and one at the channel's mouth, and the core clock's wire
-# one at its pin, then all take one every 45 um.
+# The register port's and the TAP's trees serve the spine, 140 um from
+# their pins on the north edge. Each tree's root moves to the channel's
+# mouth, and its wire takes a repeater in each band of channel rows on the
+# way. The core clock's wire takes one at its pin.
 set bands {}
 foreach row [$block getRows] {
   if {[regexp {^channel_(north|middle)_} [$row getName] -> band]} {
@@ -387,7 +389,7 @@ foreach band {north middle} {
   lappend channel_points [list [lindex $xs 0] [lindex [lsort -integer $ys] $middle]]
 }
 set lane0_box [[$block findInst u_lane0] getBBox]
-lappend channel_points [list [lindex $channel_points 0 0] [expr {[$lane0_box yMin] - 2 * [$block getDbUnitsPerMicron]}]]
+set mouth [list [lindex $channel_points 0 0] [expr {[$lane0_box yMin] - 2 * [$block getDbUnitsPerMicron]}]]
 
 foreach port {clk rp_clk tck} {
   set bterm [$block findBTerm $port]
@@ -397,12 +399,13 @@ foreach port {clk rp_clk tck} {
     error "clock tree: $port has [llength $loads] loads, where its tree's root was due"
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
+  set root_input [lindex $loads 0]
   if {$port eq "clk"} {
     set points [list [list [$box xMin] [$box yMin]]]
   } else {
     set points $channel_points
+    [$root_input getInst] setLocation {*}$mouth
   }
-  set root_input [lindex $loads 0]
   $root_input disconnect
   set count [clock_route $port_net $points $root_input clk_port_${port}]
   puts "clock tree: $port reaches its root through $count repeaters"

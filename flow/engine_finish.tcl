@@ -26,13 +26,10 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 write_spef $::env(RESULTS_DIR)/6_final.spef
 check_constraints
 
-# The register port's and the TAP's clock pins sit on the north edge, and
-# their wires run 140 um down the channel between lanes 0 and 1, which has
-# no rows for a repeater. Pins over the limit are listed and counted here,
-# and the sign-off clocks check judges them.
+# every clock pin within 60 ps of edge at the typical corner
 set slow_pins [write_engine_clock_report $reports.clock.txt]
 if {$slow_pins > 0} {
-  puts "clock report: $slow_pins clock pins have edges over 60 ps at the typical corner"
+  error "clock report: $slow_pins clock pins have edges over 60 ps at the typical corner"
 }
 write_stage_reports 6_final
 

@@ -17,8 +17,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
 
-# The scan inputs run 140 um down the channel between lanes 0 and 1, which
-# has no rows for a buffer, from the chip's BUFx2. Sign-off read 320.3 ps
+# The scan inputs run 140 um down the channel between lanes 0 and 1, whose
+# two bands of rows serve the clocks, from the chip's BUFx2. Sign-off read 320.3 ps
 # against the 320 ps limit at the first buffer of scan_in[15], where the
 # flow read 234 ps, so these nets take three times the width.
 create_ndr -name scan_port -width {M2:M7 *3} -spacing {M2:M7 *2}

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps sit on a 50 um checkerboard at any phase, so M8 and M9 are
 # uniform and fine enough that a 16 um bump square always covers straps of
 # its own net.
-define_pdn_grid -name engine -voltage_domains CORE -pins M9
+define_pdn_grid -name engine -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -32,20 +32,25 @@ proc pin_y {block name} {
 }
 
 # Each register takes the row under its pin's centre, in a column counted
-# from the die edge. Rows alternate in orientation from the bottom.
+# from the die edge on the site grid. Rows alternate in orientation from
+# the bottom. The registers stay fixed through every later stage, since
+# repair and legalization had moved some 20 um from their pins.
 proc place_register {inst side column y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_dbu [$site getHeight]
+  set site_dbu [$site getWidth]
   set row [expr {$y / $row_dbu}]
   set width [[$inst getMaster] getWidth]
-  set pitch [expr {round(1.6 * $dbu)}]
+  set pitch [expr {2 * $dbu}]
   if {$side eq "west"} {
     set x [expr {[$die xMin] + $dbu + $column * $pitch}]
   } else {
     set x [expr {[$die xMax] - $dbu - $column * $pitch - $width}]
   }
+  set x [expr {($x / $site_dbu) * $site_dbu}]
   $inst setOrient [expr {$row % 2 == 0 ? "R0" : "MX"}]
   $inst setLocation $x [expr {$row * $row_dbu}]
   $inst setPlacementStatus FIRM

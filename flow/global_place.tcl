@@ -9,7 +9,7 @@ if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
 }
 
-# A level may fix some registers beside their pins first.
+# A level may fix some registers beside their pins first, for good.
 if {[info exists ::env(PORT_REGISTERS_TCL)]} {
   source $::env(PORT_REGISTERS_TCL)
 }
@@ -18,9 +18,10 @@ global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $density
 
+# Once the chains are stitched, repair may no longer size or move them.
 if {[info exists ::port_registers]} {
   foreach inst $::port_registers {
-    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
   }
 }
 

@@ -55,6 +55,19 @@ proc loop_order {flops} {
   return $order
 }
 
+# the last flop that is no synchronizer's first stage moves to the end
+proc sync_away_from_end {order pattern} {
+  set last [expr {[llength $order] - 1}]
+  for {set k $last} {$k >= 0 && [string match $pattern [[lindex $order $k 0] getName]]} {incr k -1} {}
+  if {$k < 0} {
+    error "scan: a run of one clock holds only synchronizer stages"
+  }
+  if {$k == $last} {
+    return $order
+  }
+  return [concat [lreplace $order $k $k] [list [lindex $order $k]]]
+}
+
 # a latch from the net behind the last flop, clocked as that flop
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
@@ -139,10 +152,12 @@ if {[dict size $lanes] > 0} {
 set chains [lrepeat $chain_count {}]
 for {set strip 0} {$strip < $chain_count} {incr strip} {
   set members [lrange $flops [expr {$strip * $per_chain}] [expr {($strip + 1) * $per_chain - 1}]]
-  # one clock after the other, so that a segment changes clock at most a few times
+  # One clock after the other, so that a segment changes clock at most a
+  # few times. A clock's run ends at a lockup latch, a lane or the port, so
+  # it must not end on a synchronizer's first stage.
   set order {}
   foreach clock [lsort -unique [lmap flop $members {lindex $flop 3}]] {
-    lappend order {*}[loop_order [lsearch -all -inline -index 3 -exact $members $clock]]
+    lappend order {*}[sync_away_from_end [loop_order [lsearch -all -inline -index 3 -exact $members $clock]] $sync_pattern]
   }
   lset chains [lindex $chain_of_strip $strip] $order
 }
@@ -151,18 +166,6 @@ set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $listing "# chain position instance clock x_um y_um"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
-
-  # move a synchronizer's first stage away from the end of a lane's chain
-  if {[dict size $lanes] == 0} {
-    set last [expr {[llength $order] - 1}]
-    for {set k $last} {$k >= 0 && [string match $sync_pattern [[lindex $order $k 0] getName]]} {incr k -1} {}
-    if {$k < 0} {
-      error "scan chain $chain holds only synchronizer stages"
-    }
-    if {$k != $last} {
-      set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
-    }
-  }
 
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set source_net [$in_port getNet]
