@@ -13,7 +13,7 @@ THREADS ?= 8
 BUILD := build
 
 # every result, from committed files
-all: lane-final lane-views engine-final engine-bumps engine-bump-handoff
+all: lane-final lane-views engine-final engine-bumps engine-bump-handoff handoff
 
 include tools/flow.mk
 
@@ -254,6 +254,7 @@ ci-flow: lane-gplace
 include flow/engine_route.mk
 include flow/flat_timing.mk
 include flow/power.mk
+include flow/handoff.mk
 include tools/xcheck.mk
 include tools/latency.mk
 include tools/netsim.mk
