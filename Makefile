@@ -164,7 +164,7 @@ $(LANE)/6_final.gds: $(LANE)/6_gds.stamp
 	  || { tail -20 $(LANE)/6_final.gds.log; exit 1; }
 
 # lane views from the routed database, a session for each corner
-LANE_VIEW_DB := $(LANE)/6_final.odb
+LANE_VIEW_DB ?= $(LANE)/6_final.odb
 LANE_VIEWS := $(LANE)/ntt_lane.lef $(LANE)/ntt_lane.slow.lib $(LANE)/ntt_lane.fast.lib $(LANE)/ntt_lane.typical.lib
 
 $(LANE)/views.stamp: $(LANE_VIEW_DB) $(LANE_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
@@ -264,7 +264,7 @@ include ci.mk
 # project's own checks. Every step runs, and only SIGNOFF PASS at both levels
 # with every check passed ends with exit 0.
 SIGNOFF_CORES ?= 6
-OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir
+OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 signoff: all engine-bump-sweep
 	@mkdir -p $(BUILD)/signoff
