@@ -263,7 +263,8 @@ include ci.mk
 # whole sign-off of each level, lane first, one run at a time, and the
 # project's own checks. Every step runs, and only SIGNOFF PASS at both levels
 # with every check passed ends with exit 0.
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 10
+SIGNOFF_ARGS ?=
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 signoff: all engine-bump-sweep
@@ -274,7 +275,7 @@ signoff: all engine-bump-sweep
 	done; \
 	for level in ntt_lane ntt_engine; do \
 	  echo "== sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	  grep -v '^ *$$' $(BUILD)/signoff/$$level.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -662,9 +662,45 @@ Power grid
 
 A lane's grid is M1 and M2 followpins on the rows and M5 and M6 straps, and
 its supply pins are its M6 straps. The macros' M4 supply pins tie to the M5
-straps over them. The lane starts from the kit's usual strap density, and the
-straps over the multiplier may be thinned where its routing needs the tracks,
-as long as the lane meets its share.
+straps over them. The engine feeds each lane where its M7 crosses the lane's
+M6, every 5.4 um in both directions, so a lane's drop is almost all below
+M6.
+
+With the kit's usual straps (M5 0.12 um and M6 0.288 um, both every 5.4 um)
+the lane dropped 0.81% on VDD at 1.25 times peak, against its 0.75% share.
+The average drop was 0.06%, so the grid is not short overall. The worst cells
+sit in the row just north of the banks at the mouth of the pin channel
+between ``u_s0b`` and ``u_s1b``, where the bank read path's repair buffers,
+two bank clock gates and two leaf clock buffers draw about 0.67 mW in 20 x
+12 um, twice the lane's mean density. The current of such a cell runs along
+its 18 nm M1 and M2 rails to the nearest M5 via stack, up to 2.7 um away, and
+the stack at (131.2, 85.6) um carried 114 uA, the most in the lane. The rails
+and stacks, not the straps, carry the drop. We tried each dimension on the
+same placement and powers (run lane-grid-1):
+
+==================================== ============ ============
+Grid, 1.25 x peak                    VDD          VSS
+==================================== ============ ============
+M5 and M6 every 5.4 um (stock)       0.81%        0.72%
+M6 twice as wide                     0.79%        0.70%
+M6 every 2.7 um                      0.68%        0.64%
+M5 every 3.6 um                      0.61%        0.60%
+M5 every 2.7 um                      0.42%        0.37%
+==================================== ============ ============
+
+Halving the M5 pitch halves both the rail length and the current per stack,
+so the lane's M5 straps run every 2.7 um over the whole lane, banks
+included, where they also give the macros' M4 rails twice the connections.
+Wider M5 straps (the kit's next width is 0.216 um) would take more tracks
+for less gain than the pitch, so the width stays at 0.12 um.
+M5 was 17% used at global route before the change and 18% after, and M6,
+the lane's busiest layer at 40%, keeps its pitch, so the engine's M7 and
+the lane's pins are unchanged. We did not spread the crowded cells, because
+the denser M5 meets the share with room to spare. The rebuilt lane drops
+0.47% on VDD at 1.25 times peak (run own-checks-2) and 0.31% at peak in
+sign-off (run lane-signoff-5). Its setup slack at SS in sign-off fell from
++79.5 to +64.2 ps, with the register tree's insertion 10 ps longer. We did
+not separate the grid's share of that loss from the new placement's.
 
 The engine adds M7 straps that land on the lanes' M6 pins, its own M5 to M7
 grid in the spine and channels, and wide M8 and M9 straps that carry power
@@ -749,13 +785,14 @@ The tap is built to at least 45 ps at FF, which is about 90 ps at SS. A
 ================================ ============================ ===============================================
 Path                             Constraint                   Budget
 ================================ ============================ ===============================================
-``in_*`` to the port register    input delay 420 ps on clk    about 460 ps plus the port register's clock
-                                                              insertion delay
-``in_*`` hold                    minimum input delay 0        data delay at least the FF insertion delay to
-                                                              the port registers plus 8 ps
-port register to ``out_*``       output delay 470 ps on clk   440 ps for insertion delay, clock-to-output
-                                                              and wire, so insertion to ``out_if`` stays
-                                                              below about 330 ps at SS
+``in_*`` to the port register    input delay 420 ps on clk    about 490 ps for the wire, the setup and the
+                                                              register's clock offset from the mean
+``in_*`` hold                    minimum input delay 0        data delay of at least the register's late
+                                                              clock offset from the mean (5% OCV, about
+                                                              15 ps at FF), its hold and the 8 ps
+                                                              uncertainty, about 30 ps
+port register to ``out_*``       output delay 470 ps on clk   440 ps for the clock offset from the mean,
+                                                              clock-to-output and wire
 ``rp_*``                         2.0 ns on rp_clk             about 2.97 ns each way
 ``tms``, ``tdi``                 8 ns on tck                  about 12 ns
 ``tdo``                          8 ns on tck, falling edge    about 2 ns from the falling edge
@@ -773,9 +810,125 @@ period outside the lane, against 60% for the other lane ports. Outside, it
 is the top's reset register and synchronizer through an AND gate and
 buffers.
 
-The port registers sit at the edge. The lanes' clock trees are built to a
-target insertion delay, which the top's tree balances at each lane's ``clk``
-pin, and the flat timing across the hierarchy checks the lane boundary.
+The lanes' clock trees are built to a target insertion delay, which the
+top's tree balances at each lane's ``clk`` pin, and the flat timing across
+the hierarchy checks the lane boundary.
+
+Column port registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register that a column port reaches in the same cycle stands beside
+its pin, so the chip sees the column ports registered at the engine's edge.
+The placement script fixes them before global placement and frees them for
+legalization after it:
+
+============================== ================================= ==========================
+Port                           Registers                         Place
+============================== ================================= ==========================
+``in_data[i]``                 ``in_if.data_q[i]``               west edge, row of the pin
+``in_valid``, ``in_ready``     ``in_if.ready_q``, ``valid_q``,   second column from the
+                               ``count_q``                       west edge, from ``in_valid``
+``out_data[i]``                ``out_if.queue_q[0..2][i]``       east edge, row of the pin,
+                                                                 one column each
+``out_ready``, ``out_valid``   ``out_if.valid_q``, ``held_q``,   fourth column from the
+                               ``count_q``, ``sent_count_q``,    east edge, from
+                               ``done_q``                        ``out_ready``
+============================== ================================= ==========================
+
+The script places them on the site grid, and they stay fixed and untouched
+through repair and the clock tree. ``out_ready`` then fans out to the 768
+queue selects inside the east end, and ``out_data`` leaves from the queue's
+head next to its pin. The long wires are
+register to register: the input beat crosses 180 um of spine to ``xbar`` and
+the read register's beat 180 um to the queue, each with a whole cycle.
+
+A register may lie at most 20 um from its pin, counted along x and y from the
+pin's centre to the cell's origin. The four columns end 9.4 um from the
+edge, and the handshake registers climb up to 15 rows above their pin, so
+the farthest (``out_if.done_q``) sits 15.8 um from ``out_ready``. An
+unbuffered 20 um M4 wire from the chip's BUFx4 costs under 5 ps at SS, so
+the port budgets keep their margin inside that distance. The floorplan
+check holds the distance on the placed engine in CI and on the final one
+in ``make signoff``.
+
+Three port paths are not registered at the edge, and their budgets hold
+with margin. ``in_valid`` also reaches 20 registers of ``seq`` in the same
+cycle (the load counters, about 165 um away, +73.6 ps at SS). ``in_ready``
+and ``out_valid`` are their registers ANDed with the core reset
+synchronizer's output, which sits near the spine's centre, so that both
+ports fall at once when the reset asserts (+124.2 and +100.3 ps at SS).
+
+The reorder buffer stays split around ``xbar``: the spine holds one row of
+84 um macros, and east of the crossbar there is room for two of the four
+pairs. The read register ``out_if.held_data_q`` is left to the placer, which
+puts it between the pairs and the east end. With the west pairs 250 to 330
+um from the east pins, the read cycle and the queue's cycle share that
+distance, and neither needed a pipeline stage (run engine-route-6).
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters on the west edge. The register tree's own trunk runs
+along the spine to its first fan-out near the centre, and the lane and bank
+branches leave it there rather than at the pin, so the trunk is common to
+every check across the lane boundary and between the banks and the top's
+registers, and the timer's pessimism removal gives its derated part back.
+
+================= ========================================== ====================
+Branch            From the split                             Balanced by
+================= ========================================== ====================
+top registers     the register tree, then delay buffers      lanes within 12 ps
+                  on its branches alone                      of the top's mean, SS
+lanes             a buffer among the four lane gates, a      delay buffers ahead
+                  small tree, each gate beside its lane's    of a gate if a lane
+                  ``clk`` pin                                is early
+banks             the ``rob`` gate, a buffer, a small tree   least tap 49 to
+                  to the bank gates, each beside its macro's 62 ps at FF
+                  clock pin
+``rob`` registers the ``rob`` gate's own branch              within 10 ps of the
+                                                             top's mean, SS
+================= ========================================== ====================
+
+A lane's registers sit about 270 ps behind its ``clk`` pin at SS, so about
+400 ps of each lane's clock path lies after the split however the split is
+placed, and the same for the top's registers that it meets. With 5% OCV on
+both sides that leaves about 24 ps of pessimism at FF against about 33 ps
+when the branches parted at the pin. The trunk is about 128 ps at SS and
+82 ps at FF (run engine-route-6).
+
+The bank tap is the macro hold budget's 45 ps plus about one delay buffer
+(13 ps at FF). More costs hold buffers on the read data into
+``out_if.held_data_q``, which the banks then launch early: with the gates
+left where the placer put them, the west banks' taps reached 99 ps and about
+1,300 hold buffers stood on that path.
+
+Hold repair may use the kit's two slowest delay cells (HB3xp67 and
+HB4xp67, 25 and 35 ps at FF) besides buffers, and pads no end that already
+meets its margin. Of the 1,198 hold cells in the top (run engine-route-6),
+most sit on the lanes' ``xo_*`` outputs into ``xbar`` and on the column input,
+where the minimum input delay of 0 against the port registers' late clock
+needs about 40 ps of data delay at FF on each of the 256 bits.
+
+The register port and TAP pins enter the 12 um channel between lanes 0 and
+1, 136 um from the spine. Two bands of 16 rows, 9.9 um wide, at the pins and
+halfway down, hold their clocks' first repeaters (BUFx12f), so no clock wire
+runs more than about 70 um unbuffered. Their trees' roots move to the
+channel's mouth. Soft blockages keep the global placer's cells out of the
+bands, though legalization puts some repair buffers there. Every pin of
+every clock tree is then within 60 ps of edge at TT, and the final stage
+fails if one is not.
+
+Margins
+~~~~~~~
+
+The flow repairs setup to a margin of 5 ps at placement and global route and
+10 ps after detailed routing, and hold to 10 ps at every stage, at the fast
+and slow corners together. Sign-off read the engine's setup about 5 ps worse
+than the flow's own extraction and its hold 2 to 4 ps worse (runs
+engine-route-5 and engine-signoff-5), and flat timing across the lane
+boundary was 4 to 6 ps worse than each level alone. The 10 ps margins cover
+both with a few ps left, so that each level signs off with at least 10 ps
+of setup slack at SS and non-negative hold at FF without another round.
 
 Area and targets
 ----------------
