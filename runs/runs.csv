@@ -25,3 +25,4 @@ engine-route-5,ntt_engine,6_final,11.6,0.0,12.8,0,0,111948,30638,e93ef6e
 engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e
 lane-route-5,ntt_lane,6_final,48.4,0.0,9.9,90,0,12649,26315,fc0b339
 lane-signoff-5,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26315,fc0b339
+engine-signoff-6,ntt_engine,signoff,,,,,,,,13335bf
