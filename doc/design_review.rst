@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the engine's requirements before design work,
 by working concrete cases through it step by step and recomputing its
 budgets. Findings R1 to R12 come from that review, and S1 to S3 from a second
-review of the plan after the fixes. Each finding is shown by a failing case,
+review of the plan after the fixes. T1 to T7 come from a review of the
+change to the lane's grid, the engine's clock structure, the column port
+registers and the channel's repeater rows, made on its first layout (run
+engine-route-6, first build). Each finding is shown by a failing case,
 and each is fixed in the engine plan. A serious finding would give wrong
 results or miss a limit, and a moderate one would cost power, area or test
 coverage without being caught. The bench runs are named as in the testbench.
@@ -165,3 +168,65 @@ coverage without being caught. The bench runs are named as in the testbench.
        and y for both nets, and M8 and M9 are sized so that the worst offset
        meets 1.8%.
      - The engine's IR analysis at bump offsets over the 100 um period
+   * - T1
+     - serious
+     - Fixing the port registers before placement reordered the scan
+       stitch, and the flat timing check's typed-in list of cut lane scan
+       inputs no longer matched: 11 untimed endpoints, 10 behind the list,
+       so ``make signoff`` fails its own flat timing check.
+     - The flat session finds the cut inputs itself, walking back from each
+       lane scan input past repair buffers to its lockup latch and from the
+       latch's clock pin to ``clk``.
+     - ``make flat-timing`` on the rebuilt engine (12 of 12), and
+       ``flat-timing-bad``
+   * - T2
+     - moderate
+     - ``u_in_if.valid_q`` was 3.0 um from ``in_valid`` after global
+       placement, 18.5 um after detailed placement and 24.6 um after the
+       clock tree, over the plan's 20 um rule, which no check read on the
+       final layout.
+     - Port registers stay fixed on the site grid and untouched after
+       stitching. ``port-registers`` is an own check of ``make signoff`` on
+       the final engine and a CI step on the placed one.
+     - ``make port-registers`` (worst 15.8 um) and ``port-registers-bad``
+   * - T3
+     - moderate
+     - ``in_valid`` also reaches 20 ``seq`` registers about 165 um away,
+       and ``in_ready`` and ``out_valid`` are ANDed with the reset
+       synchronizer's output near the spine's centre, so not every column
+       port path is registered at the edge as the plan said.
+     - No change: all three meet their budgets with margin (+73.6, +124.2
+       and +100.3 ps at SS), and the plan and the integration notes now
+       state them.
+     - engine sign-off, port budgets
+   * - T4
+     - minor
+     - The trees' roots of ``rp_clk`` and ``tck`` were legalized into the
+       north band 3 um from their pins, and their wires ran down to the
+       channel's mouth and back up, 178.5 ps to a root 3 um away.
+     - The roots move to the channel's mouth before the wires are routed
+       through the bands.
+     - the engine's clock report (every clock pin within 60 ps at TT),
+       which the final stage now enforces
+   * - T5
+     - minor
+     - The plan's margins section cited sign-off as 5 ps worse than the
+       flow on setup and 2 to 4 ps on hold, where the cited runs show
+       sign-off 3.9 ps better on setup and 0.2 ps worse on hold, and it
+       gave hold margins that the scripts do not use.
+     - The section is restated from the scripts and the recorded runs.
+     - runs engine-route-6 and engine-signoff-7
+   * - T6
+     - minor
+     - The plan said the kit allows M5 straps of 0.024 or 0.12 um only,
+       and left the lane's IR after the rebuild and its setup loss
+       unreported.
+     - Corrected, with the rebuilt lane's IR (run own-checks-2) and its
+       setup at SS (run lane-signoff-5).
+     - ``make ir``, run lane-signoff-5
+   * - T7
+     - minor
+     - Two leaf buffers of the register tree, behind the first BUFx4 delay
+       buffer after the split, saw 62 ps at TT and 71 ps at SS.
+     - The first delay buffer is a BUFx12f.
+     - the engine's clock report

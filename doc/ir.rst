@@ -10,9 +10,9 @@ We analyse the static drop of both rails at 1.25 times the power of the
 workload's peak window, at the typical corner and 0.7 V, and split it in two
 parts: the top from the bumps to the lane pins and its own cells, and each
 lane from its pins to its cells. The figures below are from run
-own-checks-1, on the layouts of runs lane-route-4 and engine-route-5, and
-they are estimates because the macros have only an abstract, typical-only
-model.
+own-checks-2, on the layouts of runs lane-route-5 and engine-route-6 at
+commit 86ffc39, and they are estimates because the macros have only an
+abstract, typical-only model.
 
 Budget
 ------
@@ -28,9 +28,9 @@ Power
 Each instance draws its power in the peak window from the power report,
 times 1.25. The power report describes the window and the activity. Each
 macro draws 3 mW times the share of the window's cycles in which it is
-accessed, times 1.25. That gives 10.8 mW for the top's cells, 7.5 mW for
+accessed, times 1.25. That gives 9.4 mW for the top's cells, 7.5 mW for
 its eight reorder-buffer banks and 158 mW for the four lanes with their
-macros, 176 mW in all. Every instance that the power tables do not name
+macros, 175 mW in all. Every instance that the power tables do not name
 draws nothing, so the analysis never estimates a power of its own.
 
 Sources
@@ -58,8 +58,8 @@ Each lane is then analysed on the lane's own layout with its own power,
 fed only where the top's M7 straps cross its M6 straps of the same net,
 since that is where the current enters it. Each crossing is a source of
 0.544 um, the width of the M7 strap. The sign-off command instead holds the
-lane's whole M6 pins at the rail's voltage and reads less drop there (0.54%
-at peak, 0.68% at 1.25 times, run own-checks-1).
+lane's whole M6 pins at the rail's voltage and reads less drop there (0.31%
+on VDD at peak, run lane-signoff-5).
 
 The kit gives M8 and M9 no resistance, so the analysis gives them M7's
 0.4 ohm a square, a little above what the extraction rules give.
@@ -70,92 +70,94 @@ Results
 The sum takes, for each offset and rail, the top's drop there and the worst
 of the four lanes on that rail.
 
-.. table:: Worst static drop of each rail at 1.25 times peak (run own-checks-1)
+.. table:: Worst static drop of each rail at 1.25 times peak (run own-checks-2)
 
-   ===== ============ ============== =========== ============== ===== ===========
+   ===== ============ ============== =========== ============== ===== =======
    Rail  Worst offset Top            Worst lane  Lane           Sum   Verdict
-   ===== ============ ============== =========== ============== ===== ===========
-   VDD   25, 75       7.54 mV, 1.08% ``u_lane2`` 5.68 mV, 0.81% 1.89% fail (lane)
-   VSS   25, 25       6.90 mV, 0.99% ``u_lane1`` 5.08 mV, 0.73% 1.71% pass
+   ===== ============ ============== =========== ============== ===== =======
+   VDD   25, 25       9.42 mV, 1.35% ``u_lane0`` 3.26 mV, 0.47% 1.81% pass
+   VSS   25, 75       9.29 mV, 1.33% ``u_lane3`` 2.88 mV, 0.41% 1.74% pass
    limit              2.25%                      0.75%          3%
-   ===== ============ ============== =========== ============== ===== ===========
+   ===== ============ ============== =========== ============== ===== =======
 
-.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run own-checks-1)
+.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run own-checks-2)
 
    ============ ====== ===== ====== ===== ======= =======
    VDD bump, um VDD mV VDD   VSS mV VSS   Sum VDD Sum VSS
    ============ ====== ===== ====== ===== ======= =======
-   0, 0         5.95   0.85% 6.39   0.91% 1.66%   1.64%
-   0, 25        6.11   0.87% 6.39   0.91% 1.69%   1.64%
-   0, 50        6.61   0.94% 5.92   0.85% 1.76%   1.57%
-   0, 75        6.55   0.94% 5.94   0.85% 1.75%   1.57%
-   25, 0        7.03   1.00% 6.08   0.87% 1.82%   1.59%
-   25, 25       6.52   0.93% 6.90   0.99% 1.74%   1.71%
-   25, 50       6.17   0.88% 6.57   0.94% 1.69%   1.67%
-   25, 75       7.54   1.08% 6.49   0.93% 1.89%   1.65%
-   50, 0        6.61   0.94% 5.92   0.85% 1.76%   1.57%
-   50, 25       6.55   0.94% 5.94   0.85% 1.75%   1.57%
-   50, 50       5.95   0.85% 6.39   0.91% 1.66%   1.64%
-   50, 75       6.11   0.87% 6.39   0.91% 1.69%   1.64%
-   75, 0        6.17   0.88% 6.57   0.94% 1.69%   1.67%
-   75, 25       7.54   1.08% 6.49   0.93% 1.89%   1.65%
-   75, 50       7.03   1.00% 6.08   0.87% 1.82%   1.59%
-   75, 75       6.52   0.93% 6.90   0.99% 1.74%   1.71%
+   0, 0         7.46   1.07% 7.81   1.12% 1.53%   1.53%
+   0, 25        6.94   0.99% 8.09   1.16% 1.46%   1.57%
+   0, 50        7.61   1.09% 7.92   1.13% 1.55%   1.54%
+   0, 75        7.99   1.14% 7.15   1.02% 1.61%   1.43%
+   25, 0        9.32   1.33% 9.14   1.31% 1.80%   1.72%
+   25, 25       9.42   1.35% 8.94   1.28% 1.81%   1.69%
+   25, 50       8.99   1.28% 9.22   1.32% 1.75%   1.73%
+   25, 75       8.97   1.28% 9.29   1.33% 1.75%   1.74%
+   50, 0        7.61   1.09% 7.92   1.13% 1.55%   1.54%
+   50, 25       7.99   1.14% 7.15   1.02% 1.61%   1.43%
+   50, 50       7.46   1.07% 7.81   1.12% 1.53%   1.53%
+   50, 75       6.94   0.99% 8.09   1.16% 1.46%   1.57%
+   75, 0        8.99   1.28% 9.22   1.32% 1.75%   1.73%
+   75, 25       8.97   1.28% 9.29   1.33% 1.75%   1.74%
+   75, 50       9.32   1.33% 9.14   1.31% 1.80%   1.72%
+   75, 75       9.42   1.35% 8.94   1.28% 1.81%   1.69%
    ============ ====== ===== ====== ===== ======= =======
 
-.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run own-checks-1)
+.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run own-checks-2)
 
-   =========== ============== ============================= ============== =============================
+   =========== ============== ============================= ============== ====================================
    Lane        VDD            Worst VDD pin                 VSS            Worst VSS pin
-   =========== ============== ============================= ============== =============================
-   ``u_lane0`` 5.63 mV, 0.80% ``rebuffer338`` (133.6, 85.6) 4.86 mV, 0.69% ``rebuffer321`` (138.8, 86.4)
-   ``u_lane1`` 5.51 mV, 0.79% ``rebuffer338`` (133.6, 85.6) 5.08 mV, 0.73% ``rebuffer321`` (138.8, 86.4)
-   ``u_lane2`` 5.68 mV, 0.81% ``rebuffer338`` (133.6, 85.6) 4.90 mV, 0.70% ``rebuffer321`` (138.8, 86.4)
-   ``u_lane3`` 5.49 mV, 0.78% ``rebuffer338`` (133.6, 85.6) 4.98 mV, 0.71% ``rebuffer321`` (138.8, 86.4)
-   =========== ============== ============================= ============== =============================
+   =========== ============== ============================= ============== ====================================
+   ``u_lane0`` 3.26 mV, 0.47% ``rebuffer349`` (132.7, 85.6) 2.85 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
+   ``u_lane1`` 3.16 mV, 0.45% ``rebuffer349`` (132.7, 85.6) 2.87 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
+   ``u_lane2`` 3.25 mV, 0.46% ``rebuffer349`` (132.7, 85.6) 2.84 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
+   ``u_lane3`` 3.18 mV, 0.45% ``rebuffer349`` (132.7, 85.6) 2.88 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
+   =========== ============== ============================= ============== ====================================
 
-.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run own-checks-1)
+.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run own-checks-2)
 
-   =========== ============= ====================================== ======================= ============== ====
-   Level, rail Analysis      Instance                               Master                  At, um         mV
-   =========== ============= ====================================== ======================= ============== ====
-   top, VDD    offset 25, 75 ``u_lane1``                            ``ntt_lane``            (277.9, 300.2) 7.54
-   top, VDD    offset 25, 75 ``clkbuf_leaf_22__06194_``             ``BUFx12f_ASAP7_75t_L`` (343.4, 139.6) 7.11
-   top, VDD    offset 25, 75 ``u_out_if.queue_q[1][146]$_DFFE_PP_`` ``SDFHx1_ASAP7_75t_R``  (343.9, 139.6) 6.59
-   top, VDD    offset 25, 75 ``clkbuf_leaf_20__06194_``             ``BUFx12f_ASAP7_75t_L`` (316.2, 139.6) 6.57
-   top, VDD    offset 25, 75 ``clkbuf_leaf_23__06194_``             ``BUFx12f_ASAP7_75t_L`` (352.9, 142.3) 6.44
-   top, VSS    offset 25, 25 ``u_lane1``                            ``ntt_lane``            (277.9, 300.5) 6.90
-   top, VSS    offset 25, 25 ``clkbuf_leaf_22__06194_``             ``BUFx12f_ASAP7_75t_L`` (343.4, 139.9) 6.58
-   top, VSS    offset 25, 25 ``clkbuf_leaf_20__06194_``             ``BUFx12f_ASAP7_75t_L`` (316.2, 139.3) 6.42
-   top, VSS    offset 25, 25 ``hold16327``                          ``BUFx3_ASAP7_75t_L``   (343.7, 139.9) 6.31
-   top, VSS    offset 25, 25 ``_21578_``                            ``AO33x2_ASAP7_75t_R``  (343.2, 139.9) 6.28
-   lane, VDD   ``u_lane2``   ``rebuffer338``                        ``BUFx4_ASAP7_75t_R``   (133.6, 85.6)  5.68
-   lane, VDD   ``u_lane2``   ``rebuffer354``                        ``BUFx4_ASAP7_75t_R``   (133.1, 85.6)  5.65
-   lane, VDD   ``u_lane2``   ``rebuffer358``                        ``BUFx4_ASAP7_75t_R``   (134.2, 85.6)  5.63
-   lane, VDD   ``u_lane2``   ``rebuffer348``                        ``BUFx4_ASAP7_75t_R``   (132.9, 85.6)  5.60
-   lane, VDD   ``u_lane2``   ``rebuffer565``                        ``BUFx5_ASAP7_75t_R``   (134.5, 85.6)  5.48
-   lane, VSS   ``u_lane1``   ``rebuffer321``                        ``BUFx4_ASAP7_75t_R``   (138.8, 86.4)  5.08
-   lane, VSS   ``u_lane1``   ``rebuffer327``                        ``BUFx4_ASAP7_75t_R``   (138.8, 86.4)  5.07
-   lane, VSS   ``u_lane1``   ``rebuffer349``                        ``BUFx4_ASAP7_75t_R``   (138.4, 86.4)  4.92
-   lane, VSS   ``u_lane1``   ``clkbuf_3_2__f_clk``                  ``BUFx12f_ASAP7_75t_L`` (101.5, 110.7) 4.90
-   lane, VSS   ``u_lane1``   ``rebuffer339``                        ``BUFx4_ASAP7_75t_R``   (137.9, 86.4)  4.83
-   =========== ============= ====================================== ======================= ============== ====
+   =========== ============= ===================== ======================= ============== ====
+   Level, rail Analysis      Instance              Master                  At, um         mV
+   =========== ============= ===================== ======================= ============== ====
+   top, VDD    offset 25, 25 ``load_slew14738``    ``BUFx2_ASAP7_75t_R``   (366.3, 165.5) 9.42
+   top, VDD    offset 25, 25 ``_16071_``           ``INVx1_ASAP7_75t_L``   (365.9, 165.5) 9.40
+   top, VDD    offset 25, 25 ``_16067_``           ``INVx1_ASAP7_75t_L``   (366.0, 165.5) 9.40
+   top, VDD    offset 25, 25 ``load_slew14739``    ``BUFx2_ASAP7_75t_R``   (365.8, 165.5) 9.40
+   top, VDD    offset 25, 25 ``load_slew14741``    ``BUFx2_ASAP7_75t_R``   (365.7, 165.5) 9.36
+   top, VSS    offset 25, 75 ``load_slew14524``    ``BUFx2_ASAP7_75t_R``   (366.0, 175.5) 9.29
+   top, VSS    offset 25, 75 ``_16103_``           ``INVx1_ASAP7_75t_L``   (365.8, 175.5) 9.28
+   top, VSS    offset 25, 75 ``_16102_``           ``INVx1_ASAP7_75t_L``   (365.8, 175.5) 9.28
+   top, VSS    offset 25, 75 ``load_slew14777``    ``BUFx2_ASAP7_75t_R``   (365.6, 175.5) 9.25
+   top, VSS    offset 25, 75 ``_16056_``           ``INVx1_ASAP7_75t_L``   (366.4, 161.5) 9.21
+   lane, VDD   ``u_lane0``   ``rebuffer349``       ``BUFx4_ASAP7_75t_R``   (132.7, 85.6)  3.26
+   lane, VDD   ``u_lane0``   ``rebuffer355``       ``BUFx4_ASAP7_75t_R``   (132.8, 85.6)  3.24
+   lane, VDD   ``u_lane0``   ``rebuffer361``       ``BUFx4_ASAP7_75t_R``   (132.4, 85.6)  3.18
+   lane, VDD   ``u_lane0``   ``rebuffer352``       ``BUFx4_ASAP7_75t_R``   (133.1, 85.6)  3.15
+   lane, VDD   ``u_lane0``   ``rebuffer353``       ``BUFx4_ASAP7_75t_R``   (133.2, 85.6)  3.14
+   lane, VSS   ``u_lane3``   ``clkbuf_3_2__f_clk`` ``BUFx12f_ASAP7_75t_L`` (105.6, 122.6) 2.88
+   lane, VSS   ``u_lane3``   ``rebuffer364``       ``BUFx4_ASAP7_75t_R``   (131.8, 85.9)  2.43
+   lane, VSS   ``u_lane3``   ``clkbuf_3_5__f_clk`` ``BUFx12f_ASAP7_75t_L`` (156.5, 103.7) 2.43
+   lane, VSS   ``u_lane3``   ``rebuffer347``       ``BUFx4_ASAP7_75t_R``   (134.4, 85.9)  2.41
+   lane, VSS   ``u_lane3``   ``rebuffer553``       ``BUFx5_ASAP7_75t_R``   (134.8, 85.9)  2.40
+   =========== ============= ===================== ======================= ============== ====
 
-Both rails stay well inside the 3% total at every offset, and the top
-inside its 2.25%. On VDD the lane's part is 0.81% against its 0.75% share,
-so the project's IR check fails. The lanes differ only in their power, and
-each has its worst cells in the same place, the repeaters just north of the
-banks in the gap between ``u_s0b`` and ``u_s1b``.
+Both rails stay inside the 3% total at every offset, with 1.81% at the
+worst, the top inside its 2.25% and each lane inside its 0.75%. The lanes
+differ only in their power, and each has its worst cells in the same place,
+the repair buffers just north of the banks in the gap between ``u_s0b`` and
+``u_s1b``, where the lane's M5 straps every 2.7 um hold them to 0.47%.
 
 .. image:: ../runs/ntt_engine_ir.png
    :width: 640
    :alt: drop maps of the top at the worst offset of each rail
 
-In the top the worst pins are those of ``u_lane1``, the north-east lane,
-and then the clock leaf buffers and the output interface's registers at the
-south-east end of the spine. The maps show the most drop of the top's own
-cells in each 2 um cell, with the bumps of the rail at its worst offset.
-The lanes appear blank, named with the drop at their pins.
+In the top the worst cells sit at the east edge of the spine, among the
+output interface's queue registers and their buffers, which stand beside
+the pins with no lane under the bump's reach. Then come the lanes' pins:
+``u_lane1``, the north-east lane, reads 4.26 mV at its pins on VDD. The maps
+show the most drop of the top's own cells in each 2 um cell, with the bumps
+of the rail at its worst offset. The lanes appear blank, named with the
+drop at their pins.
 
 .. image:: ../runs/ntt_lane_ir.png
    :width: 640

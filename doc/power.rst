@@ -7,9 +7,9 @@ corner and 0.7 V, and each SRAM macro at 3 mW in every cycle that accesses
 it. Full load is the busiest stretch of the workload, when all four lanes
 run in-lane rounds while the reorder buffer drains the previous column at
 full rate. Idle is the engine waiting with its clock running. The
-figures below are from run own-checks-1, on the layouts of runs
-lane-route-4 and engine-route-5, and they are estimates because the macros
-have only an abstract, typical-only model.
+figures below are from run own-checks-2, on the layouts of runs
+lane-route-5 and engine-route-6 at commit 86ffc39, and they are estimates
+because the macros have only an abstract, typical-only model.
 
 Workload and windows
 --------------------
@@ -30,7 +30,7 @@ The RTL run finds the windows. The final netlists of both levels then run
 the same workload with the dump open, and both runs must print the same
 figures (column interval and window times), or ``make power`` stops.
 
-.. table:: Windows of the workload run (run own-checks-1)
+.. table:: Windows of the workload run (run own-checks-2)
 
    ====== ======== ======== =================
    Window From, ns To, ns   Cycles of ``clk``
@@ -76,7 +76,7 @@ quarter of the cycles for each. The engine plan counted a twiddle read in
 every cycle, 22 macros and 66 mW in all, and the workload measures 17.6
 macros' worth, 52.8 mW.
 
-.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run own-checks-1)
+.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run own-checks-2)
 
    ================================== ========= ================ =================
    Macro                              Instances Share of cycles  mW, all instances
@@ -97,42 +97,42 @@ figures of its own, which we do not use: about 60 mW at peak, of which
 Results
 -------
 
-.. table:: Full load, the peak window, power in mW (run own-checks-1)
+.. table:: Full load, the peak window, power in mW (run own-checks-2)
 
    ========================== ========== ========= ====== ====== ====== =======
    Level                      Clock tree Registers Logic  Macros Cells  Total
    ========================== ========== ========= ====== ====== ====== =======
-   ``ntt_engine`` top         1.391      2.725     4.497  5.977  8.613  14.590
-   ``u_lane0`` (``ntt_lane``) 2.546      8.272     9.069  11.707 19.887 31.595
-   ``u_lane1`` (``ntt_lane``) 2.546      8.279     9.098  11.707 19.923 31.631
-   ``u_lane2`` (``ntt_lane``) 2.546      8.278     9.061  11.707 19.885 31.592
-   ``u_lane3`` (``ntt_lane``) 2.546      8.274     9.083  11.707 19.903 31.610
-   engine                     11.575     35.828    40.809 52.807 88.211 141.018
+   ``ntt_engine`` top         1.565      2.698     3.242  5.977  7.505  13.481
+   ``u_lane0`` (``ntt_lane``) 2.499      8.282     9.169  11.707 19.950 31.658
+   ``u_lane1`` (``ntt_lane``) 2.499      8.289     9.197  11.707 19.985 31.693
+   ``u_lane2`` (``ntt_lane``) 2.499      8.287     9.161  11.707 19.947 31.654
+   ``u_lane3`` (``ntt_lane``) 2.499      8.284     9.184  11.707 19.967 31.674
+   engine                     11.561     35.839    39.953 52.807 87.354 140.160
    ========================== ========== ========= ====== ====== ====== =======
 
-.. table:: Idle, the idle window, power in mW (run own-checks-1)
+.. table:: Idle, the idle window, power in mW (run own-checks-2)
 
    ========================== ========== ========= ===== ====== ===== =====
    Level                      Clock tree Registers Logic Macros Cells Total
    ========================== ========== ========= ===== ====== ===== =====
-   ``ntt_engine`` top         0.579      0.426     0.029 0.000  1.034 1.034
+   ``ntt_engine`` top         0.638      0.427     0.029 0.000  1.094 1.094
    ``u_lane0`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
    ``u_lane1`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   ``u_lane2`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.008 0.008
+   ``u_lane2`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
    ``u_lane3`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   engine                     0.583      0.435     0.045 0.000  1.064 1.064
+   engine                     0.641      0.436     0.045 0.000  1.123 1.123
    ========================== ========== ========= ===== ====== ===== =====
 
 The specification limits idle power to 15% of the full-load standard-cell
 power. Cells count alone on both sides, since the idle macros draw nothing
 by the 3 mW rule.
 
-.. table:: Idle standard-cell power against full load (run own-checks-1)
+.. table:: Idle standard-cell power against full load (run own-checks-2)
 
    ========= ======== ========== ===== =======
    Full load Idle     Idle share Limit Verdict
    ========= ======== ========== ===== =======
-   88.211 mW 1.064 mW 1.21%      15%   pass
+   87.354 mW 1.123 mW 1.29%      15%   pass
    ========= ======== ========== ===== =======
 
 At full load the lanes take about nine tenths of the standard-cell power,

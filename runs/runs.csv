@@ -26,3 +26,5 @@ engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e
 lane-route-5,ntt_lane,6_final,48.4,0.0,9.9,90,0,12649,26315,fc0b339
 lane-signoff-5,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26315,fc0b339
 engine-signoff-6,ntt_engine,signoff,,,,,,,,13335bf
+engine-route-6,ntt_engine,6_final,43.8,0.0,8.1,191,0,111250,22462,86ffc39
+own-checks-2,both,own checks,48.4,,7.2,,,,,86ffc39
