@@ -1,24 +1,123 @@
 Integration notes
 =================
 
-The engine is one hardened macro of 362 x 364 um with four lanes inside it,
-and the chip carries eight. It needs three clocks, three resets, a bump grid
-over its footprint and its neighbours on the west and east edges. The ports
-and registers are specified in the interface specification, and the figures
-below are derived in the engine plan.
+The engine is one hardened macro of 366.552 x 366.93 um with its four lanes
+and the reorder buffer inside, and the chip places eight of them. Each
+needs three clocks, three resets and the bump grid over its footprint, and
+meets its neighbours on the west and east edges. The ports and registers
+are specified in the interface specification. Figures below are read from
+the final layout, runs engine-route-6 and lane-route-5, where no other
+source is named.
+
+Outline and pins
+----------------
+
+The outline runs from (0, 0) to (366.552, 366.93) um (``DIEAREA`` of
+``build/engine/6_final.def``), and the origin of the DEF, the abstract and
+the GDS is its south-west corner. Lanes 0 and 1 fill the north row and
+lanes 2 and 3 the south row, each 177.288 x 136.35 um and flush with the
+outline. The spine between the rows runs from y = 136.35 to 230.58 um, and
+the channel between the west and east lanes from x = 177.288 to
+189.264 um.
+
+The memory fabric's router abuts the west edge, and the hash engine sits
+across a channel from the east edge. The north pins take the chip's wiring
+to the register port, the TAP and the scan ports, and the south edge has
+no pins. Every signal pin is 0.084 um deep from its edge and 0.024 um
+wide. The west and east pins are on M4, one every 0.288 um (every sixth
+track) from south to north. The north pins are on every second M5 track,
+one every 0.096 um from west to east, at the mouth of the channel between
+lanes 0 and 1.
+
+===== ===== ===== ====================== ==================================================
+Edge  Layer Count Centres, um            Pins, in order
+===== ===== ===== ====================== ==================================================
+west  M4    4     y = 146.124 to 146.988 ``clk``, ``rst_n``, ``in_valid``, ``in_ready``
+west  M4    256   y = 147.276 to 220.716 ``in_data[0]`` to ``in_data[255]``
+east  M4    2     y = 146.412 and 146.7  ``out_valid``, ``out_ready``
+east  M4    256   y = 146.988 to 220.428 ``out_data[0]`` to ``out_data[255]``
+north M5    78    x = 177.756 to 185.148 ``rp_clk``, ``rp_rst_n``, ``rp_req``, ``rp_we``,
+                                         ``rp_addr``, ``rp_wdata``, ``rp_ack``, ``rp_err``,
+                                         ``rp_rdata``
+north M5    5     x = 185.244 to 185.628 ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+north M5    2     x = 185.724 and 185.82 ``scan_en``, ``test_mode``
+north M5    16    x = 185.916 to 187.356 ``scan_in[0]`` to ``scan_in[15]``
+north M5    16    x = 187.452 to 188.892 ``scan_out[0]`` to ``scan_out[15]``
+===== ===== ===== ====================== ==================================================
+
+That makes 260 pins on the west edge, 258 on the east and 117 on the north,
+635 in all, and the abstract has the same pins on the same layers.
+
+The two channels between the west and east lanes are 11.976 um wide and
+run the whole height. They belong to the engine and carry its own wiring,
+grid and clock repeaters, and the chip routes nothing through them. The
+chip's area budget for eight engines rests on these channels staying
+12 um.
 
 Clocks
 ------
 
-``clk`` is the 1,066.7 MHz CK of the chip's LPDDR5X-8533 channels, the clock
-of the memory fabric and the hash engine as well. The port budgets (420 ps
-input delay on ``in_*``, 470 ps output delay on ``out_*``) are taken from
-``clk`` at the engine's pin, so the chip tree must deliver ``clk`` to the
-engine and to the register of each neighbour at the same time, counting the
-engine's insertion delay from its Liberty view. ``rp_clk`` (200 MHz) and
-``tck`` (50 MHz) are asynchronous to ``clk`` and to each other, and may have
-any phase and any relation. In scan shift ``clk`` and ``rp_clk`` run at
-100 MHz from the tester.
+``clk`` is the 1,066.7 MHz CK of the chip's LPDDR5X-8533 channels, which
+also clocks the memory fabric and the hash engine. ``rp_clk`` (200 MHz) and
+``tck`` (50 MHz) are asynchronous to ``clk`` and to each other, and may
+have any phase. In scan shift the tester runs ``clk`` and ``rp_clk`` at
+100 MHz.
+
+The column port budgets are taken from ``clk`` at the mean arrival of the
+top's registers: 420 ps of input delay on ``in_valid`` and ``in_data`` and
+of output delay on ``in_ready``, and 470 ps on ``out_ready``, ``out_valid``
+and ``out_data``, each with a minimum of 0. The hand-off SDC states them
+against the clock pin of ``u_xbar.xi_data[806]$_DFF_P_``, the register
+nearest that mean. The chip's tree meets the budgets when each neighbour's
+registers see ``clk`` at the engine's pin plus the register mean of the
+table below. Timing through the Liberty views needs no such target,
+because every arc there is taken from the clock pin.
+
+The table gives the insertion delay of ``clk`` to the 3,696 registers of
+the top (``build/engine/6_final.clock.txt``) and, as min to max, the clock
+pins' own insertion in the Liberty views for a rising edge with 20 ps of
+input slew (``build/handoff/ntt_engine/ntt_engine.*.lib``).
+
+.. table:: Insertion delay in ps
+
+   ====== ============= ============== ============== ============== ==============
+   Corner ``clk``       ``clk``        ``clk``        ``rp_clk``     ``tck``
+          register mean registers,     view           view           view
+                        derated
+   ====== ============= ============== ============== ============== ==============
+   SS     502.7         455.4 to 549.4 318.8 to 519.0 199.8 to 217.5 308.3 to 328.2
+   FF     303.3         277.5 to 334.2 196.3 to 317.7 129.0 to 139.6 195.0 to 203.4
+   TT     375.8         343.2 to 412.5 240.6 to 391.4 154.9 to 168.0 238.5 to 249.6
+   ====== ============= ============== ============== ============== ==============
+
+The views' minimum for ``clk`` lies well below the earliest register
+(318.8 against 455.4 ps at SS), and the chip should balance against the
+register mean rather than that minimum. The skew of the top's registers is
+26.9 ps at SS, 17.6 ps at FF and 19.8 ps at TT.
+
+Read through the views against these budgets, the column ports keep the
+slack below (``build/handoff/ntt_engine/check/wrapper.*.txt``, written by
+``make handoff``). ``out_ready`` fans out to the output queue's 768 selects
+and is the tightest input.
+
+.. table:: Slack of the column ports through the Liberty views, in ps
+
+   ============= ========= ========
+   Port          Setup, SS Hold, FF
+   ============= ========= ========
+   ``in_data``   +190.6    +20.7
+   ``in_valid``  +92.0     +24.7
+   ``in_ready``  +145.9    +50.5
+   ``out_ready`` +53.0     +13.3
+   ``out_valid`` +115.2    +51.0
+   ``out_data``  +224.0    +33.3
+   ============= ========= ========
+
+The register port has 2 ns of each ``rp_clk`` cycle outside the engine in
+either direction. ``tms`` and ``tdi`` have 8 ns of ``tck``, and ``tdo``
+leaves on the falling edge of ``tck`` with 8 ns outside. The scan ports are
+timed on ``clk`` with 40% of its period outside on each side, 4 ns in
+shift.
 
 Resets
 ------
@@ -26,90 +125,183 @@ Resets
 ``rst_n``, ``rp_rst_n`` and ``trst_n`` are asserted asynchronously, may be
 released at any time and in any order, and have the minimum lengths of the
 interface specification, section Resets, counted in edges of clocks that
-must be running. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck`` to
-run during it. With ``test_mode`` high the reset synchronizers are bypassed,
-and the resets act straight from the pins.
+must be running. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
+to run while it is asserted, and the other two need ``clk`` as well as
+their own clock. With ``test_mode`` high the reset synchronizers are
+bypassed and the resets act straight from the pins.
 
-Power and bumps
----------------
+Power grid and bumps
+--------------------
 
-VDD and VSS bumps sit on the chip's 50 um grid in a checkerboard over the
-whole footprint, and the engine takes any phase of that grid. Its M8 and M9
-carry power only, and every 16 um square holds a strap of each net on each
-layer, so a bump of either net lands on its own straps wherever the engine
-is placed. The chip must not route signals over the engine on M8 and M9, and
-needs no grid of its own inside the outline. The static drop budget at peak
-is 1.8% for the engine from the bumps to the lane pins and 0.6% inside a
-lane, which keeps the total within 3% at 1.25 times peak. The IR report
-gives the worst offset of the grid. A BIST draws more macro current in the
-spine than the peak workload does, and the chip's own drop should be checked
-with both.
+The engine carries its own grid up to M9. M8 runs east to west and M9
+north to south, both 1.6 um wide and every 5.4 um for each net, with VDD
+and VSS interleaved 2.7 um apart, and they carry power only. No signal
+wire of the DEF goes above M7, which also holds the engine's 0.544 um
+straps down to the lanes. The abstract's supply pins are the M8 and M9
+straps (67 of VDD and 68 of VSS on each layer), and every layer from M1 to
+M9 is obstructed over the outline. The chip must route no signal over the
+engine on M8 or M9, and needs no grid of its own inside the outline.
 
-Edges and abutment
-------------------
+The M9 straps run from y = -0.009 to 366.939 um, 9 nm beyond the north and
+south edges, and the abstract and the GDS carry them that far. The chip
+must count that overhang in its M9 spacing at those edges. M8 stops at the
+west and east edges.
 
-============ ======================================= ===============================
-Edge         Neighbour                               Pins
-============ ======================================= ===============================
-west         memory fabric router, abutting          ``clk``, ``rst_n``, ``in_*``
-east         hash engine, across a channel           ``out_*``
-north        chip wiring to the register port,       ``rp_*``, TAP, scan
-             the TAP and the scan ports
-south        none                                    none
-============ ======================================= ===============================
+VDD and VSS bumps sit on the chip's 50 um checkerboard over the whole
+footprint, and the engine takes any phase of it. At any phase the 16 um
+square of a site inside the outline covers at least two M8 and two M9
+straps of its net, and a site nearer the edge at least one of each. The IR
+drop report analyses the VDD bump at 0, 25, 50 and 75 um from the
+south-west corner in x and in y, 16 offsets that cover the whole 100 um
+period of either net at 25 um steps. The committed bump map puts the VDD
+bump at (75, 25) um, the top's worst offset for VDD in that report, which
+gives 49 sites, 24 of VDD and 25 of VSS.
 
-The west and east pins sit on the spine, the middle 94 um of those edges,
-on M4 and M6. The north pins sit 175 to 187 um from the west edge, on M5 and
-M7, above the engine's channel between lanes 0 and 1.
-
-The engine's two 12 um channels run between its west and east lanes. They
-belong to the engine and carry its own wiring and grid, so the chip routes
-nothing through them. The chip's area budget for eight engines rests on
-these channels staying 12 um.
+The static drop budget at peak is 1.8% for the engine from the bumps to
+the lane pins and 0.6% inside a lane, which keeps the total within 3% at
+1.25 times peak. The power report gives 141.0 mW at the workload's peak,
+52.8 mW of it in the macros (run own-checks-1). A BIST accesses all 32
+macros in every cycle, 96 mW by the 3 mW rule, and the chip's own drop
+analysis should take both cases.
 
 Scan
 ----
 
-The engine has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-each a top segment and one lane chain, about 960 flops long (estimate). They
-shift at 100 MHz with ``scan_en`` and ``test_mode`` high, and capture with
-``scan_en`` low at the same clocks. Chains invert at every flop, because
-ASAP7's scan flop has only QN, and the build writes the chain order found in
-placement. ``scan_en`` and ``test_mode`` are held low in functional use and
-in the BIST.
+Each of the 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` is a
+segment of top flops followed by one lane chain. Chain 4l + c enters chain
+c of lane l through a lockup latch and ends at ``scan_out`` right after
+the lane. The top segments of chains 4, 5, 10 and 11 change from ``clk``
+to ``rp_clk`` on the way, with a second lockup latch there. The flops are
+counted from ``build/engine/scan_chains.txt`` and
+``build/lane/scan_chains.txt``, and the latches from the engine's
+netlist.
+
+===== =========== ========= ========== ===== ==============
+Chain Lane, chain Top flops Lane flops Flops Lockup latches
+===== =========== ========= ========== ===== ==============
+0     0, 0        250       1,092      1,342 1
+1     0, 1        250       1,092      1,342 1
+2     0, 2        250       1,092      1,342 1
+3     0, 3        250       1,091      1,341 1
+4     1, 0        250       1,092      1,342 2
+5     1, 1        250       1,092      1,342 2
+6     1, 2        250       1,092      1,342 1
+7     1, 3        250       1,091      1,341 1
+8     2, 0        250       1,092      1,342 1
+9     2, 1        250       1,092      1,342 1
+10    2, 2        250       1,092      1,342 2
+11    2, 3        250       1,091      1,341 2
+12    3, 0        250       1,092      1,342 1
+13    3, 1        250       1,092      1,342 1
+14    3, 2        250       1,092      1,342 1
+15    3, 3        248       1,091      1,339 1
+===== =========== ========= ========== ===== ==============
+
+A load takes 1,342 shift cycles, 13.4 us at 100 MHz. ASAP7's scan flop has
+only QN, so a chain inverts at every flop, and chains 3, 7, 11 and 15,
+whose lengths are odd, invert from ``scan_in`` to ``scan_out``. The chains shift with
+``scan_en`` and ``test_mode`` high, and capture with ``scan_en`` low at the
+same clocks. ``test_mode`` also holds every clock gate open. The TAP, the
+reset synchronizers and the macros are not on the chains. ``scan_en`` and
+``test_mode`` are held low in functional use and in the BIST.
 
 Memory BIST
 -----------
 
-The BIST reaches all 32 macros through the TAP, with the instructions of the
-interface specification, section TAP. A test goes as follows:
+The BIST runs March C- on all 32 macros at once, with ``clk`` at speed. It
+is started and read through the TAP with the ``MBIST`` and ``MBSTAT``
+instructions of the interface specification, section TAP. A test goes as
+follows:
 
-1. Clear ``CTRL.enable`` and wait for ``STATUS.idle``.
-2. Load ``MBIST`` and shift a 1 through Update-DR.
-3. Wait about 2,600 core cycles (about 2.4 us, 122 ``tck`` cycles).
-4. Load ``MBSTAT``, capture and shift out 36 bits until ``done`` is 1, and
-   check that ``fail`` and ``refused`` are 0. The flags name a failing
-   macro.
-5. Reload the twiddles and set ``CTRL.tw_valid`` before the next column.
+1. Over the register port, clear ``CTRL.enable`` and wait until
+   ``STATUS.idle`` reads 1. A start that finds the engine busy is refused
+   and sets ``ERROR.bist_refused`` and ``MBSTAT.refused``.
+2. Load ``MBIST`` (4'b1000), shift a 1 into its one-bit data register and
+   pass Update-DR. The request reaches the core within about eight core
+   cycles.
+3. Wait about 2,570 core cycles, 2.4 us or about 121 ``tck`` cycles.
+   ``STATUS.bist_busy`` reads 1 meanwhile, and ``in_ready`` and
+   ``out_valid`` stay low.
+4. Load ``MBSTAT`` (4'b1001), pass Capture-DR and shift out its 36 bits,
+   bit 0 first, until ``done`` is 1 and ``busy`` is 0. A pass reads 36'h1.
+   Any other set bit is ``fail``, ``refused`` or the flag of a failing
+   macro, bit 4 + 6l + k for macro k of lane l and bit 28 + b for
+   reorder-buffer bank b.
+5. The BIST has cleared ``CTRL.tw_valid`` and left zeros in every twiddle
+   entry. Reload the twiddle tables and the round-10 register, then set
+   ``CTRL.tw_valid`` and ``CTRL.enable``.
+
+The testbench's ``bist`` run takes these steps (task ``run_bist``), and
+``make bist-netlist`` repeats them on the final netlists of both levels
+(Verification, section Targets that the sign-off command doesn't
+measure).
 
 Hand-off views
 --------------
 
-The build makes these views from a clean checkout, for ``ntt_engine`` and for
-``ntt_lane``. Macro timing in the Liberty view rests on the abstract,
-typical-only SRAM model and is an estimate.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/ntt_engine`` and ``build/handoff/ntt_lane``, reads each
+one back and fails on any view that cannot be read. The engine's files are
+listed below. The lane's are named the same way with ``ntt_lane`` in place
+of ``ntt_engine``, and each file is also a make target of its own.
 
-================ ===================================================================
-View             Contents
-================ ===================================================================
-GDS              merged layout of cells and routing, the kit has no layout of
-                 the SRAM macros
-LEF              abstract with pins, obstructions and the M8 and M9 supply straps
-Liberty          timing model at SS, 0.63 V, 100 C and at FF, per mode
-netlist          Verilog of the routed design, scan stitched
-SPEF             parasitics of the routed design
-SDC              constraints for func, shift and mbist
-bump map         sites and nets of the bumps for a given grid offset, with the IR
-                 source points
-IR report        static drop per net at 1.25 times peak, worst grid offset
-================ ===================================================================
+============ ============================= =========================== =======================
+View         Corner or mode                File                        Make target
+============ ============================= =========================== =======================
+database     final, with fill              ``ntt_engine.odb``          ``handoff``
+GDS          with fill, the lanes merged   ``ntt_engine.gds``          ``handoff``
+             into the engine's
+LEF abstract                               ``ntt_engine.lef``          ``handoff``
+Liberty      SS, 0.63 V, 100 C, func       ``ntt_engine.slow.lib``     ``handoff``
+Liberty      FF, 0.77 V, 0 C, func         ``ntt_engine.fast.lib``     ``handoff``
+Liberty      TT, 0.70 V, 25 C, func        ``ntt_engine.typical.lib``  ``handoff``
+netlist      routed, scan stitched         ``ntt_engine.v``            ``handoff``
+LVS netlist  routed, with VDD and VSS      ``ntt_engine.pg.v``         ``handoff``
+SPEF         nominal, the kit's only       ``ntt_engine.spef``         ``handoff``
+             extraction corner
+SDC          func                          ``ntt_engine.func.sdc``     ``handoff``
+SDC          shift                         ``ntt_engine.shift.sdc``    ``handoff``
+SDC          mbist                         ``ntt_engine.mbist.sdc``    ``handoff``
+bump map     VDD bump at 75, 25 um         ``build/engine/``           ``engine-bump-handoff``
+             (``BUMP_OFFSET``), with the   ``ntt_engine.bump_map.csv``
+             M8 and M9 straps of each site and ``.png``
+IR report    typical, 1.25 x peak, all 16  the IR drop report          ``ir``
+             bump offsets
+power report typical, the workload's peak  the power report            ``power``
+             and idle windows
+============ ============================= =========================== =======================
+
+The lane's abstract has its M6 straps as supply pins and obstructs M1 to
+M6. The Liberty views are written in the functional mode with the clock
+tree built, and each clock pin carries its insertion delay. The SDC
+files are written by the timer on the routed layout, with the port budgets
+as numbers against a named register. The kit has no layout of the SRAM
+macros, and the GDS holds them as empty cells. The engine's instances of
+``ntt_lane`` take the lane's SPEF. The bump map's header gives the rule for
+any other phase of the checkerboard.
+
+Known limitations
+-----------------
+
+- The Liberty views cover the functional mode alone. Shift and BIST are
+  timed only through the netlist, the SPEF and their SDC files.
+- The views' setup and hold checks carry no on-chip variation derate, so
+  a view can read a port path some ps better or worse than the block's own
+  timing. For example, ``out_ready`` has +53.0 ps of setup slack at SS
+  through the view and +43.8 ps in the final layout's own timing
+  (``build/engine/6_final.paths.txt``).
+- The Liberty views hold no power. The power report gives it.
+- The kit's extraction rules hold one model, and a single SPEF serves the
+  slow and the fast corner.
+- The SRAM macros have an abstract, typical-only model and draw 3 mW per
+  access by rule. Macro timing in the views and every power and IR figure
+  are therefore estimates. The power report and the IR drop report are
+  made on the final layouts (run own-checks-2).
+- Three column port paths are not registered at the edge. ``in_valid``
+  also reaches 20 registers of ``seq`` (the load counters, about 165 um
+  from the pin) in the same cycle. ``in_ready`` and ``out_valid`` are their
+  registers ANDed with the output of the core reset synchronizer near the
+  spine's centre, so that both fall at once when ``rst_n`` asserts. All
+  three meet their budgets, with the slack given under Clocks.
+- The M9 straps reach 9 nm beyond the north and south edges of the
+  outline, from y = -0.009 to 366.939 um.
