@@ -159,8 +159,8 @@ gives 49 sites, 24 of VDD and 25 of VSS.
 
 The static drop budget at peak is 1.8% for the engine from the bumps to
 the lane pins and 0.6% inside a lane, which keeps the total within 3% at
-1.25 times peak. The power report gives 141.0 mW at the workload's peak,
-52.8 mW of it in the macros (run own-checks-1). A BIST accesses all 32
+1.25 times peak. The power report gives 140.2 mW at the workload's peak,
+52.8 mW of it in the macros (run own-checks-2). A BIST accesses all 32
 macros in every cycle, 96 mW by the 3 mW rule, and the chip's own drop
 analysis should take both cases.
 
