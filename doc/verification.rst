@@ -132,11 +132,16 @@ Target               What it checks
                      the BIST must flag in every macro
 ``flat-timing``      both final netlists and SPEF files in one session for each
                      corner and mode. Register to register paths across the
-                     lane boundary and inside either level must meet setup at
-                     SS and hold at SS and FF
+                     lane boundary and inside either level, and the port paths,
+                     must meet setup at SS and hold at SS and FF, and the
+                     untimed endpoints must be exactly those behind the cut
+                     lane scan inputs
 ``power``            standard-cell power in the workload's peak and idle windows
 ``ir``               static IR drop at 1.25 times the peak window's power over
                      the 16 bump offsets, at both levels
+``port-registers``   every column port's register within 20 um of its pin on the
+                     final engine. The bad input moves one data register 30 um
+                     in
 ==================== =============================================================
 
 The netlist simulations use a copy of the kit's macro model that writes the
@@ -145,10 +150,10 @@ RVT cell models renamed for LVT and SLVT. They run without delays, with
 ``clk`` and ``rp_clk`` in phase, so the lockup latches are not tested against
 clock skew there.
 
-In a flat session the constraints' mean clock arrival takes in the lanes'
-registers as well as the top's, so the port budgets count from another
-register than in the top's own sign-off. Port paths are therefore reported
-by ``flat-timing`` but judged only by the engine's sign-off. The paths from
+In a flat session the constraints' mean clock arrival would take in the
+lanes' registers as well as the top's, so ``flat-timing`` counts the port
+budgets from the top's registers alone, as the engine's own layout and
+sign-off do. The paths from
 the top's lockup latches into the lanes' scan inputs are cut in func and
 mbist, because a lane takes ``scan_in`` only with ``scan_en`` high. The
 landing checks prove this: the lane's netlist with its chains stitched
