@@ -196,7 +196,8 @@ coverage without being caught. The bench runs are named as in the testbench.
        synchronizer's output near the spine's centre, so not every column
        port path is registered at the edge as the plan said.
      - No change: all three meet their budgets with margin (+73.6, +124.2
-       and +100.3 ps at SS), and the plan and the integration notes now
+       and +100.3 ps at SS on the first build, +92.0, +145.9 and +115.2 ps
+       through the final slow view), and the plan and the integration notes now
        state them.
      - engine sign-off, port budgets
    * - T4

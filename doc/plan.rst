@@ -853,10 +853,12 @@ in ``make signoff``.
 
 Three port paths are not registered at the edge, and their budgets hold
 with margin. ``in_valid`` also reaches 20 registers of ``seq`` in the same
-cycle (the load counters, about 165 um away, +73.6 ps at SS). ``in_ready``
+cycle (the load counters, about 165 um away). ``in_ready``
 and ``out_valid`` are their registers ANDed with the core reset
 synchronizer's output, which sits near the spine's centre, so that both
-ports fall at once when the reset asserts (+124.2 and +100.3 ps at SS).
+ports fall at once when the reset asserts. Through the engine's slow
+Liberty view the three read +92.0, +145.9 and +115.2 ps of setup slack
+(the hand-off read-back of run engine-route-6).
 
 The reorder buffer stays split around ``xbar``: the spine holds one row of
 84 um macros, and east of the crossbar there is room for two of the four
@@ -893,21 +895,21 @@ A lane's registers sit about 270 ps behind its ``clk`` pin at SS, so about
 400 ps of each lane's clock path lies after the split however the split is
 placed, and the same for the top's registers that it meets. With 5% OCV on
 both sides that leaves about 24 ps of pessimism at FF against about 33 ps
-when the branches parted at the pin. The trunk is about 128 ps at SS and
-82 ps at FF (run engine-route-6).
+when the branches parted at the pin. The trunk is 128.6 ps at SS and
+82.6 ps at FF (run engine-route-6).
 
 The bank tap is the macro hold budget's 45 ps plus about one delay buffer
 (13 ps at FF). More costs hold buffers on the read data into
 ``out_if.held_data_q``, which the banks then launch early: with the gates
-left where the placer put them, the west banks' taps reached 99 ps and about
-1,300 hold buffers stood on that path.
+left where the placer put them, the taps reached 87 to 97 ps and about
+1,340 hold buffers stood on that path (run engine-route-5).
 
 Hold repair may use the kit's two slowest delay cells (HB3xp67 and
 HB4xp67, 25 and 35 ps at FF) besides buffers, and pads no end that already
-meets its margin. Of the 1,198 hold cells in the top (run engine-route-6),
+meets its margin. Of the 1,024 hold cells in the top (run engine-route-6),
 most sit on the lanes' ``xo_*`` outputs into ``xbar`` and on the column input,
 where the minimum input delay of 0 against the port registers' late clock
-needs about 40 ps of data delay at FF on each of the 256 bits.
+needs about 30 ps of data delay at FF on each of the 256 bits.
 
 The register port and TAP pins enter the 12 um channel between lanes 0 and
 1, 136 um from the spine. Two bands of 16 rows, 9.9 um wide, at the pins and
@@ -921,14 +923,20 @@ fails if one is not.
 Margins
 ~~~~~~~
 
-The flow repairs setup to a margin of 5 ps at placement and global route and
-10 ps after detailed routing, and hold to 10 ps at every stage, at the fast
-and slow corners together. Sign-off read the engine's setup about 5 ps worse
-than the flow's own extraction and its hold 2 to 4 ps worse (runs
-engine-route-5 and engine-signoff-5), and flat timing across the lane
-boundary was 4 to 6 ps worse than each level alone. The 10 ps margins cover
-both with a few ps left, so that each level signs off with at least 10 ps
-of setup slack at SS and non-negative hold at FF without another round.
+The flow repairs setup with no margin at placement, to 10 ps after the
+clock tree, 5 ps at global route and, in the engine, 10 ps after detailed
+routing (the lane keeps none there), and hold to 10 ps after the tree and
+at global route and to 8 ps after detailed routing, at SS and FF together.
+On the final layouts sign-off read setup at SS 8.6 ps better than the
+flow's last figure in the engine and 15.8 ps better in the lane, and hold
+at FF within 0.5 ps of it (runs engine-route-6 and engine-signoff-7,
+lane-route-5 and lane-signoff-6). Flat timing across the lane boundary
+read the lanes' outputs into the top 3 ps worse at FF than the engine's own
+timing (run own-checks-2). The hold margins were chosen to cover that and
+the flow's extraction with a few ps to spare, and both levels sign off with
+non-negative hold at FF (+8.6 and +9.5 ps). The setup margins keep the
+worst path of each level well above the 10 ps that we hold at SS (+52.4
+and +64.2 ps in sign-off).
 
 Area and targets
 ----------------

@@ -4,19 +4,19 @@ ntt_engine,bench_idle_from_ns,94619.3
 ntt_engine,bench_idle_to_ns,97925.8
 ntt_engine,bench_peak_from_ns,86119
 ntt_engine,bench_peak_to_ns,87078.1
-ntt_engine,cell_area_um2,3864.08
-ntt_engine,core_area_um2,33748.4
+ntt_engine,cell_area_um2,3164.05
+ntt_engine,core_area_um2,84024.7
 ntt_engine,die_area_um2,134499
-ntt_engine,excepted_endpoints,5282
+ntt_engine,excepted_endpoints,5272
 ntt_engine,exceptions,12
-ntt_engine,hold_slack_ns,0.01262
+ntt_engine,hold_slack_ns,0.008558
 ntt_engine,max_delays_ns,10.9375
 ntt_engine,period_ns,0.9375
-ntt_engine,power_mw,146.958
-ntt_engine,setup_slack_ns,0.015546
+ntt_engine,power_mw,146.32
+ntt_engine,setup_slack_ns,0.052442
 ntt_engine,synth_cells,14155
-ntt_engine,timed_endpoints,32285
-ntt_engine,wire_length_um,638625
+ntt_engine,timed_endpoints,32280
+ntt_engine,wire_length_um,614473
 ntt_lane,bench_column_cycles,3934
 ntt_lane,bench_idle_from_ns,94619.3
 ntt_lane,bench_idle_to_ns,97925.8
