@@ -31,16 +31,16 @@ come on top of this figure.
 Results
 -------
 
-======================== ============= =============
-Figure                   Synthesis     Placed
-======================== ============= =============
-Cells (no taps, macros)  24,859        26,127
-Registers                4,043         4,043 scan flops
-Worst setup slack        +3 ps (est.)  +73.3 ps
-Total negative slack     0             0
-Worst hold slack                       -7.2 ps
-Global placement overflow              0.100
-======================== ============= =============
+========================= ============= ================
+Figure                    Synthesis     Placed
+========================= ============= ================
+Cells (no taps, macros)   24,859        26,127
+Registers                 4,043         4,043 scan flops
+Worst setup slack         +3 ps (est.)  +73.3 ps
+Total negative slack      0             0
+Worst hold slack                        -7.2 ps
+Global placement overflow               0.100
+========================= ============= ================
 
 The worst paths start at the multiplier's operand registers (``v_q``) and
 end at the first product registers of the Karatsuba leaves::
