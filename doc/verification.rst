@@ -73,10 +73,12 @@ Coverage and mutants
 --------------------
 
 Line and branch coverage passes the sign-off bar at both levels, 99.2% of
-lines and 97.2% of branches at the engine (run engine-signoff-4), and the
-landing checks run it since the RTL freeze. The mutant check caught 28 of
-30 mutants drawn over all modules and 15 of 20 in control logic. The seven survivors change nothing that a legal test can see at the
-ports:
+lines and 97.2% of branches at the engine and 100% of both at the lane (runs
+engine-signoff-7 and lane-signoff-6), and the landing checks run it since
+the RTL freeze. The mutant check caught 28 of 30 mutants drawn over all
+modules and 15 of 20 in control logic at the engine, and 29 of 30 and 17 of
+20 at the lane. The engine's seven survivors change nothing that a legal
+test can see at the ports:
 
 =================================== ===============================================
 Mutant                              Why no port shows it
@@ -96,7 +98,33 @@ BIST enable kept one cycle into     only macro address pins move, during the res
 ``rst_n``
 lane 3 writes back in round 0 too   round 10 of the next column rewrites the whole
                                     of pair B before it is read
+``armed_q`` of the BIST held at 1   the start synchronizer is cleared by the same
+                                    reset, so no start arrives before ``armed_q``
+                                    is set
 =================================== ===============================================
+
+The lane's four survivors, seen through the engine's bench, are of the
+same kinds:
+
+=================================== ===============================================
+Mutant                              Why no port shows it
+=================================== ===============================================
+bank of a pair's write-back         the ten write-back rounds swap the pair's two
+inverted (``write_parity``)         banks an even number of times before round 0
+                                    reads, and no twiddle depends on the lowest
+                                    bit of the element index
+``cmd_valid_q`` without its reset   the sequencer clears ``cmd_valid`` on the
+                                    first edge of the same reset
+S1A's macro enable stuck on         the lane reads S1A's data only in cycles that
+                                    issued a read, so only power changes
+lane BIST check held clear          shows only with a faulty macro, which no port
+                                    can make
+=================================== ===============================================
+
+The survivors were tried again in their mutant benches (runs 91 on ``bist``
+and 24 on ``back_to_back`` pass), and no formal proof of their equivalence
+was run. The faulty-macro cases are covered only on the netlists, by
+``make bist-netlist-bad``.
 
 Equivalence
 -----------
