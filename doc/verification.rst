@@ -94,8 +94,6 @@ held twiddle data recaptured every  the held value comes from ``TW_DATA*``, whic
 ``rp_clk`` cycle                    cannot change before the core has taken it
 reorder buffer's BIST compare off   shows only with a faulty macro, which no port
                                     can make
-BIST enable kept one cycle into     only macro address pins move, during the reset
-``rst_n``
 lane 3 writes back in round 0 too   round 10 of the next column rewrites the whole
                                     of pair B before it is read
 ``armed_q`` of the BIST held at 1   the start synchronizer is cleared by the same
