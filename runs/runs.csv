@@ -30,3 +30,4 @@ engine-route-6,ntt_engine,6_final,43.8,0.0,8.1,191,0,111250,22462,86ffc39
 own-checks-2,both,own checks,48.4,,7.2,,,,,86ffc39
 lane-signoff-6,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26321,86ffc39
 engine-signoff-7,ntt_engine,signoff,52.4,0.0,8.6,,0,111250,22462,86ffc39
+release-1,both,signoff --release,52.4,0.0,8.6,,0,111250,22462,86ffc39
