@@ -9,6 +9,12 @@ are specified in the interface specification. Figures below are read from
 the final layout, runs engine-route-6 and lane-route-5, where no other
 source is named.
 
+Both levels are signed off from a clean checkout of commit 86ffc39 (runs
+lane-signoff-6 and engine-signoff-7) and pass the sign-off command's
+release bars (run release-1). The engine has +52.4 ps of setup slack at SS
+and +8.6 ps of hold slack at FF in every mode, and 1.02% VDD drop at peak
+from the committed bump map (*estimate*).
+
 Outline and pins
 ----------------
 

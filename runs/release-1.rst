@@ -17,4 +17,4 @@ release bars add the record check, which compares each figure with
 Every figure equals that of runs lane-signoff-6 and engine-signoff-7:
 +64.2 and +52.4 ps of setup at SS, +9.5 and +8.6 ps of hold at FF, 0.31%
 and 1.02% VDD drop at peak. The engine's DRC deck ran on the same 274 of
-1,369 windows. The runs took 29 and 45 minutes.
+1,369 windows. The runs took 25 and 44 minutes.
