@@ -30,3 +30,22 @@ tool-versions:
 	@$(SYNTH_TOOL) --version | head -1
 	@$(LAYOUT_TOOL) -version | head -1
 .PHONY: tool-versions
+
+# LOG of a global route stage: fails where the last full route, or an
+# incremental one after it, left gcell edges over their capacity
+define no_route_overflow
+	@awk '/GRT-9038\] Overflow of the first routes/ { over = 0 } \
+	  /GRT-9010\]/ { over = 1; line = $$0 } \
+	  END { if (over) { print "global route left overflow: " line; exit 1 } }' $(1)
+endef
+
+# The last global route of release 1.0's engine, which must be refused.
+route-overflow-bad:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route-overflow-check ROUTE_LOG=tools/route_overflow_bad.log; then \
+	  echo "route-overflow-bad: a route with 191 edges over capacity passed"; exit 1; fi
+	@echo "route-overflow-bad: the route with overflow was refused, as it must be"
+
+route-overflow-check:
+	$(call no_route_overflow,$(ROUTE_LOG))
+
+.PHONY: route-overflow-bad route-overflow-check

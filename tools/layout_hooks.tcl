@@ -34,3 +34,12 @@ proc write_failing_paths {file} {
 proc use_extraction_rules {file} {
   set_extraction_rules_file $file
 }
+
+# Repairs keep to the limits of the libraries and the constraints and to
+# timing. The layout tool's cures of nets that switching neighbours could
+# throw (nets into and over hardened blocks, resets) answer no check of the
+# sign-off, and took about 3,000 buffers in the top. The setting is kept in
+# the database.
+proc repair_for_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
