@@ -1,0 +1,209 @@
+# Scan shift and memory BIST on the final netlists with routed delays, by poppy
+
+SDFSIM := $(BUILD)/sdfsim
+SDFSIM_RUNS ?= $(SDFSIM)
+SDFSIM_SDF ?= $(SDFSIM)/sdf
+SDFSIM_LANE ?= $(LANE)
+SDFSIM_ENGINE ?= $(ENGINE)
+SDFSIM_STA ?= sta
+SDFSIM_TOOL ?= poppy
+SDFSIM_TIMEOUT ?= 5400
+SDFSIM_THREADS ?= 4
+SDFSIM_MAKE ?= $(MAKE) --no-print-directory
+SDFSIM_CORNERS := slow fast
+
+# SDF of each level at each corner
+# One file serves every mode, since the constraints' modes differ only in
+# constants and clock periods, which change no delay that the timer writes.
+sdf_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_SLOW_LIBS)
+SDF_LANE_INPUTS = $(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/6_final.spef $(LANE_SDC) flow/sdf.tcl
+SDF_ENGINE_INPUTS = $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_ENGINE)/6_final.spef $(ENGINE_SDC) flow/sdf.tcl \
+  $(SDFSIM_LANE)/ntt_lane.$(1).lib
+
+# The final netlists are targets of the layout, so the stamps read the
+# inputs as they stand rather than name them as prerequisites.
+define sdf_stamp
+	@mkdir -p $(@D)
+	@for input in $(1); do test -f $$input || { echo "sdf: no $$input"; exit 1; }; done
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(VT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+$(SDFSIM)/sdf/lane.%.stamp: FORCE
+	$(call sdf_stamp,$(SDF_LANE_INPUTS))
+
+$(SDFSIM)/sdf/engine.%.stamp: FORCE
+	$(call sdf_stamp,$(call SDF_ENGINE_INPUTS,$*))
+
+$(SDFSIM)/sdf/lane.%.sdf: $(SDFSIM)/sdf/lane.%.stamp
+	@echo "sdf: ntt_lane, $* corner"
+	@rm -f $@
+	@SDF_DESIGN=ntt_lane SDF_LIB_FILES="$(call sdf_libs,$*)" SDF_NETLIST=$(SDFSIM_LANE)/6_final.v \
+	  SDF_SPEF=$(SDFSIM_LANE)/6_final.spef SDF_SDC=$(LANE_SDC) NTT_MODE=func SDF_OUT=$@ \
+	  $(SDFSIM_STA) -no_init -no_splash -exit flow/sdf.tcl > $(@:.sdf=.log) 2>&1 \
+	  || { grep -v '^Warning 1212' $(@:.sdf=.log) | tail -20; rm -f $@; exit 1; }
+	@grep '^sdf:' $(@:.sdf=.log)
+
+# The engine's SDF also carries the lane's input wires, joined to the top's
+# wires into each lane, and the lane's SDF for inside the engine leaves them out.
+$(SDFSIM)/sdf/engine.%.sdf: $(SDFSIM)/sdf/engine.%.stamp $(SDFSIM)/sdf/lane.%.sdf
+	@echo "sdf: ntt_engine, $* corner"
+	@rm -f $@ $(SDFSIM)/sdf/lane_inner.$*.sdf
+	@SDF_DESIGN=ntt_engine SDF_DROP_CELLS=ntt_lane SDF_LIB_FILES="$(call sdf_libs,$*) $(SDFSIM_LANE)/ntt_lane.$*.lib" \
+	  SDF_NETLIST=$(SDFSIM_ENGINE)/6_final.v SDF_SPEF=$(SDFSIM_ENGINE)/6_final.spef SDF_SDC=$(ENGINE_SDC) \
+	  SDF_LANE_SDF=$(SDFSIM)/sdf/lane.$*.sdf SDF_LANE_INNER=$(SDFSIM)/sdf/lane_inner.$*.sdf \
+	  NTT_MODE=func SDF_OUT=$@ $(SDFSIM_STA) -no_init -no_splash -exit flow/sdf.tcl > $(@:.sdf=.log) 2>&1 \
+	  || { grep -v '^Warning 1212' $(@:.sdf=.log) | tail -20; rm -f $@; exit 1; }
+	@grep '^sdf:' $(@:.sdf=.log)
+
+.PRECIOUS: $(SDFSIM)/sdf/lane.%.stamp $(SDFSIM)/sdf/engine.%.stamp
+
+sdf: $(foreach level,lane engine,$(foreach corner,$(SDFSIM_CORNERS),$(SDFSIM)/sdf/$(level).$(corner).sdf))
+
+# cell models, the same copies as the runs without delays
+sdfsim-models:
+	@$(MAKE) --no-print-directory netsim-models NETSIM=$(SDFSIM)
+
+# Setup is judged on the slowest delays of the slow corner and hold on the
+# fastest of the fast one. Negative check limits act, as the Liberty gives
+# them, and a violation drives the flop's output unknown as well as being
+# reported. Wires that end on an output port of the SDF's own scope (a
+# lane's outputs, the engine's pins) act only with -sdf_port_wires.
+sdf_edge = $(if $(filter slow,$(1)),max,min)
+SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed 1 --timescale 1ns/1ps \
+  -neg_tchk -tchk_xgen -sdf_port_wires
+
+# -sdf options: $(1) corner, $(2) scope of the engine, empty for the lane alone
+sdf_options = $(if $(2),-sdf $(call sdf_edge,$(1)):$(2)=$(SDFSIM_SDF)/engine.$(1).sdf \
+    $(foreach lane,0 1 2 3,-sdf $(call sdf_edge,$(1)):$(2).u_lane$(lane)=$(SDFSIM_SDF)/lane_inner.$(1).sdf),\
+  -sdf $(call sdf_edge,$(1)):scan_shift_tb.dut=$(SDFSIM_SDF)/lane.$(1).sdf)
+
+# files list: models, then the sources given
+sdfsim_files = { for model in $(NETSIM_KIT_CELLS) $(SDFSIM)/models/*_L.v $(SDFSIM)/models/*_SL.v \
+  $(SDFSIM)/models/fakeram_256x128.v; do echo "-v $$model"; done; for file in $(1); do echo $$file; done; } > $(2)
+
+# A run passes on exit 0 and its pass line, with every SDF applied in full
+# (one summary line each, no parse error, unmatched cell or unresolved
+# wire) and no timing-check violation. $(1) name, $(2) folder, $(3) top,
+# $(4) options, $(5) pass line, $(6) number of SDF files
+define sdfsim_run
+	@mkdir -p $(2)
+	@rm -f $(2)/run.log $(2)/checks.txt
+	@start=$$(date +%s); \
+	$(SDFSIM_SIM) -f $(2)/files.f --top $(3) $(4) -tchk_report $(2)/checks.txt > $(2)/run.log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  grep -E '^(CHAIN|SCAN|BIST|BENCH|MBSTAT|STATUS|test |[0-9]+ chains|[0-9]+ columns|[0-9.]+ us simulated|\[tchk\])' $(2)/run.log; \
+	  echo "$(1): exit $$status after $$seconds s"; echo "$$seconds" > $(2)/seconds.txt; \
+	  failed=; \
+	  if [ $$status -eq 124 ]; then echo "$(1): timed out after $(SDFSIM_TIMEOUT) s"; failed=1; \
+	  elif [ $$status -ne 0 ]; then failed=1; fi; \
+	  applied=$$(grep '^\[sdf\]' $(2)/run.log \
+	    | grep -E 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' \
+	    | grep -E 'IOPATH ([0-9]+) \(\1 applied\)' \
+	    | grep -E 'INTERCONNECT/PORT ([0-9]+) \(\1 applied, 0 unresolved\)' \
+	    | grep -E 'TIMINGCHECK ([0-9]+) \(\1 applied\)' \
+	    | grep -c 'skipped constructs 0; parse errors 0'); \
+	  if [ "$$applied" != "$(6)" ] || grep -q 'entries were not applied' $(2)/run.log; then \
+	    echo "$(1): $$applied of $(6) SDF files applied in full"; grep '^\[sdf\]\|not applied' $(2)/run.log; failed=1; fi; \
+	  if ! grep -qE '^\[tchk\] timing checks .*: 0 violation\(s\)' $(2)/run.log; then \
+	    echo "$(1): timing-check violations, or no report of them"; failed=1; \
+	    awk -F'\t' -v name='$(1)' 'NR > 1 { count[$$4 " at " $$2]++ } \
+	      END { for (key in count) print name ": violation: " count[key] " x " key }' $(2)/checks.txt 2>/dev/null \
+	      | sort -t: -k3 | head -10; fi; \
+	  if ! grep -qx '$(5)' $(2)/run.log; then echo "$(1): no $(5)"; failed=1; fi; \
+	  if [ -n "$$failed" ]; then echo "$(1): FAIL, see $(2)/run.log"; exit 1; fi
+endef
+
+# scan shift at 100 MHz, the lane alone and the engine with its lanes, at
+# both corners
+SDFSIM_SCAN_RUNS := $(foreach level,lane engine,$(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-$(level)-$(corner)))
+
+scan-shift-sdf: $(SDFSIM_SCAN_RUNS)
+
+$(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-lane-$(corner)): scan-shift-sdf-lane-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/scan_chains.txt)
+	@mkdir -p $(SDFSIM_RUNS)/scan_lane_$*
+	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
+	  -o $(SDFSIM_RUNS)/scan_lane_$*/chains.txt > $(SDFSIM_RUNS)/scan_lane_$*/chains.log
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v tests/scan_shift_tb.sv,$(SDFSIM_RUNS)/scan_lane_$*/files.f)
+	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt $(call sdf_options,$*,),SCAN PASS,1)
+
+$(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-sdf-engine-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/scan_chains.txt $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_ENGINE)/scan_chains.txt)
+	@mkdir -p $(SDFSIM_RUNS)/scan_engine_$*
+	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
+	  --engine $(SDFSIM_ENGINE)/scan_chains.txt --engine-netlist $(SDFSIM_ENGINE)/6_final.v \
+	  -o $(SDFSIM_RUNS)/scan_engine_$*/chains.txt > $(SDFSIM_RUNS)/scan_engine_$*/chains.log
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tests/scan_shift_tb.sv,$(SDFSIM_RUNS)/scan_engine_$*/files.f)
+	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5)
+
+# memory BIST through the TAP at core speed, at both corners, and the
+# bench's own BIST run at the fast corner. The bench reads the column
+# outputs at the falling edge of clk, which at the slow corner comes before
+# they settle, so its run is left out there.
+bist-sdf: $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) bist-sdf-bench-fast
+
+$(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)): bist-sdf-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
+	@mkdir -p $(SDFSIM_RUNS)/bist_$*
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tests/bist_tap_tb.sv,$(SDFSIM_RUNS)/bist_$*/files.f)
+	$(call sdfsim_run,bist-sdf $*,$(SDFSIM_RUNS)/bist_$*,bist_tap_tb,$(call sdf_options,$*,bist_tap_tb.dut),BIST PASS,5)
+
+bist-sdf-bench-fast: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine.fast.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
+	@mkdir -p $(SDFSIM_RUNS)/bench_bist_fast
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv,$(SDFSIM_RUNS)/bench_bist_fast/files.f)
+	$(call sdfsim_run,bist-sdf bench fast,$(SDFSIM_RUNS)/bench_bist_fast,ntt_engine_tb,+test=bist $(call sdf_options,fast,ntt_engine_tb.dut),BENCH PASS,5)
+
+# Bad inputs, each a copy of the SDF files with one delay made late
+#
+# Shift at the fast corner: the clock pin of chain 0's eleventh flop (from
+# the stitch listing) gets 300 ps, so that flop takes the bit that its
+# neighbour launches on the same edge, and chain 0 must come out one flop
+# short. A lane clock later than the half cycle that a lockup latch covers
+# can't be tried, since the simulator drops a clock pulse shorter than its
+# delay.
+SDFSIM_BAD_FLOP = $(shell awk '$$1 == 0 && $$2 == 10 { print $$3 }' $(SDFSIM_ENGINE)/scan_chains.txt 2>/dev/null | tr -d '\\')
+
+scan-shift-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine.fast.sdf
+	@test -n '$(SDFSIM_BAD_FLOP)' || { echo "scan-shift-sdf-bad: no flop at position 10 of chain 0"; exit 1; }
+	@mkdir -p $(SDFSIM)/bad/scan-shift-sdf-bad/sdf
+	@cp $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/lane_inner.fast.sdf $(SDFSIM)/bad/scan-shift-sdf-bad/sdf/
+	@awk -v flop='$(SDFSIM_BAD_FLOP)/CLK' ' \
+	  $$1 == "(INTERCONNECT" { pin = $$3; gsub(/\\/, "", pin) } \
+	  $$1 == "(INTERCONNECT" && pin == flop { $$0 = "    (INTERCONNECT " $$2 " " $$3 " (300::300) (300::300))"; doctored++ } \
+	  { print } \
+	  END { exit doctored != 1 }' $(SDFSIM_SDF)/engine.fast.sdf > $(SDFSIM)/bad/scan-shift-sdf-bad/sdf/engine.fast.sdf \
+	  || { echo 'scan-shift-sdf-bad: no single wire into $(SDFSIM_BAD_FLOP)/CLK'; exit 1; }
+	@diff $(SDFSIM_SDF)/engine.fast.sdf $(SDFSIM)/bad/scan-shift-sdf-bad/sdf/engine.fast.sdf | sed -n 's/^> */scan-shift-sdf-bad: /p'
+	@if $(SDFSIM_MAKE) scan-shift-sdf-engine-fast SDFSIM_RUNS=$(SDFSIM)/bad/scan-shift-sdf-bad \
+	    SDFSIM_SDF=$(SDFSIM)/bad/scan-shift-sdf-bad/sdf > $(SDFSIM)/bad/scan-shift-sdf-bad/make.log 2>&1; then \
+	  cat $(SDFSIM)/bad/scan-shift-sdf-bad/make.log; echo "scan-shift-sdf-bad: a flop clocked 300 ps late passed"; exit 1; fi; \
+	grep -E 'FAIL|violation' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log; \
+	if ! grep -qE '^CHAIN 0 seen 1341 .*FAIL' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log \
+	    || [ "$$(grep -c '^CHAIN .*FAIL' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log)" != 1 ]; then \
+	  echo "scan-shift-sdf-bad: the run failed, but not as chain 0 one flop short"; exit 1; fi; \
+	echo "scan-shift-sdf-bad: the hold break on chain 0 was refused, as it must be"
+
+# BIST at the slow corner: the clock gate of lane 0 (CLK to GCLK) gets
+# 400 ps, which breaks hold on the top's paths into lane 0.
+bist-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/engine.slow.sdf
+	@mkdir -p $(SDFSIM)/bad/bist-sdf-bad/sdf
+	@cp $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/lane_inner.slow.sdf $(SDFSIM)/bad/bist-sdf-bad/sdf/
+	@awk ' \
+	  /\(INSTANCE / { gate = /\(INSTANCE u_lane0_gate\\.u_icg\)/ } \
+	  gate && /\(IOPATH CLK GCLK / { doctored += gsub(/\([0-9.]*::[0-9.]*\)/, "(400::400)") } \
+	  { print } \
+	  END { exit doctored == 0 }' $(SDFSIM_SDF)/engine.slow.sdf > $(SDFSIM)/bad/bist-sdf-bad/sdf/engine.slow.sdf \
+	  || { echo "bist-sdf-bad: the clock gate of lane 0 was not found"; exit 1; }
+	@diff $(SDFSIM_SDF)/engine.slow.sdf $(SDFSIM)/bad/bist-sdf-bad/sdf/engine.slow.sdf | sed -n 's/^> */bist-sdf-bad: /p'
+	@if $(SDFSIM_MAKE) bist-sdf-slow SDFSIM_RUNS=$(SDFSIM)/bad/bist-sdf-bad \
+	    SDFSIM_SDF=$(SDFSIM)/bad/bist-sdf-bad/sdf > $(SDFSIM)/bad/bist-sdf-bad/make.log 2>&1; then \
+	  cat $(SDFSIM)/bad/bist-sdf-bad/make.log; echo "bist-sdf-bad: a lane clock 400 ps late passed"; exit 1; fi; \
+	grep -E 'FAIL|MBSTAT|violation' $(SDFSIM)/bad/bist-sdf-bad/make.log; \
+	if ! grep -q '^bist-sdf slow: violation: .* at .*\.u_lane0\.' $(SDFSIM)/bad/bist-sdf-bad/make.log; then \
+	  echo "bist-sdf-bad: the run failed, but named no violation in lane 0"; exit 1; fi; \
+	echo "bist-sdf-bad: the late lane clock was refused, as it must be"
+
+.PHONY: sdf sdfsim-models scan-shift-sdf $(SDFSIM_SCAN_RUNS) bist-sdf $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) \
+  bist-sdf-bench-fast scan-shift-sdf-bad bist-sdf-bad
