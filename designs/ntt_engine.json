@@ -35,7 +35,8 @@
   ],
   "bench": {
     "top": "ntt_engine_tb",
-    "files": ["tb/ntt_ref_pkg.sv", "tb/ntt_engine_tb.sv"],
+    "files": ["tb/ntt_ref_pkg.sv", "tb/fakeram_256x128.sv", "tb/ntt_gate_cells.sv",
+              "tb/ntt_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
@@ -49,6 +50,7 @@
       "+test=twiddles",
       "+test=bist",
       "+test=tap",
+      "+test=macros",
       "+test=vectors"
     ]
   },

@@ -31,6 +31,8 @@
       "rtl/ntt_mbist.sv",
       "rtl/ntt_engine.sv",
       "tb/ntt_ref_pkg.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/ntt_gate_cells.sv",
       "tb/ntt_engine_tb.sv"
     ],
     "inc": [],
@@ -47,6 +49,7 @@
       "+test=twiddles",
       "+test=bist",
       "+test=tap",
+      "+test=macros",
       "+test=vectors"
     ]
   },

@@ -65,6 +65,7 @@ module ntt_engine_tb;
   localparam int BIST_CYCLES_MAX = 2860;
 
   localparam int MAX_COLUMNS = 64;
+  localparam int ROWS_PER_BANK = 256;
   localparam int RING = 4;
 
   // ports
@@ -1324,6 +1325,200 @@ module ntt_engine_tb;
     rp_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // macros and clock branches, through the bench's cell models
+
+  // accesses of each macro in one column
+  function automatic int column_accesses(int macro);
+    int k;
+    if (macro >= ROB_MACRO0) begin
+      return 2 * ROWS_PER_BANK;
+    end
+    k = macro % LANE_MACROS;
+    if (k < 2) begin
+      return 12 * ROWS_PER_BANK;
+    end
+    return k < 4 ? 10 * ROWS_PER_BANK : ROWS_PER_BANK;
+  endfunction
+
+  // Lane and reorder-buffer branches whose gate the bench's model has seen
+  // pass an edge. The flat netlist of the engine has no gate instances, so
+  // none is seen there and the branch checks are left out, with a note.
+  function automatic bit branches_seen();
+    int seen;
+    seen = 0;
+    for (int b = 0; b <= BRANCH_ROB; b++) begin
+      seen += int'(branch_seen[b]);
+    end
+    if (seen == 0) begin
+      $display("NOTE no clock gate model in this design, so the branch clocks are not checked");
+      return 1'b0;
+    end
+    if (seen != BRANCH_ROB + 1) begin
+      fail($sformatf("only %0d of %0d branch gates seen", seen, BRANCH_ROB + 1));
+    end
+    return 1'b1;
+  endfunction
+
+  // The clock of every lane and of the reorder buffer is stopped while the
+  // engine waits, and no macro is accessed.
+  task automatic check_quiet(string when);
+    bit seen;
+    seen = branches_seen();
+    clear_counts();
+    for (int i = 0; i < 30; i++) begin
+      rp_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+      rp_write(ADDR_TW_DATA0 + 8'(i % 4), 32'(rand64()));
+      rp_expect(ADDR_STATUS, 32'h1, 32'h1);
+    end
+    for (int b = 0; b <= BRANCH_ROB && seen; b++) begin
+      if (branch_edges[b] != 0) begin
+        fail($sformatf("%0d edges on clock branch %0d while idle %s", branch_edges[b], b, when));
+      end
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_accesses[m] != 0) begin
+        fail($sformatf("macro %0d accessed %0d times while idle %s", m, macro_accesses[m], when));
+      end
+    end
+    tw_data_known = 1'b0;
+  endtask
+
+  task automatic check_accesses(string what, int expected [MACROS]);
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_accesses[m] != expected[m]) begin
+        fail($sformatf("macro %0d accessed %0d times in %s, expected %0d", m, macro_accesses[m], what,
+                       expected[m]));
+      end
+    end
+  endtask
+
+  // one BIST from idle on the faults set, then MBSTAT and STATUS
+  task automatic bist_expect_flags(bit [31:0] flags);
+    bit [35:0] status;
+    int expected [MACROS];
+    int polls;
+
+    clear_counts();
+    bist_request();
+    wait_status(STATUS_BIST_BUSY, 1'b1, 10);
+    wait_status(STATUS_BIST_BUSY, 1'b0, 400);
+    polls = 0;
+    forever begin
+      read_mbstat(status);
+      if (status[0] && !status[2]) begin
+        break;
+      end
+      polls++;
+      if (polls > 20) begin
+        fail("MBSTAT.done never set");
+      end
+    end
+    if (status !== {flags, 2'b00, flags != 0, 1'b1}) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (status[4 + m] !== flags[m]) begin
+          $display("macro %0d: fail flag %b, expected %b", m, status[4 + m], flags[m]);
+        end
+      end
+      fail($sformatf("MBSTAT %h after a BIST with faults in %h", status, flags));
+    end
+    rp_expect(ADDR_STATUS, flags != 0 ? 32'h18 : 32'h08, 32'h1C);
+    for (int m = 0; m < MACROS; m++) begin
+      expected[m] = 10 * ROWS_PER_BANK;
+    end
+    check_accesses("a BIST", expected);
+    $display("BIST with faults in %h: MBSTAT %h", flags, status);
+  endtask
+
+  // stripe words after a column: pair B holds round 2's results and pair A
+  // round 1's, element a in bank parity(a) at row a >> 1
+  task automatic check_stripes(const ref elem_t column [POINTS]);
+    elem_t state [POINTS];
+    state = column;
+    transform_rounds(state, active_tw, LOG_POINTS - 1, 2);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < POINTS; i++) begin
+        int lane;
+        int address;
+        int macro;
+        lane = i >> 9;
+        address = i & 511;
+        macro = LANE_MACROS * lane + 2 * (1 - pass) + int'(^address[8:0]);
+        if (macro_words[macro][address >> 1] !== state[i]) begin
+          fail($sformatf("lane %0d element %0d after round %0d is not in macro %0d at row %0d", lane, address,
+                         2 - pass, macro, address >> 1));
+        end
+      end
+      transform_rounds(state, active_tw, 1, 1);
+    end
+  endtask
+
+  task automatic run_macros();
+    int expected [MACROS];
+    elem_t column [POINTS];
+    real tail;
+    int extra;
+
+    power_up(2, 0);
+    check_quiet("after reset");
+
+    // faults in half the macros, then in one, then none
+    for (int m = 0; m < MACROS; m += 2) begin
+      set_fault(m, FAULT_STUCK1, (37 * m + 11) % 256, (53 * m + 5) % 128);
+    end
+    bist_expect_flags(32'h5555_5555);
+    clear_faults();
+    for (int m = 1; m < MACROS; m += 2) begin
+      set_fault(m, FAULT_STUCK0, (29 * m + 3) % 256, (71 * m + 9) % 128);
+    end
+    bist_expect_flags(32'hAAAA_AAAA);
+    clear_faults();
+    set_fault(LANE_MACROS * 2 + 5, FAULT_FLIP, -1, 77);
+    bist_expect_flags(32'h1 << (LANE_MACROS * 2 + 5));
+    clear_faults();
+
+    // A fault that no check expects, for showing that the run refuses it.
+    if ($value$plusargs("extra_fault=%d", extra)) begin
+      $display("macro %0d stuck at 0 in bit 0 of row 0", extra);
+      set_fault(extra, FAULT_STUCK0, 0, 0);
+    end
+    bist_expect_flags(32'h0);
+
+    // a column on the zero tables that the BIST leaves
+    for (int i = 0; i < POINTS - 1; i++) begin
+      active_tw[i] = '0;
+    end
+    active_tw[heap_index(10, 0)] = rand_elem();
+    tw_data_known = 1'b0;
+    rp_write(ADDR_TW_INDEX, INDEX_ROUND10);
+    write_twiddle(active_tw[heap_index(10, 0)]);
+    wait_cycles(50);
+    clear_counts();
+    in_pattern = PATTERN_FULL;
+    out_pattern = PATTERN_FULL;
+    set_ctrl(CTRL_RUN);
+    queue_columns(1);
+    wait_columns_out(1);
+    set_ctrl(CTRL_TW_VALID);
+    wait_status(STATUS_IDLE, 1'b1, 50);
+    wait_cycles(50);
+    for (int m = 0; m < MACROS; m++) begin
+      expected[m] = column_accesses(m);
+    end
+    check_accesses("a column", expected);
+    for (int lane = 0; lane < 4 && branches_seen(); lane++) begin
+      tail = (branch_last_ns[lane] - macro_last_ns[LANE_MACROS * lane]) / clk_period;
+      $display("lane %0d: %0d clock edges in the column, the last %0.0f cycles after its last S0A access",
+               lane, branch_edges[lane], tail);
+      if (branch_edges[lane] == 0) begin
+        fail($sformatf("no clock edge seen on lane %0d's branch", lane));
+      end
+    end
+    column = in_column;
+    check_stripes(column);
+    check_quiet("after a column");
+    rp_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_tap();
     bit [63:0] pattern;
     bit [63:0] captured;
@@ -1925,6 +2120,9 @@ module ntt_engine_tb;
       drain_to_ns[i] = 0.0;
     end
     tap_state = TLR;
+    clear_faults();
+    clear_counts();
+    clear_seen();
     init_model();
     make_sequence();
 
@@ -1946,6 +2144,7 @@ module ntt_engine_tb;
       "twiddles": run_twiddles();
       "bist": run_bist();
       "tap": run_tap();
+      "macros": run_macros();
       "reset_core": run_reset_core();
       "reset_port": run_reset_port();
       "reset_tap": run_reset_tap();

@@ -219,4 +219,173 @@ package ntt_ref_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  // rounds from first down to last, in place, as transform does them
+  function automatic void transform_rounds(ref elem_t column [POINTS], const ref elem_t tw [POINTS - 1],
+                                           input int first, input int last);
+    for (int round = first; round >= last; round--) begin
+      for (int n = 0; n < points; n++) begin
+        if (((n >> round) & 1) == 0) begin
+          elem_t u;
+          elem_t v;
+          u = column[n] ^ mul(tw[heap_index(round, n >> (round + 1))], column[n + (1 << round)]);
+          v = column[n + (1 << round)] ^ u;
+          column[n] = u;
+          column[n + (1 << round)] = v;
+        end
+      end
+    end
+  endfunction
+
+  // macro and clock-gate probes
+
+  // The bench's own models of the macro and of the clock gate cell report
+  // here, so that the bench can count accesses and clock edges and give a
+  // macro a faulty bit without reaching into the design. A macro is numbered
+  // as its MBSTAT flag (6l + k in lane l, 24 + b for reorder-buffer bank b).
+  localparam int MACROS = 32;
+  localparam int MACRO_ROWS = 256;
+  localparam int LANE_MACROS = 6;
+  localparam int ROB_MACRO0 = 24;
+
+  // branch gates: lanes 0 to 3, then rob, xbar, in_if and out_if
+  localparam int BRANCHES = 8;
+  localparam int BRANCH_ROB = 4;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_STUCK0 = 1;
+  localparam int FAULT_STUCK1 = 2;
+  localparam int FAULT_FLIP = 3;
+
+  int fault_kind [MACROS];
+  int fault_row [MACROS];
+  int fault_bit [MACROS];
+  int unsigned macro_accesses [MACROS];
+  real macro_last_ns [MACROS];
+  elem_t macro_words [MACROS][MACRO_ROWS];
+  int unsigned branch_edges [BRANCHES];
+  real branch_last_ns [BRANCHES];
+  bit branch_seen [BRANCHES];
+
+  function automatic int find_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int digit_after(string text, int from);
+    for (int i = from; i < text.len(); i++) begin
+      if (text.getc(i) >= "0" && text.getc(i) <= "9") begin
+        return text.getc(i) - "0";
+      end
+    end
+    return -1;
+  endfunction
+
+  // Instance names differ between the RTL, the flat mutant copy and the
+  // netlists (u_rob.g_bank[3] or u_rob.g_bank_3_), so only the parts that
+  // all of them keep are matched.
+  function automatic int macro_index(string path);
+    string names [LANE_MACROS];
+    int at;
+    int lane;
+    names = '{"u_s0a", "u_s1a", "u_s0b", "u_s1b", "u_t0", "u_t1"};
+    at = find_text(path, "g_bank");
+    if (at >= 0) begin
+      return ROB_MACRO0 + digit_after(path, at);
+    end
+    at = find_text(path, "u_lane");
+    if (at < 0) begin
+      return -1;
+    end
+    lane = digit_after(path, at);
+    for (int k = 0; k < LANE_MACROS; k++) begin
+      if (find_text(path, names[k]) >= 0) begin
+        return LANE_MACROS * lane + k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int branch_index(string path);
+    string names [BRANCHES];
+    names = '{"u_lane0_gate", "u_lane1_gate", "u_lane2_gate", "u_lane3_gate",
+              "u_rob_gate", "u_xbar_gate", "u_in_gate", "u_out_gate"};
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (find_text(path, names[b]) >= 0) begin
+        return b;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void clear_faults();
+    for (int m = 0; m < MACROS; m++) begin
+      fault_kind[m] = FAULT_NONE;
+      fault_row[m] = -1;
+      fault_bit[m] = 0;
+    end
+  endfunction
+
+  // row -1 puts the fault in every row
+  function automatic void set_fault(int macro, int kind, int row, int bit_index);
+    fault_kind[macro] = kind;
+    fault_row[macro] = row;
+    fault_bit[macro] = bit_index;
+  endfunction
+
+  function automatic void clear_counts();
+    for (int m = 0; m < MACROS; m++) begin
+      macro_accesses[m] = 0;
+      macro_last_ns[m] = 0.0;
+    end
+    for (int b = 0; b < BRANCHES; b++) begin
+      branch_edges[b] = 0;
+      branch_last_ns[b] = 0.0;
+    end
+  endfunction
+
+  function automatic elem_t macro_read(int macro, int row, elem_t word);
+    elem_t data;
+    data = word;
+    if (macro >= 0 && (fault_row[macro] < 0 || fault_row[macro] == row)) begin
+      case (fault_kind[macro])
+        FAULT_STUCK0: data[fault_bit[macro]] = 1'b0;
+        FAULT_STUCK1: data[fault_bit[macro]] = 1'b1;
+        FAULT_FLIP: data[fault_bit[macro]] = !data[fault_bit[macro]];
+        default: ;
+      endcase
+    end
+    return data;
+  endfunction
+
+  function automatic void macro_access(int macro, bit write, int row, elem_t word, real now);
+    if (macro < 0) begin
+      return;
+    end
+    macro_accesses[macro]++;
+    macro_last_ns[macro] = now;
+    if (write) begin
+      macro_words[macro][row] = word;
+    end
+  endfunction
+
+  function automatic void branch_edge(int branch, real now);
+    if (branch >= 0) begin
+      branch_edges[branch]++;
+      branch_last_ns[branch] = now;
+      branch_seen[branch] = 1'b1;
+    end
+  endfunction
+
+  // A gate that has never passed an edge may not be modelled at all: the
+  // sign-off command's netlist runs replace cells by their Liberty function.
+  function automatic void clear_seen();
+    for (int b = 0; b < BRANCHES; b++) begin
+      branch_seen[b] = 1'b0;
+    end
+  endfunction
+
 endpackage
