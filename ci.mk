@@ -21,24 +21,111 @@ CI_FLOW = $(CI_MAKE) BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) LANE_VIEW_DB=$(CI_L
 
 include tools/equiv.mk
 
-CI_STEPS := ci-function-engine ci-function-lane ci-xcheck ci-flow-lane ci-flow-engine ci-equiv ci-early-lane \
-  ci-early-engine ci-floorplan ci-port-registers
+# Steps, their threads and the steps whose results they read. A step waits
+# for every step that it needs, and fails at once where one of them failed.
+# Steps take threads from the pool in the order listed, so the longest
+# chains go first.
+CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-early-lane ci-equiv \
+  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane
+
+# The engine's coverage and mutants gain only a sixth from 8 threads to 12,
+# because about half of their time (Yosys, the bench build, the proofs) runs
+# on one to four cores, and the layout chain needs the other four.
+ci-function-engine.threads := 8
+ci-function-lane.threads := 4
+ci-xcheck.threads := 1
+
+ci-flow-lane.threads := 4
+ci-flow-engine.threads := 4
+ci-flow-engine.needs := ci-flow-lane
+ci-equiv.threads := 2
+ci-equiv.needs := ci-flow-lane
+ci-early-lane.threads := 4
+ci-early-lane.needs := ci-flow-lane
+ci-floorplan.threads := 1
+ci-floorplan.needs := ci-flow-lane
+
+ci-early-engine.threads := 4
+ci-early-engine.needs := ci-flow-engine
+ci-port-registers.threads := 1
+ci-port-registers.needs := ci-flow-engine
+ci-outline.threads := 1
+ci-outline.needs := ci-flow-lane ci-flow-engine
+
+# thread pool
+# The machine has 15 cores. Three are kept for make, the sign-off command's
+# own processes and its runs that start wide on one free core. Memory is not
+# pooled, because all steps together peak at about 6 GB of the 48.
+CI_CORES ?= 12
+CI_LOG := $(CI)/log
+ci_result = $(patsubst %,$(CI_LOG)/%.result,$(1))
+ci_ready = $(foreach step,$(CI_STEPS),$(if $($(step).needs),,$(step)))
+ci_before = $(if $(filter-out $(1),$(firstword $(2))),$(firstword $(2)) $(call ci_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 
 ci:
-	@mkdir -p $(CI)
-	@rm -f $(CI)/steps.txt
+	@$(foreach step,$(CI_STEPS),$(foreach need,$($(step).needs),$(if $(filter $(need),$(CI_STEPS)),,\
+	  echo "ci: $(step) needs $(need), which is not in CI_STEPS"; exit 1;)))
+	@rm -rf $(CI_LOG) $(CI)/steps.txt
+	@mkdir -p $(CI_LOG)
+	@echo $(CI_CORES) > $(CI_LOG)/pool
+	@date +%s > $(CI_LOG)/start
+	@touch $(CI_LOG)/pool.lock $(patsubst %,$(CI_LOG)/%.queued,$(ci_ready))
+	@$(CI_MAKE) --keep-going -j $(words $(CI_STEPS)) --output-sync=target $(call ci_result,$(CI_STEPS)) || true
+	@printf '%-20s %-6s %6s %8s %6s\n' step result time threads start > $(CI)/steps.txt
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(CI_MAKE) $$step; then result=pass; passed=$$((passed + 1)); \
-	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-20s %-5s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI)/steps.txt; \
+	  result=FAIL; seconds=0; threads=0; started=0; \
+	  test ! -f $(CI_LOG)/$$step.result || read result seconds threads started < $(CI_LOG)/$$step.result; \
+	  if [ $$result = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%-20s %-6s %4d s %8d %4d s\n' $$step $$result $$seconds $$threads $$started >> $(CI)/steps.txt; \
 	done; \
 	echo "== summary"; \
 	cat $(CI)/steps.txt; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - $$(cat $(CI_LOG)/start))) s in all; logs in $(CI_LOG)"; \
 	test $$failed -eq 0
+
+# one step
+# Its make gets the command line's variables but not the jobserver, so it
+# builds one target at a time, as it would alone.
+$(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(call ci_result,$($(step).needs))))
+
+$(CI_LOG)/%.result: FORCE
+	@threads=$(or $($*.threads),1); [ $$threads -le $(CI_CORES) ] || threads=$(CI_CORES); \
+	started=$$(($$(date +%s) - $$(cat $(CI_LOG)/start))); \
+	for need in $($*.needs); do \
+	  grep -qs '^pass' $(CI_LOG)/$$need.result || { echo "$*: not run, because $$need did not pass" > $(CI_LOG)/$*.log; \
+	    echo "FAIL 0 0 $$started" > $@; exit 0; }; \
+	done; \
+	touch $(CI_LOG)/$*.queued; \
+	until flock $(CI_LOG)/pool.lock sh -c 'for step in $(call ci_before,$*,$(CI_STEPS)); do \
+	    test ! -e $(CI_LOG)/$$step.queued || exit 1; done; \
+	  free=$$(cat $(CI_LOG)/pool); test $$free -ge $$1 || exit 1; \
+	  echo $$((free - $$1)) > $(CI_LOG)/pool; rm $(CI_LOG)/$*.queued' sh $$threads; do sleep 2; done; \
+	started=$$(($$(date +%s) - $$(cat $(CI_LOG)/start))); \
+	MAKEFLAGS='$(MAKEOVERRIDES)' $(CI_MAKE) $* CI_THREADS=$$threads EQUIV_THREADS=$$threads > $(CI_LOG)/$*.log 2>&1 \
+	  && result=pass || result=FAIL; \
+	flock $(CI_LOG)/pool.lock sh -c 'echo $$(($$(cat $(CI_LOG)/pool) + $$1)) > $(CI_LOG)/pool' sh $$threads; \
+	echo "$$result $$(($$(date +%s) - $$(cat $(CI_LOG)/start) - started)) $$threads $$started" > $@
+	@echo "== $*"
+	@cat $(CI_LOG)/$*.log
+	@echo "== $* $$(cut -d' ' -f1 $@), log in $(CI_LOG)/$*.log"
+
+# Without the lane's constraints the lane flow must fail, the floorplan
+# check must be reported as not run for it, the four-state check must still
+# run, and the whole run must fail.
+CI_BAD_RUN := $(CI)/runner_bad
+ci-bad:
+	@rm -rf $(CI_BAD_RUN)
+	@mkdir -p $(CI_BAD_RUN)
+	@if $(CI_MAKE) ci CI=$(CI_BAD_RUN) CI_STEPS='ci-flow-lane ci-floorplan ci-xcheck' \
+	    LANE_SDC=$(CI_BAD_RUN)/missing.sdc > $(CI_BAD_RUN)/run.log 2>&1; then \
+	  cat $(CI_BAD_RUN)/run.log; echo "ci-bad: the run passed without the lane's constraints"; exit 1; fi
+	@cat $(CI_BAD_RUN)/run.log
+	@grep -q '^ci-flow-lane  *FAIL' $(CI_BAD_RUN)/steps.txt || { echo "ci-bad: the lane flow did not fail"; exit 1; }
+	@grep -qx 'ci-floorplan: not run, because ci-flow-lane did not pass' $(CI_BAD_RUN)/log/ci-floorplan.log \
+	  || { echo "ci-bad: the floorplan check did not name the lane flow"; exit 1; }
+	@grep -q '^ci-xcheck  *pass' $(CI_BAD_RUN)/steps.txt || { echo "ci-bad: the four-state check did not run"; exit 1; }
+	@echo "ci-bad: the run failed, named the lane flow and still ran the four-state check, as it must"
 
 # signoff_partial CONFIG, OUT, ARGUMENTS: only SIGNOFF PARTIAL with exit 0 passes
 define signoff_partial
@@ -143,4 +230,4 @@ ci-port-registers:
 ci-port-registers-bad:
 	@$(CI_MAKE) port-registers-bad $(CI_PORT_REGISTERS)
 
-.PHONY: ci $(CI_STEPS) ci-equiv-bad ci-check-floorplan-bad port-registers port-registers-bad ci-port-registers-bad
+.PHONY: ci ci-bad $(CI_STEPS) ci-equiv-bad ci-check-floorplan-bad port-registers port-registers-bad ci-port-registers-bad
