@@ -28,6 +28,10 @@ create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Every pin of the clock trees, channel repeaters and lane pins included,
+# keeps its edges within 60 ps at every corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -38,6 +42,12 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# The lanes' views carry the lane's own OCV in every arc and check, so the
+# top does not derate them a second time.
+set lane_cells [get_cells u_lane*]
+set_timing_derate -early -cell_delay 1.0 $lane_cells
+set_timing_derate -late -cell_delay 1.0 $lane_cells
 
 # test mode
 if {$ntt_mode eq "shift"} {

@@ -18,6 +18,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Every pin of the tree keeps its edges within 60 ps at every corner.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -75,8 +75,9 @@ foreach inst [$block getInsts] {
   lappend gates $gate
 }
 # The wrapper's ICGx1 takes about 200 ps at the slow corner into the macro's
-# 25 fF clock pin, with a 435 ps edge. ICGx5 has the same function and pins.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+# 25 fF clock pin, with a 435 ps edge, and ICGx5 still gave a 71 ps edge at
+# its output. ICGx8DC has the same function and pins.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 foreach gate $gates {
   [$gate findITerm CLK] disconnect
   $gate swapMaster $gate_master
@@ -84,19 +85,21 @@ foreach gate $gates {
 puts "clock tree: [llength $gates] macro clock gates taken off [$clock_net getName] and sized to [$gate_master getName]"
 
 # register tree
-# Register clock pins are held to 70 ps at the slow corner, which keeps
-# them under the 60 ps that sign-off allows at typical.
+# The constraints' 60 ps clock-path limit holds at every corner, so the
+# tree is built to it at the slow corner.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 70]
+  {*}[sink_slew_options 60]
 
 # macro branch
-# One buffer at the middle of the gates drives all six from the clock port's
-# net, ahead of the tree's root buffer. The gates stand above their macros'
-# clock pins along the south band, so the branch is a single M5 run. Placed
-# nearer the port, the buffer made the branch 25 ps slower.
+# One buffer at the middle of the gates takes the clock port's net, ahead of
+# the tree's root buffer, and drives a buffer between the two gates of each
+# macro pair. The gates stand above their macros' clock pins along the south
+# band, so the branch is a single M5 run. Placed nearer the port, the first
+# buffer made the branch 25 ps slower. Driven from it alone, the six
+# ICGx8DC clock pins saw 69 ps edges at the slow corner.
 set sum_x 0
 set sum_y 0
 foreach gate $gates {
@@ -104,16 +107,32 @@ foreach gate $gates {
   incr sum_x $x
   incr sum_y $y
 }
-set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clk_macro_buf]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set branch_buffer [odb::dbInst_create $block $buffer_master clk_macro_buf]
 set branch_net [odb::dbNet_create $block clk_macro]
 $branch_net setSigType CLOCK
 odb::dbITerm_connect [$branch_buffer findITerm A] $clock_net
 odb::dbITerm_connect [$branch_buffer findITerm Y] $branch_net
-foreach gate $gates {
-  odb::dbITerm_connect [$gate findITerm CLK] $branch_net
-}
 $branch_buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
 $branch_buffer setPlacementStatus PLACED
+
+set gates_by_x [lsort -integer -index 1 [lmap gate $gates {list $gate [lindex [$gate getLocation] 0]}]]
+set pair 0
+foreach {first second} [lmap item $gates_by_x {lindex $item 0}] {
+  set pair_buffer [odb::dbInst_create $block $buffer_master clk_pair_buf_$pair]
+  set pair_net [odb::dbNet_create $block clk_pair_$pair]
+  $pair_net setSigType CLOCK
+  odb::dbITerm_connect [$pair_buffer findITerm A] $branch_net
+  odb::dbITerm_connect [$pair_buffer findITerm Y] $pair_net
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  foreach gate [list $first $second] {
+    odb::dbITerm_connect [$gate findITerm CLK] $pair_net
+  }
+  $pair_buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  $pair_buffer setPlacementStatus PLACED
+  incr pair
+}
 global_connect
 detailed_placement
 
@@ -148,8 +167,19 @@ for {set stage 1} {1} {incr stage} {
 if {$tap < $tap_target} {
   error [format "clock tree: the macro tap is %.1f ps after four delay buffers" $tap]
 }
-set_dont_touch [get_cells {clk_macro_buf clk_delay_*}]
-set_dont_touch [get_nets {clk_macro clk_delay_*}]
+
+# pin buffer
+# Both branches leave the clock pin on long wires, which gave the pin's net
+# a 78 ps edge at the slow corner behind the chip's driver. One buffer at
+# the pin drives both, so each branch gains the same delay.
+set pin_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [get_ports clk]] \
+  -buffer_name clk_pin_buf -net_name clk_pin]
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+[$block findInst [get_full_name $pin_buffer]] setLocation [$pin_box xMin] [$pin_box yMin]
+detailed_placement
+
+set_dont_touch [get_cells {clk_pin_buf* clk_macro_buf clk_pair_buf_* clk_delay_*}]
+set_dont_touch [get_nets {clk_pin* clk_macro clk_pair_* clk_delay_*}]
 
 # constraints again, with port budgets at the tree's mean arrival
 set ::clock_tree_built 1

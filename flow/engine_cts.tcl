@@ -96,8 +96,9 @@ if {[llength $lane_gates] != 4 || [llength $bank_gates] != 8} {
 }
 
 # The wrappers' ICGx1 is slow into a lane's 14 fF clock pin, a macro's
-# 25 fF one or a subtree's root. ICGx5 has the same function and pins.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+# 25 fF one or a subtree's root, and ICGx5 still gave a bank's clock pin a
+# 70 ps edge at the slow corner. ICGx8DC has the same function and pins.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
@@ -117,7 +118,7 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 70]
+  {*}[sink_slew_options 60]
 estimate_parasitics -placement
 
 # A clock wire from a pin or a buffer through repeaters at the given
@@ -216,7 +217,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk_bank \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 70] \
+  {*}[sink_slew_options 60] \
   -no_insertion_delay
 
 # lane branch
@@ -246,7 +247,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk_lanes \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 70] \
+  {*}[sink_slew_options 60] \
   -no_insertion_delay
 estimate_parasitics -placement
 
@@ -311,7 +312,9 @@ foreach gate $lane_gates {
 }
 
 # The reorder buffer's own registers are then early, and delay buffers
-# ahead of their subtree take them back to the top's mean.
+# ahead of their subtree take them back to the top's mean. The first one
+# drives the registers, so it is a BUFx12f. A BUFx4 gave them 79 ps edges
+# at the slow corner.
 set load_pins {}
 foreach iterm [[[$rob_gate findITerm GCLK] getNet] getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $bank_root} {
@@ -327,7 +330,8 @@ for {set stage 1} {$stage <= 16} {incr stage} {
   if {$rob_mean >= $top_mean - 10.0} {
     break
   }
-  set delay_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pins] \
+  set cell [expr {$stage == 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set delay_buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
     -buffer_name clk_rob_delay -net_name clk_rob_delay]
   set load_pins [list "[get_full_name $delay_buffer]/A"]
   detailed_placement

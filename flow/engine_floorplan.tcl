@@ -77,6 +77,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
   -core_area [list 0 0 $die_w $die_h]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+repair_for_limits_only
 
 # lanes
 # Lane 2 stands R0 in the south-west corner with its ports at the inner end
@@ -107,25 +108,38 @@ foreach mterm [$lane_master getMTerms] {
 # reorder buffer
 # The crossbar takes the span between the west and the east lanes' ports.
 # Banks 0, 1, 4 and 5 stand west of it and 2, 3, 6 and 7 east, in facing
-# pairs whose pin channels open to the spine's rows.
+# pairs whose pin channels open to the spine's rows. Lane l writes banks 2l
+# and 2l+1, and a pair holds one bank of a north lane and one of a south
+# lane, so each lane writes one near pair and one far pair. The results
+# bound for a far pair then pass the near one half in the rows above it and
+# half in the rows below. With a pair to each lane, lanes 2 and 3 sent 256
+# wires each through the south rows alone, and global route overflowed there.
 set bank_channel 18.036
 set pair_w [expr {2 * $bank_w + $bank_channel}]
 set crossbar_west $pin_min
 set crossbar_east [expr {$east + $lane_w - $pin_min}]
 set bank_y [expr {$lane_h + round(($spine - $bank_h) / 2 / $row_height) * $row_height}]
+# A macro's read data pins take the lower 37 um of its pin edge. With all
+# eight banks upright, the read data of every bank left by the south mouths
+# of the channels for the unload mux in the middle, and global route
+# overflowed in the rows below the near pairs. The far pairs stand flipped
+# north to south (R180 and MX), so their read data leave by the north mouths.
 set pairs [list \
-  {0 1} [expr {$crossbar_west - $pair_w}] \
-  {4 5} [expr {$crossbar_west - 2 * $pair_w}] \
-  {2 3} $crossbar_east \
-  {6 7} [expr {$crossbar_east + $pair_w}]]
+  {4 0} [expr {$crossbar_west - $pair_w}] {MY R0} \
+  {5 1} [expr {$crossbar_west - 2 * $pair_w}] {R180 MX} \
+  {2 6} $crossbar_east {MY R0} \
+  {3 7} [expr {$crossbar_east + $pair_w}] {R180 MX}]
 set bank_channels {}
-foreach {pair x} $pairs {
+foreach {pair x orientations} $pairs {
   lassign $pair left right
-  place_macro -macro_name [[dict get $banks $left] getName] -location [list $x $bank_y] -orientation MY
+  lassign $orientations left_orientation right_orientation
+  place_macro -macro_name [[dict get $banks $left] getName] -location [list $x $bank_y] \
+    -orientation $left_orientation
   set x [expr {$x + $bank_w}]
   lappend bank_channels [list $x [expr {$x + $bank_channel}]]
   set x [expr {$x + $bank_channel}]
-  place_macro -macro_name [[dict get $banks $right] getName] -location [list $x $bank_y] -orientation R0
+  place_macro -macro_name [[dict get $banks $right] getName] -location [list $x $bank_y] \
+    -orientation $right_orientation
 }
 set west_end [expr {$crossbar_west - 2 * $pair_w}]
 set east_end [expr {$die_w - $crossbar_east - 2 * $pair_w}]
@@ -139,6 +153,22 @@ foreach span $bank_channels {
     [expr {round($x1 * $dbu)}] [expr {round($bank_y * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round(($bank_y + $bank_h) * $dbu)}]]
   $blockage setSoft
+}
+
+# The rows above and below each pair, its channel's mouths included, are
+# the only way past the banks on M2 and M4. Cells there took those tracks
+# from the wires into the bank channels, and global route overflowed where
+# the channels nearest the crossbar open to the south, so the placer keeps
+# these rows for repair alone.
+set spine_bottom [expr {round($lane_h * $dbu)}]
+set spine_top [expr {round(($lane_h + $spine) * $dbu)}]
+foreach {pair x orientations} $pairs {
+  set first [[dict get $banks [lindex $pair 0]] getBBox]
+  set second [[dict get $banks [lindex $pair 1]] getBBox]
+  foreach {y1 y2} [list $spine_bottom [$first yMin] [$first yMax] $spine_top] {
+    set blockage [odb::dbBlockage_create $block [$first xMin] $y1 [$second xMax] $y2]
+    $blockage setSoft
+  }
 }
 
 check_macros

@@ -11,10 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M6 is the only horizontal layer over the banks, and the buses across the
 # reorder buffer need most of its 1,075 free tracks there. With the usual
 # 25% held back it overflowed by 9,200 edges, so it keeps none. The rest
-# keep 15%, because the lane port groups of lanes 1 and 3 end right at
-# bank 2, and their wires to banks 2, 3, 6 and 7 crowd M2 and M4 in the
-# rows above and below it.
-set_global_routing_layer_adjustment M2-M7 0.15
+# keep 5%, since the top's cells fill only about 14% of the spine and the
+# rows past the banks, where the wires into the bank channels crowd M2 and
+# M4, hold no placed cells whose pins need tracks. At 10% the first route
+# overflowed there by 94 to 173 edges.
+set_global_routing_layer_adjustment M2-M7 0.05
 set_global_routing_layer_adjustment M6 0.0
 
 # The scan inputs run 140 um down the channel between lanes 0 and 1, whose
@@ -33,9 +34,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Repairs run inside incremental sessions, so that only the nets they
+# change are routed again and the first route, which ends without
+# overflow, stands for the rest. A whole second route of the repaired
+# placement overflowed by 8 to 24 edges in the rows past the near banks.
 # Sign-off read the scan enable tree at up to 363 ps against the 320 ps
 # limit at SS, where the flow saw no pin over it, so repair keeps 25% off
 # the limit.
+global_route -start_incremental
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin 5
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -44,15 +50,15 @@ repair_hold 10
 set_dont_use $delay_cells
 detailed_placement
 check_placement
+global_route -end_incremental
 
-# again, on the repaired placement, and once more after a last setup
-# repair on the new routes
-global_route -congestion_report_file $reports.congestion.rpt -verbose
+# a last setup repair on the new routes
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports.congestion.rpt -verbose
+global_route -end_incremental
 
 global_connect
 check_supplies

@@ -54,6 +54,64 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# outline
+# pdngen runs the M9 straps and their pins 9 nm past the north and south
+# edges, where they would meet the chip's abutment and spacing checks. Every
+# supply shape is cut back to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+proc clipped {box_coords} {
+  lassign $::die_box die_x1 die_y1 die_x2 die_y2
+  lassign $box_coords x1 y1 x2 y2
+  return [list [expr {max($x1, $die_x1)}] [expr {max($y1, $die_y1)}] [expr {min($x2, $die_x2)}] [expr {min($y2, $die_y2)}]]
+}
+set cut 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia] || [clipped $coords] eq $coords} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}[clipped $coords] $shape
+      incr cut
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set outside 0
+      foreach box [$bpin getBoxes] {
+        set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list [$box getTechLayer] [clipped $coords]]
+        if {[clipped $coords] ne $coords} {
+          incr outside
+        }
+      }
+      if {$outside == 0} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer coords
+        odb::dbBox_create $bpin $layer {*}$coords
+      }
+      $bpin setPlacementStatus $status
+      incr cut $outside
+    }
+  }
+}
+puts "outline: $cut supply shapes cut back to the die"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies

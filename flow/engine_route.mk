@@ -23,6 +23,7 @@ $(ENGINE)/5_1_grt.odb: $(ENGINE)/5_1_grt.stamp
 	@echo "global route and repair: ntt_engine"
 	@$(ENGINE_CORNER_ENV) CLOCK_TREE_BUILT=1 STAGE_DB=$(ENGINE)/4_1_cts.odb $(call layout,flow/engine_global_route.tcl,$(ENGINE)/5_1_grt.log)
 	@cat $(ENGINE)/5_1_grt.wns.txt
+	$(call no_route_overflow,$(ENGINE)/5_1_grt.log)
 
 $(ENGINE)/5_2_route.stamp: $(ENGINE)/5_1_grt.odb $(ENGINE_SDC) flow/engine_detail_route.tcl $(ENGINE_FLOW_CORNERS) FORCE
 	$(call stamp,$(VT) $(NTT_MODE) $(THREADS))

@@ -9,6 +9,11 @@ source flow/reports.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+# M6 is the only horizontal layer over the macros, where no cell pins need
+# its tracks, so it keeps none back. With 25% it overflowed by 64 edges over
+# the S0B and S1B pair.
+set_global_routing_layer_adjustment M6 0.0
+
 set reports $::env(RESULTS_DIR)/5_1_grt
 global_route -congestion_report_file $reports.congestion.rpt -verbose
 

@@ -64,6 +64,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+repair_for_limits_only
 
 # macros
 # Six banks stand along the south edge, away from the ports, in facing pairs

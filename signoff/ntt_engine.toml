@@ -23,6 +23,9 @@ name = "mbist"
 sdc = ["constraints/ntt_engine.sdc"]
 vars = { NTT_MODE = "mbist" }
 
+[timing]
+depth_derates = "the lanes' Liberty views carry the lane's own 5% OCV in every arc and check (the hand-off scales the arcs that the model writer leaves nominal), so the top takes the lane instances at 1.0 and does not derate them a second time"
+
 # port budgets that the specification leaves open
 # rp_err is valid with rp_ack and keeps its budget.
 [[timing.port]]
