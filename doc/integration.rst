@@ -148,10 +148,14 @@ straps (67 of VDD and 68 of VSS on each layer), and every layer from M1 to
 M9 is obstructed over the outline. The chip must route no signal over the
 engine on M8 or M9, and needs no grid of its own inside the outline.
 
-The M9 straps run from y = -0.009 to 366.939 um, 9 nm beyond the north and
-south edges, and the abstract and the GDS carry them that far. The chip
-must count that overhang in its M9 spacing at those edges. M8 stops at the
-west and east edges.
+Every shape of the database, the abstract and the GDS lies inside the
+outline. The M9 straps end at y = 0 and 366.93 um and M8 at the west and
+east edges, so the chip's abutment and spacing checks see nothing of the
+engine beyond it (``make outline`` checks the final DEF files and both
+abstracts). Shapes do reach the edge, the M8 and M9 straps, the rails of
+the rows and the lanes' own shapes alike, so the chip must keep at least
+each layer's minimum spacing between the outline and another block's
+shapes rather than abut them bare.
 
 VDD and VSS bumps sit on the chip's 50 um checkerboard over the whole
 footprint, and the engine takes any phase of it. At any phase the 16 um
@@ -251,52 +255,261 @@ one back and fails on any view that cannot be read. The engine's files are
 listed below. The lane's are named the same way with ``ntt_lane`` in place
 of ``ntt_engine``, and each file is also a make target of its own.
 
-============ ============================= =========================== =======================
-View         Corner or mode                File                        Make target
-============ ============================= =========================== =======================
-database     final, with fill              ``ntt_engine.odb``          ``handoff``
-GDS          with fill, the lanes merged   ``ntt_engine.gds``          ``handoff``
+============ ============================= ================================ =======================
+View         Corner or mode                File                             Make target
+============ ============================= ================================ =======================
+database     final, with fill              ``ntt_engine.odb``               ``handoff``
+GDS          with fill, the lanes merged   ``ntt_engine.gds``               ``handoff``
              into the engine's
-LEF abstract                               ``ntt_engine.lef``          ``handoff``
-Liberty      SS, 0.63 V, 100 C, func       ``ntt_engine.slow.lib``     ``handoff``
-Liberty      FF, 0.77 V, 0 C, func         ``ntt_engine.fast.lib``     ``handoff``
-Liberty      TT, 0.70 V, 25 C, func        ``ntt_engine.typical.lib``  ``handoff``
-netlist      routed, scan stitched         ``ntt_engine.v``            ``handoff``
-LVS netlist  routed, with VDD and VSS      ``ntt_engine.pg.v``         ``handoff``
-SPEF         nominal, the kit's only       ``ntt_engine.spef``         ``handoff``
+LEF abstract                               ``ntt_engine.lef``               ``handoff``
+Liberty      MODE at CORNER, nine views    ``ntt_engine.MODE.CORNER.lib``   ``handoff``
+Liberty      func at SS, FF and TT, copies ``ntt_engine.slow.lib``,         ``handoff``
+             under the names the engine's  ``.fast.lib``, ``.typical.lib``
+             flow reads
+netlist      routed, scan stitched         ``ntt_engine.v``                 ``handoff``
+LVS netlist  routed, with VDD and VSS      ``ntt_engine.pg.v``              ``handoff``
+SPEF         nominal, the kit's only       ``ntt_engine.spef``              ``handoff``
              extraction corner
-SDC          func                          ``ntt_engine.func.sdc``     ``handoff``
-SDC          shift                         ``ntt_engine.shift.sdc``    ``handoff``
-SDC          mbist                         ``ntt_engine.mbist.sdc``    ``handoff``
-bump map     VDD bump at 75, 25 um         ``build/engine/``           ``engine-bump-handoff``
+SDC          func                          ``ntt_engine.func.sdc``          ``handoff``
+SDC          shift                         ``ntt_engine.shift.sdc``         ``handoff``
+SDC          mbist                         ``ntt_engine.mbist.sdc``         ``handoff``
+bump map     VDD bump at 75, 25 um         ``build/engine/``                ``engine-bump-handoff``
              (``BUMP_OFFSET``), with the   ``ntt_engine.bump_map.csv``
              M8 and M9 straps of each site and ``.png``
-IR report    typical, 1.25 x peak, all 16  the IR drop report          ``ir``
+IR report    typical, 1.25 x peak, all 16  the IR drop report               ``ir``
              bump offsets
-power report typical, the workload's peak  the power report            ``power``
+power report typical, the workload's peak  the power report                 ``power``
              and idle windows
-============ ============================= =========================== =======================
+============ ============================= ================================ =======================
+
+MODE is ``func``, ``shift`` or ``mbist``, and CORNER is ``slow`` (SS,
+0.63 V, 100 C), ``fast`` (FF, 0.77 V, 0 C) or ``typical`` (TT, 0.70 V,
+25 C). The functional views keep the library names ``ntt_engine_slow`` and
+so on, and the others are named ``ntt_engine_shift_slow`` and so on. The
+lane's functional views are also written beside its database
+(``build/lane/ntt_lane.CORNER.lib``) by ``make lane-views``, in the same way,
+and the engine's layout and sign-off read those. ``make handoff`` fails if
+they differ from the lane's hand-off views.
 
 The lane's abstract has its M6 straps as supply pins and obstructs M1 to
-M6. The Liberty views are written in the functional mode with the clock
-tree built, and each clock pin carries its insertion delay. The SDC
-files are written by the timer on the routed layout, with the port budgets
-as numbers against a named register. The kit has no layout of the SRAM
-macros, and the GDS holds them as empty cells. The engine's instances of
-``ntt_lane`` take the lane's SPEF. The bump map's header gives the rule for
-any other phase of the checkerboard.
+M6. The SDC files are written by the timer on the routed layout, with the
+port budgets as numbers against a named register. The kit has no layout of
+the SRAM macros, and the GDS holds them as empty cells. The engine's
+instances of ``ntt_lane`` take the lane's SPEF. The bump map's header gives
+the rule for any other phase of the checkerboard.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, for one mode at one
+corner, from the final database with extracted parasitics, the clock tree
+built and the mode's constraints without drivers. Each clock pin carries
+its insertion delay, and the engine's views are written on the lane's views
+of the same mode and corner.
+
+The views carry the block's OCV (5% early and late on cells and wires, 10%
+on the SRAM macros) in every check and every delay arc. The layout tool's
+model writer applies the derates to the setup, hold and pulse-width checks,
+but writes the clock-to-output arcs at nominal delay. We saw this by writing
+the lane's SS view twice, with and without the derates: all 604 check
+groups changed, and none of the 550 delay groups or the two clock-tree
+groups did. The arcs are therefore
+scaled after the writer by the session's own derates, 0.95 for the early
+group of each arc and 1.05 for the late one. That is exact because every
+cell and wire on those paths takes the same 5%. An output path through an
+SRAM macro would need 0.90 and 1.10, and none of the views has one. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins stay
+nominal, since they serve to balance the chip's tree and are not timed.
+
+Because the block's OCV is inside the view, a design that places the block
+must not derate its instances again. Give each instance
+``set_timing_derate -early -cell_delay 1.0`` and ``-late`` alike. No check
+derate other than the SRAMs' applies to them. The engine's constraints
+still derate the lanes with the rest of the top, which counts the lanes'
+clock-to-output arcs at 0.9025 and 1.1025 once the lane's views carry their
+own derate. The sign-off command's slack check of the engine
+(``--only slack``) gives the figures below, in ps.
+
+============================================ ============ ========= ========= =========
+Lane views and engine constraints            Setup, SS    Hold, SS  Hold, TT  Hold, FF
+============================================ ============ ========= ========= =========
+nominal arcs, lanes derated by the engine    +52.4        +29.3     +18.0     +8.6
+derated arcs, lanes derated by the engine    +52.4        +20.8     +8.6      +1.4
+derated arcs, lanes at 1.0 in the engine     +52.4        +29.3     +18.0     +8.6
+============================================ ============ ========= ========= =========
+
+The worst hold path at FF with the lanes derated twice runs from
+``u_lane1/xo_data[99]`` to ``u_xbar.rob_wdata[355]``. With the lanes at 1.0
+every figure equals that of the nominal arcs, since the engine's derate had
+stood in for the one the writer left out.
+
+``make handoff`` times every port path of each view against the routed
+layout at the same mode and corner. The layout is the netlist, the SPEF and
+the mode's hand-off SDC in OpenSTA. The view stands alone in a wrapper on
+the same budgets, moved from the reference register to the block's clock
+pin by that register's clock arrival at the corner. OpenSTA takes the
+reference's late arrival for a setup path and its early one for a hold
+path, at inputs and outputs alike and with no reconvergence credit, so the
+wrapper adds that arrival at an input and takes it off at an output. The
+clock pins are undriven on both sides, and the data ports keep their
+drivers and loads. A port whose input setup or hold, or output max or min,
+reads more than 1 ps better through the view than in the layout fails the
+hand-off with its name, mode and corner (``check/compare.MODE.CORNER.log``,
+and ``.txt`` once it passes). A port that has a path through the view but
+none in the layout is listed there as not compared.
+
+Two settings of the layout's session are needed for the layout to be read
+in full. In shift the mode holds ``scan_en`` and ``test_mode`` at 1, and
+with them the test enable of every clock gate (16 clock gates in the engine
+and 6 in the lane). OpenSTA then drops the gate's rising clock arc as disabled
+by that constant, and every register behind the gate gets a falling edge
+only. The engine's reference register for ``clk`` (``u_xbar.xi_data[806]``,
+behind ``u_xbar_gate``) was one of them, so its shift mode could not be
+compared at all. The session therefore sets every clock-gate input that
+the mode holds at 1 to an unknown value (``set_logic_dc``). The gate passes
+the clock either way, and the reference register then reads the same
+rising arrival as in func. A chip that times the shift SDC in OpenSTA needs
+the same setting. The session also fails when the timer warns about a line
+of the SPEF, because it drops the parasitics that it can't place and times
+those nets as if unwired. A net and an instance of the same name do that,
+since the SPEF's node ``NAME:1`` then reads as a pin of the instance. On an
+earlier lane the clock nets ``clk_macro_pair_0`` to ``_2`` shared their
+buffers' names and lost their wire in OpenSTA (2.8 fF on
+``clk_macro_pair_1``), so the setup of ``rst_n`` into the clock gate of
+twiddle bank 0 read 1.1 ps better through the TT view than in the layout.
+The tree names these nets apart now.
+
+The writer keeps only some load points in each clock-to-output table.
+On an earlier engine ``out_valid`` had its delay at 0.03, 5.76, 46.08 and
+92.16 fF, so at the hand-off load of 10.03 fF the wrapper interpolated
+over 5.76 to 46.08 fF and read 817.5 ps, where the layout's output buffer
+(BUFx3, tabled at 5.76 and 11.52 fF) gave 818.8 ps. The view session
+therefore sweeps the load on every output over the load points that the
+model uses anywhere (1.44 to 368.64 fF on the engine) and puts the missing
+ones back into each table, as the table's own value at the nearest point
+it has plus the swept change in arrival between the two loads. Only that
+change is taken from the sweep. At the points that the table has, the
+sweep less the table must be the same along each row within 0.25 ps, or
+the view is not written. A row may sit off the sweep as a whole
+(``scan_out[15]`` in mbist read 11 to 15 ps later in the sweep at FF and
+TT on an earlier engine). In shift the sweep gives no arrival at
+``in_ready``, ``out_valid`` and ``rp_ack``, whose arcs stay as written, and
+the comparison judges them as usual. With the points put back,
+``out_valid`` of the next engine read 0.5 ps worse through its SS view
+than in the layout.
+
+Every hold and removal check at an input carries a margin of its level
+and corner (below). The view times an input from an ideal edge at the pin,
+with the pin's wire as a lumped capacitance for the outside driver and its
+resistance inside. OpenSTA, with the same driver on the whole RC wire,
+gives the driver a few ps more delay but a much sharper edge at the far
+end, so the data reaches the first cell earlier in the layout. On an
+earlier lane, ``xi_data[57]`` at SS took 22.8 ps from its driver into the
+wire against 20.0 ps into the lumped pin, and its first buffer saw 50.3 ps
+of slew against 60.7 ps behind an ideal 48.1 ps edge. Liberty has no place
+for the pin's wire, so each margin is the most by which an input hold of
+its level and corner read better through the view without a margin, over
+all three modes, rounded up to 0.1 ps. With it no input hold reads better
+through the view than in the layout, and inputs with short wires read up to
+the margin worse.
+
+========== ====== ===================================== ======
+Level      Corner Worst input hold better through the   Margin
+                  view than in the layout, no margin    ps
+========== ====== ===================================== ======
+ntt_lane   SS     2.11 ps (``xi_data[34]``)             2.2
+ntt_lane   FF     2.16 ps (``xi_data[34]``)             2.2
+ntt_lane   TT     2.11 ps (``xi_data[34]``)             2.2
+ntt_engine SS     5.53 ps (``rp_wdata[31]``)            5.6
+ntt_engine FF     5.65 ps (``rp_addr[1]``)              5.7
+ntt_engine TT     6.05 ps (``rp_wdata[31]``)            6.1
+========== ====== ===================================== ======
+
+The margins are measured on the layouts of this hand-off and must be
+measured again on a new layout. A layout whose wires need more fails the
+comparison. The lane's margin also tightens the engine's own timing into
+the lanes, since the engine is built and signed off on the lane's views.
+
+``make handoff-bad`` feeds the comparison the engine's SS view with the
+hold checks of ``out_ready`` set to 0, and a view without the setup arc of
+``in_valid``. It feeds the layout's session the engine's SPEF with the
+first input pin of a net renamed to one that no cell has, and the view
+writer's last step the engine's SS load sweep with every late rising
+arrival at ``out_valid`` put at 9999.999 ps. It passes only when each is
+refused with the pin named.
+
+The table gives the largest amount by which a port reads better through the
+view than in the layout (a negative figure is a view more pessimistic than
+the layout), from the final lane and engine of this hand-off.
+
+========== ====== ====== ============= ============= ============ ============ ==========================
+Level      Mode   Corner Input setup   Input hold    Output max   Output min   Port paths more than 1 ps
+                         ps            ps            ps           ps           better through the view
+========== ====== ====== ============= ============= ============ ============ ==========================
+ntt_lane   func   SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   func   FF     -0.1           0.0          +0.3          0.0         0 of 1152
+ntt_lane   func   TT     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   shift  SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   shift  FF     -0.1           0.0          +0.3          0.0         0 of 1152
+ntt_lane   shift  TT     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   mbist  SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   mbist  FF     -0.1           0.0          +0.3          0.0         0 of 1152
+ntt_lane   mbist  TT     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_engine func   SS     -0.1          -0.1          +1.9         +0.1         2 of 1254
+ntt_engine func   FF      0.0           0.0          +0.2         +0.1         0 of 1254
+ntt_engine func   TT      0.0           0.0          +0.4         +0.1         0 of 1254
+ntt_engine shift  SS     -0.1          -0.1          +1.8         +0.1         2 of 1254
+ntt_engine shift  FF      0.0           0.0          +0.2         +0.1         0 of 1254
+ntt_engine shift  TT      0.0           0.0          +0.3         +0.1         0 of 1254
+ntt_engine mbist  SS     -0.1          -0.1          +1.9         +0.1         2 of 1254
+ntt_engine mbist  FF      0.0           0.0          +0.2         +0.1         0 of 1254
+ntt_engine mbist  TT      0.0           0.0          +0.4         +0.1         0 of 1254
+========== ====== ====== ============= ============= ============ ============ ==========================
+
+Before the arcs were scaled, the outputs read better through the view than
+in the layout by 17 to 23 ps on the lane at SS and, with the engine's view of
+the release build, by 24 to 63 ps on the engine at SS (``scan_out`` the
+most), each against the same layout.
+
+The ``out_ready`` figure that was once quoted against the view (+53.0 ps of
+setup slack at SS, against +43.8 ps in ``build/engine/6_final.paths.txt``)
+was no fault of the view. The two count from different reference registers
+(``u_xbar.xi_data[806]`` in the hand-off SDC, ``u_xbar.rob_row[0]`` in the
+final stage's own timing), and the final stage also drives ``clk`` from a
+BUFx4. With the hand-off SDC the layout reads +53.3 ps in OpenSTA, and the
+view's setup table for ``out_ready`` equals the layout's data path plus
+setup less the capture clock to 0.01 ps.
+
+What the views cannot hold, and what was not compared:
+
+- ``out_valid`` and ``in_ready`` of the engine read up to 1.9 and 1.1 ps
+  better through its SS view than in the layout without a margin. Their
+  paths run from the core reset synchronizer through its test bypass
+  (``u_core_rst.u_bypass``, an AO21 whose A1 is ``test_mode``). OpenSTA
+  gives the bypass's output the edge of its A1 arc, 34.9 ps from the
+  198 ps edge of ``test_mode`` behind its BUFx2 driver, although every mode
+  holds ``test_mode`` constant. The layout tool, which writes the view,
+  keeps the 29.4 ps edge of the B arc that the path takes, and the next
+  inverter is then 2.4 ps faster. Driving ``scan_en`` and ``test_mode`` in
+  the view session left the view unchanged, so the engine's SS view
+  carries a 2.0 ps margin on every late clock-to-output arc, and reads
+  every other output up to 2.0 ps later than the layout.
+- The input hold margins above make every input with a short wire look
+  worse through the view than it is, by up to its level's margin. Flat
+  timing (``make flat-timing``) times the lane pins of the engine without
+  the margin.
+- The views hold no power and no leakage. The writer puts none in, and the
+  power report gives them.
+- Path exceptions with ``-through`` or ``-to`` are left out of the views,
+  which can make a view tighter than the block, never looser.
+- The SRAM macros have a typical view only, so every arc and check through
+  them is an estimate at SS and FF.
 
 Known limitations
 -----------------
 
-- The Liberty views cover the functional mode alone. Shift and BIST are
-  timed only through the netlist, the SPEF and their SDC files.
-- The views' setup and hold checks carry no on-chip variation derate, so
-  a view can read a port path some ps better or worse than the block's own
-  timing. For example, ``out_ready`` has +53.0 ps of setup slack at SS
-  through the view and +43.8 ps in the final layout's own timing
-  (``build/engine/6_final.paths.txt``).
-- The Liberty views hold no power. The power report gives it.
+- The Liberty views read some input holds up to 4.0 ps better than the
+  layout, and hold no power (Hand-off views, section Timing views).
 - The kit's extraction rules hold one model, and a single SPEF serves the
   slow and the fast corner.
 - The SRAM macros have an abstract, typical-only model and draw 3 mW per
@@ -309,5 +522,3 @@ Known limitations
   registers ANDed with the output of the core reset synchronizer near the
   spine's centre, so that both fall at once when ``rst_n`` asserts. All
   three meet their budgets, with the slack given under Clocks.
-- The M9 straps reach 9 nm beyond the north and south edges of the
-  outline, from y = -0.009 to 366.939 um.

@@ -126,19 +126,27 @@ foreach layer $::env(HANDOFF_OBS_LAYERS) {
   }
 }
 
-# Liberty, each corner in its own library, with the constraints' clocks
-set file [open $::env(HANDOFF_ARRIVAL)]
-set clock_ports [lmap item [read $file] {lindex [split $item =] 0}]
+# Liberty, each mode and corner in its own library, with the constraints' clocks
+set file [open $::env(HANDOFF_SDC)]
+set matches [regexp -all -inline -line {^create_clock .*\[get_ports \{?([^\s\}\]]+)} [read $file]]
 close $file
+set clock_ports [lsort -unique [lmap {line name} $matches {set name}]]
+if {[llength $clock_ports] == 0} {
+  error "$::env(HANDOFF_SDC) creates no clock on a port"
+}
 set conditions {slow {0.63 100} fast {0.77 0} typical {0.70 25}}
-set corners {}
+set views {}
 foreach lib $::env(HANDOFF_LIBS) {
-  regexp {\.(\w+)\.lib$} $lib -> corner
-  lappend corners $corner
+  if {![regexp {\.(\w+)\.(\w+)\.lib$} $lib -> mode corner]} {
+    error "$lib names no mode and corner"
+  }
+  set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+  set view_name "$mode $corner"
+  lappend views $view_name
   read_liberty $lib
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set cell [get_lib_cells -quiet $library/$design]
   if {$cell eq ""} {
-    fault "$lib has no cell $design in library ${design}_$corner"
+    fault "$lib has no cell $design in library $library"
     continue
   }
 
@@ -153,7 +161,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   }
 
   set lib_pins {}
-  foreach pin [get_lib_pins -quiet ${design}_$corner/$design/*] {
+  foreach pin [get_lib_pins -quiet $library/$design/*] {
     set name [get_name $pin]
     if {[$pin is_bus] || [$pin is_pwr_gnd]} {
       continue
@@ -165,14 +173,14 @@ foreach lib $::env(HANDOFF_LIBS) {
       continue
     }
     if {![dict exists $lib_pins $name]} {
-      fault "port $name of the netlist has no pin at $corner"
+      fault "port $name of the netlist has no pin in $view_name"
     } elseif {[string tolower $direction] ne [dict get $lib_pins $name]} {
-      fault "pin $name is [dict get $lib_pins $name] at $corner, [string tolower $direction] in the netlist"
+      fault "pin $name is [dict get $lib_pins $name] in $view_name, [string tolower $direction] in the netlist"
     }
   }
   dict for {name direction} $lib_pins {
     if {![dict exists $ports $name]} {
-      fault "pin $name at $corner is no port of the netlist"
+      fault "pin $name in $view_name is no port of the netlist"
     }
   }
 
@@ -188,13 +196,13 @@ foreach lib $::env(HANDOFF_LIBS) {
     lappend clocks $name
     foreach type {min_clock_tree_path max_clock_tree_path} {
       if {![regexp "timing_type : $type;" $body]} {
-        fault "clock pin $name has no $type at $corner"
+        fault "clock pin $name has no $type in $view_name"
       }
     }
   }
   foreach name $clock_ports {
     if {$name ni $clocks} {
-      fault "$name is no clock pin at $corner"
+      fault "$name is no clock pin in $view_name"
     }
   }
 }
@@ -209,7 +217,7 @@ dict for {name value} $supply {
 if {[dict size $outside] > 0} {
   lappend lines "$design abstract: shapes past the outline, [join [lmap {layer count} $outside {string cat "$count on $layer"}] {, }]"
 }
-lappend lines "$design liberty: [join $corners {, }], [dict size $pins] signal pins each, clock pins [join $clock_ports {, }] with insertion delay"
+lappend lines "$design liberty: [join $views {, }], [dict size $pins] signal pins each, clock pins [join $clock_ports {, }] with insertion delay"
 lappend lines "$design netlist with supplies: $instances instances, every supply pin connected"
 
 if {[llength $faults] > 0} {

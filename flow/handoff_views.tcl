@@ -1,38 +1,31 @@
-# Hand-off Liberty of one level at one corner, and at the slow corner its abstract and supply netlist
+# Hand-off Liberty of one level in one mode at one corner, and in the functional mode at the slow corner its abstract and supply netlist
 # The constraints come without drivers (NTT_VIEWS=1), since the writer
 # would count the clock driver's delay into every arc, and with the tree
 # built, so that the arcs carry its insertion delay.
 
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/view_model.tcl
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set design $::env(DESIGN_NAME)
+set mode $::env(NTT_MODE)
 set corner $::env(VIEW_CORNER)
 set view $::env(HANDOFF_DIR)/$design
 set check $::env(HANDOFF_CHECK)/$design
 set block [ord::get_db_block]
 
-write_timing_model -library_name ${design}_$corner $view.$corner.lib
-
-# Port budgets count from the clock at the register nearest the mean
-# arrival, early for the hold side and late for the setup side. The
-# read-back of the Liberty stands the clock at the block's pin, so it needs
-# that register's arrival at the same corner.
-set file [open $check.$corner.arrival w]
-foreach clock [all_clocks] {
-  set name [get_property $clock name]
-  set pin [lindex [at_mean_arrival $clock] end]
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $name] $text -> early late]} {
-    error "no rising arrival of $name at [get_full_name $pin]: $text"
-  }
-  puts $file "$name=$early:$late"
+# The functional views keep the library names that the engine's flow reads.
+if {$mode eq "func"} {
+  set library ${design}_$corner
+} else {
+  set library ${design}_${mode}_$corner
 }
-close $file
 
-if {$corner eq "slow"} {
+write_view $library $check.$mode.$corner $view.$mode.$corner.lib
+
+if {$mode eq "func" && $corner eq "slow"} {
   # outline, for the read-back of the abstract and the GDS
   set die [$block getDieArea]
   set units [$block getDefUnits]

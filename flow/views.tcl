@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/view_model.tcl
 
 # A placed database has no wires yet, so its views take parasitics estimated
 # from placement.
@@ -23,7 +24,7 @@ if {$routed} {
 
 set corner $::env(VIEW_CORNER)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view.$corner.lib
+write_view $::env(DESIGN_NAME)_$corner $view.$corner $view.$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view.lef
