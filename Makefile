@@ -136,6 +136,7 @@ $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	@echo "global route and repair: ntt_lane"
 	@$(LANE_CORNER_ENV) CLOCK_TREE_BUILT=1 STAGE_DB=$(LANE)/4_1_cts.odb $(call layout,flow/global_route.tcl,$(LANE)/5_1_grt.log)
 	@cat $(LANE)/5_1_grt.wns.txt
+	$(call no_route_overflow,$(LANE)/5_1_grt.log)
 
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb $(LANE_SDC) flow/detail_route.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(VT) $(NTT_MODE) $(THREADS))
@@ -167,7 +168,7 @@ $(LANE)/6_final.gds: $(LANE)/6_gds.stamp
 LANE_VIEW_DB ?= $(LANE)/6_final.odb
 LANE_VIEWS := $(LANE)/ntt_lane.lef $(LANE)/ntt_lane.slow.lib $(LANE)/ntt_lane.fast.lib $(LANE)/ntt_lane.typical.lib
 
-$(LANE)/views.stamp: $(LANE_VIEW_DB) $(LANE_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
+$(LANE)/views.stamp: $(LANE_VIEW_DB) $(LANE_SDC) flow/views.tcl flow/view_model.tcl scripts/handoff_derate.py $(FLOW_COMMON) FORCE
 	$(call stamp,$(VT))
 $(LANE_VIEWS) &: $(LANE)/views.stamp
 	@echo "views: ntt_lane"
@@ -255,23 +256,52 @@ include flow/engine_route.mk
 include flow/flat_timing.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/layout_checks.mk
 include tools/xcheck.mk
 include tools/latency.mk
 include tools/netsim.mk
+include tools/netsim_sdf.mk
+include tools/mutants.mk
+include formal/formal.mk
 include ci.mk
 
-# whole sign-off of each level, lane first, one run at a time, and the
-# project's own checks. Every step runs, and only SIGNOFF PASS at both levels
-# with every check passed ends with exit 0.
+# whole sign-off of each level, lane first, one run at a time, after the
+# hand-off and the project's own checks. The checks run side by side, each
+# in a make of its own with its result kept in a file, so a failed check
+# stops none of the others. Only SIGNOFF PASS at both levels with every
+# check passed ends with exit 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_ARGS ?=
-OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
-signoff: all engine-bump-sweep
-	@mkdir -p $(BUILD)/signoff
+CHECK_JOBS ?= 4
+CHECK_RESULTS := $(BUILD)/signoff/checks
+OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
+  outline scan-shift-sdf bist-sdf mutant-proofs
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad
+SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
+
+$(CHECK_RESULTS)/%.result: FORCE
+	@mkdir -p $(@D)
+	@if $(MAKE) --no-print-directory $* > $(CHECK_RESULTS)/$*.log 2>&1; \
+	  then echo pass > $@; else echo FAIL > $@; fi
+	@echo "== $*: $$(cat $@), log in $(CHECK_RESULTS)/$*.log"
+
+# The outline check reads the hand-off abstracts, the netlist simulations
+# share their cell models and delay files, and the power and IR analyses
+# and the Vt count take the final netlists as targets of the layout, so
+# these wait for each other.
+$(CHECK_RESULTS)/outline.result: $(CHECK_RESULTS)/handoff.result
+$(CHECK_RESULTS)/power.result: $(CHECK_RESULTS)/vt-share.result
+$(CHECK_RESULTS)/ir.result: $(CHECK_RESULTS)/power.result
+$(CHECK_RESULTS)/bist-netlist.result: $(CHECK_RESULTS)/scan-shift.result
+$(CHECK_RESULTS)/scan-shift-sdf.result: $(CHECK_RESULTS)/bist-netlist.result
+$(CHECK_RESULTS)/bist-sdf.result: $(CHECK_RESULTS)/scan-shift-sdf.result
+
+signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff engine-bump-sweep
+	@rm -rf $(CHECK_RESULTS)
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SIGNOFF_CHECKS:%=$(CHECK_RESULTS)/%.result)
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  grep -qx pass $(CHECK_RESULTS)/$$check.result || failed="$$failed $$check"; \
 	done; \
 	for level in ntt_lane ntt_engine; do \
 	  echo "== sign-off of $$level"; \
