@@ -7,7 +7,9 @@ budgets. Findings R1 to R12 come from that review, and S1 to S3 from a second
 review of the plan after the fixes. T1 to T7 come from a review of the
 change to the lane's grid, the engine's clock structure, the column port
 registers and the channel's repeater rows, made on its first layout (run
-engine-route-6, first build). Each finding is shown by a failing case,
+engine-route-6, first build). U1 to U7 come from a review of the plan's
+changes for release 1.1 (the reorder-buffer bank pairs, the clock-edge
+limit at every corner, the outline rule and the top's instance count). Each finding is shown by a failing case,
 and each is fixed in the engine plan. A serious finding would give wrong
 results or miss a limit, and a moderate one would cost power, area or test
 coverage without being caught. The bench runs are named as in the testbench.
@@ -231,3 +233,65 @@ coverage without being caught. The bench runs are named as in the testbench.
        buffer after the split, saw 62 ps at TT and 71 ps at SS.
      - The first delay buffer is a BUFx12f.
      - the engine's clock report
+   * - U1
+     - serious
+     - A 5 um row beside a bank holds about 223 tracks on M2 and M4, yet
+       the row north of bank 4 carries the far pair's read data and bank
+       1's write data (384 wires), and about 1,320 wires cross bank 0,
+       80% of the 1,649 horizontal tracks there with the rows full. The
+       new pairs move load between the north and south rows but do not
+       lower the total.
+     - No RTL change, since the RTL is frozen: a 2:1 read multiplexer at
+       each pair's mouth would halve the read wires. The measured routes
+       fit. Global route ends without overflow on both passes and
+       detailed routing leaves no marker (runs engine-congestion-1 and
+       engine-route-7), with M6 over the banks about 37% used overall.
+       The rows stay the layout's tightest place, and the README lists it.
+     - the flow's overflow gate at global route, router markers, sign-off
+       routing
+   * - U2
+     - minor
+     - The plan's spine arithmetic used the 362 um estimate, where the
+       outline is 366.552 um with the lanes flush with it, and the
+       remainder for ``in_if``, the middle and ``out_if`` did not add up.
+     - The plan gives the measured outline (206 um of pairs, 160 um left).
+     - engine floorplan report
+   * - U3
+     - moderate
+     - The plan no longer said what fails when a clock pin is over
+       60 ps, where the specification asks ``make signoff`` to fail.
+     - Stated: ``make signoff`` runs ``make clock-slew``, which fails on
+       any pin over the limit at any corner and mode.
+     - ``make clock-slew`` and ``clock-slew-bad``
+   * - U4
+     - moderate
+     - A supply strap that ends exactly on the edge can meet an abutting
+       block's shape of the other net at 0 nm against the layer's spacing.
+     - No change to the layout: the standard cells' rails and the lanes
+       reach the edge too, as in any block of the kit, so the integration
+       notes ask the chip for its usual spacing around the outline on every
+       layer rather than a bare abutment.
+     - integration notes, Outline and pins
+   * - U5
+     - minor
+     - The far pairs' clock gates moved 84 um south and the lane's gates
+       gained a pair buffer, so the bank and macro taps quoted from
+       release 1.0 no longer held, and an uncompensated buffer would cut
+       the lane's macro hold margin.
+     - The lane's tap loop and the engine's bank-tap loop set the taps on
+       the new trees. The measured taps are in the plan (run
+       engine-route-7).
+     - the clock reports of both final stages, hold at FF in sign-off
+   * - U6
+     - minor
+     - The plan converted a tap at FF to SS at a ratio of 2.0, where the
+       measured trunk gives 1.56.
+     - The taps are given as measured at each corner.
+     - the clock reports
+   * - U7
+     - minor
+     - The release 1.1 column of the instance table was not filled in,
+       and the count of repairs that answered a limit did not add up.
+     - Filled in from run engine-route-7, with the repair counts from the
+       log.
+     - ``scripts/instance_classes.py``

@@ -18,7 +18,7 @@ The core clock is 937.5 ps in ASAP7.
 The ports and registers are specified in the interface specification. Figures
 marked *estimate* come from the plan's arithmetic, or from the abstract,
 typical-only SRAM model, and are replaced by measured figures as the named
-runs are made. No run has been made yet.
+runs are made. Measured figures name the run that made them.
 
 Algorithm
 ---------
@@ -605,9 +605,10 @@ Engine
 Lanes 0 and 1 sit in the north row and lanes 2 and 3 in the south row, with
 the 12 um channel between west and east lanes and a spine between the rows.
 The spine is 94 um tall because it holds the reorder buffer's macros, 84 um,
-with a 5 um halo above and below. With 2 um at each edge the engine is
-2 x 173 + 12 + 4 = 362 um wide and 2 x 133 + 94 + 4 = 364 um tall, fixed at
-RTL freeze from the measured lane.
+with a 5 um halo above and below. The lanes stand flush with the outline,
+so with the measured lane of 177.288 x 136.35 um the engine is 2 x 177.288
++ 11.976 = 366.552 um wide and 2 x 136.35 + 94.23 = 366.93 um tall, fixed
+at RTL freeze (the plan's first estimate was 362 x 364 um).
 
 ==== ======= =========== ==========================================
 Lane Place   Orientation Port group
@@ -624,11 +625,24 @@ Lane Place   Orientation Port group
 
 All four port groups therefore meet in the middle of the spine, and ``xbar``
 sits there between them, with ``seq``, ``regs``, ``tap`` and ``mbist`` beside
-it. From west to east the spine holds ``in_if``, reorder-buffer pairs (0, 1)
-and (4, 5), the middle with ``xbar``, pairs (2, 3) and (6, 7), and ``out_if``.
-Each lane writes the pairs next to its ports. A pair faces across a 15 um
-pin channel, so the four take about 194 um and leave about 164 um for
-``in_if``, the middle and ``out_if``.
+it. From west to east the spine holds ``in_if``, reorder-buffer pairs (5, 1)
+and (4, 0), the middle with ``xbar``, pairs (2, 6) and (3, 7), and ``out_if``.
+A pair faces across an 18 um pin channel, so the four take about 206 um and
+leave about 160 um for ``in_if``, the middle and ``out_if``.
+
+Lane l writes banks 2l and 2l+1 in round 0, and each pair holds one bank of
+a north lane and one of a south lane. Every lane therefore writes one near
+pair and one far pair, and the results bound for a far pair pass the near
+one half in the rows above it and half in the rows below. A macro's read
+data pins take the lower 37 um of its pin edge, so the near pairs stand
+upright and the far pairs flipped north to south (R180 and MX): the near
+pairs' read data leave their channels by the south mouths and the far pairs'
+by the north mouths on their way to the unload multiplexer in the middle.
+Over a bank the top has only M5 to M7, so the 5 um rows above and below each
+bank are the only M2 and M4 past it. They carry a soft blockage, so the
+placer leaves them to these wires. With pairs by lane, every bank upright
+and those rows open to the placer, global route overflowed below the two
+near banks (run engine-congestion-1).
 
 No 256-bit port crosses a channel. The lane port groups open onto the spine
 at ``xbar``, the input enters the spine at the west end and the output leaves
@@ -712,6 +726,13 @@ straps of both nets are uniform and interleaved, and every 16 um square holds
 at least one strap of each net on each layer. A bump of either net then lands
 on its own straps at any site, so the engine needs no particular phase of the
 grid and its outline is not rounded to it.
+
+Every shape of both levels lies inside its outline, so the chip's abutment
+and spacing checks see none at a placement. pdngen ran the engine's M9
+straps and their pins 9 nm past the north and south edges, so the grid
+stage cuts every supply shape back to the die, and ``make outline`` (and
+``ci-outline`` on what CI places) fails on any shape of a database or an
+abstract beyond it.
 
 =================================================== ============ ========
 Drop per rail, typical corner                       1.25 x peak  Peak
@@ -916,9 +937,28 @@ The register port and TAP pins enter the 12 um channel between lanes 0 and
 halfway down, hold their clocks' first repeaters (BUFx12f), so no clock wire
 runs more than about 70 um unbuffered. Their trees' roots move to the
 channel's mouth. Soft blockages keep the global placer's cells out of the
-bands, though legalization puts some repair buffers there. Every pin of
-every clock tree is then within 60 ps of edge at TT, and the final stage
-fails if one is not.
+bands, though legalization puts some repair buffers there.
+
+Every pin of every clock tree, from the clock ports through the buffers,
+gates, repeaters and lane pins to the register, latch and macro clock pins,
+keeps its edge within 60 ps at SS, FF and TT in every mode. The figure is
+the sign-off command's limit on ASAP7 clock pins at TT, held here at the
+slow corner too, where edges are about 30% slower. It keeps a register's
+launch near the centre of its tables: SDFHx1 at SS gives 103 ps from a
+40 ps clock edge and 114 ps from an 80 ps one (2.88 fF load), so branches
+whose edges differ by 20 ps launch about 5 ps apart. The constraints of both
+levels carry it as the clock-path transition limit, so the tree builder
+aims at it and the sign-off command's slew check reads it, and
+``make clock-slew``, which ``make signoff`` runs, reads every such pin of
+both final layouts, the engine flat with its lanes, at each corner and
+mode, and fails on any pin over the limit. Three places needed more than
+the limit in the constraints. The lane's clock pin drives one buffer, since
+the two long branches behind it gave the pin's net a 78 ps edge at SS. The
+macro clock gates of both levels are ICGx8DC, since an ICGx5 gave a 70 ps
+edge into a macro's 25 fF clock pin, and in the lane each pair of gates
+takes the clock from a buffer of its own. The first delay buffer ahead of
+the reorder buffer's registers is a BUFx12f, where a BUFx4 gave those 28
+registers 79 ps.
 
 Margins
 ~~~~~~~
@@ -972,3 +1012,36 @@ BIST               about 2,570 cycles                       derived
 LVT and RVT cells are the base, and SLVT is used only where a path needs it.
 The lane instance estimate sits below the multiplier's gate count without
 sharing plus the flops, because synthesis shares terms inside the leaves.
+
+The top synthesizes to 14,155 cells of its own and routes at more. The
+table counts the routed top's instances by class from its final DEF
+(``scripts/instance_classes.py``), taps, end caps and fill aside.
+
+=============================== =================== ===================
+Class                           Release 1.0         Release 1.1
+                                (engine-route-6)    (engine-route-7)
+=============================== =================== ===================
+logic                           9,218               @LOGIC@
+registers and clock gates       4,085               @REGS@
+macros (lanes and banks)        12                  12
+port buffers                    8                   @PORT@
+scan lockup latches             20                  @LOCKUP@
+clock tree and repeater rows    260                 @CLOCK@
+setup repair                    4,571               @SETUP@
+slew and wire repair            3,264               @SLEW@
+hold repair                     1,024               @HOLD@
+all                             22,462              @ALL@
+=============================== =================== ===================
+
+Most of the 3,264 slew and wire repairs of release 1.0 answered no limit.
+At global route the repair found 397 slew violations and 129 long wires but
+repaired 2,832 nets with 3,046 buffers, the rest being the layout tool's
+cures of nets that switching neighbours could throw, on nets into and over
+the hardened lanes and banks (``nets into or over blocks that need sharper
+edges`` in its log), which no check of the sign-off asks for. The repairs
+now keep to the libraries' and the constraints' limits and to timing, and
+the same repair meets the slew limits with 49 buffers and 237 resized
+cells. Setup repair still adds
+rebuffering on the long nets across the spine, and the logic grows by the
+gates that setup repair rebuilds. The column input's hold budget is
+unchanged, so its 256 bits keep about 30 ps of hold delay each at FF.

@@ -24,8 +24,10 @@ run.
 Bench runs
 ----------
 
-All runs together take about 22 s in the simulator that sign-off uses, with
-the bench built in about three and a half minutes.
+All twelve runs together take about 26 s of processor time in the simulator
+that sign-off uses, of which the ``macros`` run takes under 1 s. The
+sign-off command's bench check, with the build, took 149 s and 309 s in two
+runs at four threads.
 
 =============== ================================================================
 Run             What it checks
@@ -52,6 +54,12 @@ bist            BIST through the TAP with every flag clear, its length, the
                 zero tables it leaves, a start refused in mid-column, and no
                 column before the twiddles are valid again
 tap             IDCODE, BYPASS and the instruction register's capture value
+macros          four BISTs with faulty macros, then one column on the zero
+                tables that a BIST leaves. Checks the fail flags through the
+                TAP, every macro's access count in a BIST and in a column, the
+                stripe words that a column leaves, and that no lane, no
+                reorder-buffer bank and no macro gets a clock edge while the
+                engine waits
 vectors         the engine and the bench model against both fixed cases
 =============== ================================================================
 
@@ -75,54 +83,158 @@ Coverage and mutants
 Line and branch coverage passes the sign-off bar at both levels, 99.2% of
 lines and 97.2% of branches at the engine and 100% of both at the lane (runs
 engine-signoff-7 and lane-signoff-6), and the landing checks run it since
-the RTL freeze. The mutant check caught 28 of 30 mutants drawn over all
-modules and 15 of 20 in control logic at the engine, and 29 of 30 and 17 of
-20 at the lane. The engine's seven survivors change nothing that a legal
-test can see at the ports:
+the RTL freeze.
 
-=================================== ===============================================
-Mutant                              Why no port shows it
-=================================== ===============================================
-reset value of a lane's step count  every round command loads the counter before
-                                    any read is enabled
-lane clock tail count in ``seq``    the lane clocks stay open longer, which
-                                    changes power only, since every lane command
-                                    comes from a register on the free clock
-BIST priority over a twiddle read   needs a twiddle read during a BIST, and a BIST
-address in lane 3                   starts only from idle
-held twiddle data recaptured every  the held value comes from ``TW_DATA*``, which
-``rp_clk`` cycle                    cannot change before the core has taken it
-reorder buffer's BIST compare off   shows only with a faulty macro, which no port
-                                    can make
-lane 3 writes back in round 0 too   round 10 of the next column rewrites the whole
-                                    of pair B before it is read
-``armed_q`` of the BIST held at 1   the start synchronizer is cleared by the same
-                                    reset, so no start arrives before ``armed_q``
-                                    is set
-=================================== ===============================================
+The mutant check draws its mutants from the text of the RTL, which is
+frozen, so every run tries the same ones. Without the ``macros`` run it
+caught 28 of 30 mutants drawn over all modules and 15 of 20 in control logic
+at the engine, and 29 of 30 and 17 of 20 at the lane (runs engine-signoff-7
+and lane-signoff-6). With it the engine's check catches 29 of 30 and
+17 of 20, and the lane's 30 of 30 and 19 of 20. Each of the eleven
+survivors of those runs is now settled by a check of the ``macros`` run, by
+a proof, or stays open:
 
-The lane's four survivors, seen through the engine's bench, are of the
-same kinds:
+=================================== ====== ==========================================
+Mutant                              Level  Settled by
+=================================== ====== ==========================================
+reset value of a lane's step count  engine proof ``lane-step-reset``
+lane clock tail count in ``seq``    engine ``macros``: no lane clock edge while the
+                                           engine waits
+BIST priority over a twiddle read   engine proof ``lane-bist-priority``
+address in lane 3
+held twiddle data recaptured every  engine open, see below
+``rp_clk`` cycle
+reorder buffer's BIST compare off   engine ``macros``: reorder-buffer fail flags
+lane 3 writes back in round 0 too   engine ``macros``: access counts and stripe words
+``armed_q`` of the BIST held at 1   engine proof ``mbist-armed``
+bank of a pair's write-back         lane   ``macros``: stripe words
+inverted (``write_parity``)
+``cmd_valid_q`` without its reset   lane   proof ``lane-command-reset``
+S1A's macro enable stuck on         lane   ``macros``: access counts
+lane BIST check held clear          lane   ``macros``: lane fail flags
+=================================== ====== ==========================================
 
-=================================== ===============================================
-Mutant                              Why no port shows it
-=================================== ===============================================
-bank of a pair's write-back         the ten write-back rounds swap the pair's two
-inverted (``write_parity``)         banks an even number of times before round 0
-                                    reads, and no twiddle depends on the lowest
-                                    bit of the element index
-``cmd_valid_q`` without its reset   the sequencer clears ``cmd_valid`` on the
-                                    first edge of the same reset
-S1A's macro enable stuck on         the lane reads S1A's data only in cycles that
-                                    issued a read, so only power changes
-lane BIST check held clear          shows only with a faulty macro, which no port
-                                    can make
-=================================== ===============================================
+The sign-off command still lists the four proved mutants as survivors,
+because it judges them by the bench alone. With this bench, the mutant
+check by itself took 806 s and 931 s at the engine and 323 s and 405 s at
+the lane, in two runs of each at four threads.
 
-The survivors were tried again in their mutant benches (runs 91 on ``bist``
-and 24 on ``back_to_back`` pass), and no formal proof of their equivalence
-was run. The faulty-macro cases are covered only on the netlists, by
-``make bist-netlist-bad``.
+Macro and clock gate models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench compiles its own model of ``fakeram_256x128`` and of the clock
+gate cell that the RTL uses (``ICGx1_ASAP7_75t_R``), in place of the kit's.
+The macro model writes the word as given, as the netlist runs' copy does,
+and the gate model is the cell's latch and AND. Each model finds its own
+number from its instance name and reports to the bench's package: the macro
+its accesses, the words written and the time of its last access, the gate
+the edges it passes. A macro's number is its MBSTAT flag (6l + k in lane l,
+24 + b for reorder-buffer bank b). The bench gives a macro a fault with
+``set_fault``: one bit stuck at 0 or 1, or inverted, in one row or in every
+row, as reads see it. No run but ``macros`` sets a fault or reads the
+counts.
+
+The sign-off command's netlist runs take the same models, because they come
+with the bench. Its flat netlists keep no standard-cell instances, so in the
+engine's netlist runs the ``macros`` run prints a note and leaves out the
+branch clock checks. A gate counts as modelled once it has passed an edge,
+and the run fails if some branch gates are modelled and others are not. The
+``macros`` run passed on the engine's flat final netlist from all ones and
+from a random start, run by hand with the sign-off command's flattened
+netlist. The sign-off command's own netlist check has not been run with
+these models.
+
+The ``macros`` run starts four BISTs: with the even macros stuck at 1 in one
+bit of one row, with the odd ones stuck at 0, with one bit of lane 2's T1
+inverted in every row, and with no fault. MBSTAT must show done, fail and
+exactly the faulty macros' flags each time, and ``STATUS.bist_fail`` must
+agree. It then encodes one column on the zero tables that the last BIST
+leaves, with only the round-10 register written, and checks the counts
+that follow from the plan's schedule:
+
+=========================== ======================= =================================
+Macro                       Accesses                From
+=========================== ======================= =================================
+S0A, S1A of each lane       3,072 a column          the load, the reads of the even
+                                                    rounds and the writes of the odd
+                                                    ones, 256 each
+S0B, S1B of each lane       2,560 a column          the reads of the odd rounds and
+                                                    the writes of rounds 10 to 2
+T0, T1 of each lane         256 a column            each twiddle is read at the first
+                                                    step of its block
+reorder-buffer bank         512 a column            256 writes in round 0, 256 unload
+                                                    reads
+every macro                 2,560 a BIST            10 operations on each of 256 rows
+=========================== ======================= =================================
+
+After the column, pair B must hold round 2's results and pair A round 1's,
+each element a in bank parity(a) at row a >> 1, as the bench's model
+computes them. Right after reset and again after the column, 30 register
+reads and writes with the engine idle must pass with no edge on a lane's or
+the reorder buffer's branch and no macro access. The run prints how long
+each lane's clock ran after the lane's last access to S0A (15 cycles on the
+RTL), but does not judge it, because the plan gives the gate's tail only as
+8 edges after the lane's last activity. It simulates 23 us and takes under
+1 s of processor time. ``make macros-bad`` runs it with ``+extra_fault=21``,
+which puts a fault that no check expects into lane 3's S1B for the last
+BIST, and passes only when the run fails on that macro's flag.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` rebuilds each proved mutant as a patch (under
+``formal/mutants/``) on a copy of one RTL file and proves it equal to the
+original. Yosys sets the two copies side by side in one miter, with the
+macros, the clock gate cells and the tower multiplier as boxes whose inputs
+are compared in every cycle and whose outputs are inputs shared by both
+copies, so a proof holds for any memory contents and any product. ABC's
+``dprove`` (signal correspondence, then PDR) decides the miter. Both copies
+start from all zeros, as in the sign-off command's own prover, and every
+input is free except where a constraint filters it. The lane proofs drive
+the lane through ``formal/lane_legal.sv``, whose constraints are what the
+top does:
+
+====================== ================================ =============================== =======
+Proof                  Mutant                           Constraint                      Time
+====================== ================================ =============================== =======
+``lane-step-reset``    ``step_q`` resets to 16          none                            86 s
+``lane-bist-priority`` a T1 read address wins over the  ``bist_en`` is low from a       83 s
+                       BIST's                           round command until its round
+                                                        has issued its last read
+                                                        (256 cycles), because a BIST
+                                                        starts only from idle and
+                                                        ``seq`` issues no round during
+                                                        one
+``lane-command-reset`` ``cmd_valid_q`` is not reset     no command follows a cycle      19 s
+                                                        with ``rst_n`` low, because
+                                                        ``seq`` clears ``cmd_valid`` at
+                                                        the first edge of the reset
+                                                        that also resets the lanes
+``mbist-armed``        ``armed_q`` held at 1            none                            1 s
+====================== ================================ =============================== =======
+
+The times are wall times with the four proofs side by side. Run without
+their defines, ``lane-bist-priority`` and ``lane-command-reset`` end in a
+difference in the third and second frame, so both constraints are needed.
+``make mutant-proofs-bad`` runs the same flow on the lane's BIST check held
+clear, which a faulty macro shows, and passes only when ``dprove`` finds the
+copies different. The proofs say nothing of a start from a state other than
+zeros.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The held twiddle data recaptured every ``rp_clk`` cycle
+(``u_regs_port.launch`` stuck at 1 for ``hold_tw_data_q``) stays a
+survivor. The held word then follows ``TW_DATA*`` between requests, when
+the core does not sample it. The port starts no request while one is in
+flight, so ``TW_DATA*`` can change under a request only through a reset of
+the register port, and that reset also clears the core's half of the
+crossing. Whether the core can still take the word after the data
+registers have been cleared depends on the ratio of two asynchronous
+clocks, which neither the bench nor the proofs above cover.
+
+The faulty-macro cases also run on the netlists, in ``make bist-netlist-bad``.
 
 Equivalence
 -----------
@@ -168,13 +280,52 @@ Target               What it checks
 ``port-registers``   every column port's register within 20 um of its pin on the
                      final engine. The bad input moves one data register 30 um
                      in
+``clock-slew``       the slew at every pin of every clock network of both final
+                     layouts, the engine flat with its lanes, at SS, FF and TT in
+                     func, shift and mbist, against the constraints' clock-path
+                     transition limit (60 ps). The bad inputs are the lane's
+                     ``clk`` net with ten times its capacitance and a copy of the
+                     constraints with the limit at 40 ps
+``outline``          every wire, via, pin and instance of both final DEF files
+                     and every pin and obstruction of both hand-off abstracts
+                     inside the die. The bad input moves the lane's ``clk`` pin
+                     past the north edge in both
+``scan-shift-sdf``   ``scan-shift`` with the delays of the routed layouts at SS
+                     and at FF. The bad input gives one flop's clock pin 300 ps
+                     at FF, which must leave chain 0 one flop short
+``bist-sdf``         the BIST through the TAP at SS and FF and the bench's
+                     ``bist`` run at FF, with routed delays. The bad input makes
+                     lane 0's clock gate 400 ps late at SS
+``mutant-proofs``    four surviving mutants proved equal to the RTL under their
+                     stated constraints (section Mutants). The bad input is a
+                     mutant that differs, which must be found different
 ==================== =============================================================
+
+``ci-outline`` runs the outline check on the lane and engine that CI places
+and on the lane abstract that CI writes. After global placement the
+standard cells are not legal yet and can overhang an edge by a few nm, so
+only the fixed instances are judged there. The layout's own stages also
+refuse a global route that ends with overflow (``make route-overflow-bad``
+shows the gate refusing the last route of release 1.0), and ``make
+macros-bad`` shows the bench's ``macros`` run refusing a fault that it does
+not expect.
+
+``clock-slew`` runs one timer session for each level, corner and mode, with
+the final netlists, SPEF files and that mode's constraints. The limit is
+read back from the constraints as the timer holds them, so a clock without
+a clock-path limit fails. The pins read are those to which the timer
+propagates a clock: the clock ports, both sides of the tree's buffers,
+inverters, clock gates and muxes (the ``rp_clk`` and ``tck`` repeaters
+included), and every register, latch and macro clock pin, each of which
+must be on a clock network. The worse of the rising and falling slew is
+compared with the limit. On its own the lane is driven at ``clk`` by the
+constraints' BUFx4, which is weaker than the engine's tree.
 
 The netlist simulations use a copy of the kit's macro model that writes the
 word as given (the kit's model ORs it into the old word) and copies of the
-RVT cell models renamed for LVT and SLVT. They run without delays, with
-``clk`` and ``rp_clk`` in phase, so the lockup latches are not tested against
-clock skew there.
+RVT cell models renamed for LVT and SLVT. ``scan-shift`` and
+``bist-netlist`` run without delays, with ``clk`` and ``rp_clk`` in phase,
+and their runs with delays are described below.
 
 In a flat session the constraints' mean clock arrival would take in the
 lanes' registers as well as the top's, so ``flat-timing`` counts the port
@@ -185,3 +336,49 @@ mbist, because a lane takes ``scan_in`` only with ``scan_en`` high. The
 landing checks prove this: the lane's netlist with its chains stitched
 equals the RTL, which has no scan, with ``scan_en`` held low and ``scan_in``
 free.
+
+Netlist simulations with delays
+-------------------------------
+
+``scan-shift-sdf`` and ``bist-sdf`` run the scan shift and the memory BIST
+on the final netlists with the delays of the routed layouts, so the lockup
+latches, the scan paths between the lanes and the top, and the BIST's paths
+into the macros run against real clock skew. Setup is judged on the largest
+delays of SS and hold on the smallest of FF.
+
+OpenSTA writes the SDF of each level from its final netlist and SPEF, with
+the kit's Liberty of the corner and the macro's typical view. The engine is
+read with the lane's timing view, so its SDF holds the top's cells, and the
+lane's SDF is annotated into each of ``u_lane0`` to ``u_lane3``. The
+simulator applies no wire that ends on a module instance's port, so each
+top wire into a lane pin is joined to the lane's own wire from that port.
+One SDF serves every mode, since files written in shift and in mbist were
+identical.
+
+The kit's cell models give path delays for every cell. The flops and
+latches also carry setup and hold, pulse width, and recovery and removal on
+the flop with asynchronous set and reset. A violation is reported and
+drives the flop's output unknown. The macro model's checks are reported
+only. Two kinds of check are taken out of the SDF. The first is the
+unconditional setup and hold of a scan flop pin that also has conditional
+checks, because the model applies it where the pin is ignored (D with
+``SE`` high in shift). The second is the checks on the asynchronous input
+of each synchronizer's first stage, which the constraints leave untimed.
+
+The BIST through the TAP (``tests/bist_tap_tb.sv``) resets, reads IDCODE,
+starts the BIST by Update-DR of MBIST and polls MBSTAT until ``done``,
+which must read exactly 36'h1. The bench's own ``bist`` run is not run at
+SS, because the bench reads the column outputs at the falling edge of
+``clk``, which at SS comes before they settle. Its mid-column refusal,
+columns and register reads therefore run with delays at FF only.
+
+A run fails on a non-zero exit, a missing pass line, an unknown at
+``scan_out`` or ``tdo``, any timing-check violation, an SDF that is not
+applied in full, or after 90 minutes. A lane clock later than the half
+shift cycle that a lockup latch covers can't be tried, because the
+simulator drops a clock pulse shorter than its delay. Where delayed signals
+are shared between checks with negative limits, the simulator takes about
+10,000 checks per level looser than their own limit, so hold margins of a
+few ps are left to ``flat-timing``. The TT corner and random start states
+are not run with delays.
+
