@@ -68,9 +68,12 @@ sdfsim-models:
 # fastest of the fast one. Negative check limits act, as the Liberty gives
 # them, and a violation drives the flop's output unknown as well as being
 # reported. Wires that end on an output port of the SDF's own scope (a
-# lane's outputs, the engine's pins) act only with -sdf_port_wires.
+# lane's outputs, the engine's pins) act only with -sdf_port_wires. Such a
+# wire takes the netlist's precision, and at 1 ps the 0.29 ps wire into
+# in_ready rounded to nothing and was counted as not applied, so the runs
+# use 10 fs.
 sdf_edge = $(if $(filter slow,$(1)),max,min)
-SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed 1 --timescale 1ns/1ps \
+SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed 1 --timescale 1ns/10fs \
   -neg_tchk -tchk_xgen -sdf_port_wires
 
 # -sdf options: $(1) corner, $(2) scope of the engine, empty for the lane alone
