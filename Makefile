@@ -265,11 +265,11 @@ include tools/mutants.mk
 include formal/formal.mk
 include ci.mk
 
-# whole sign-off of each level, lane first, one run at a time, after the
-# hand-off and the project's own checks. The checks run side by side, each
-# in a make of its own with its result kept in a file, so a failed check
-# stops none of the others. Only SIGNOFF PASS at both levels with every
-# check passed ends with exit 0.
+# whole sign-off of each level, lane first, one run at a time, while the
+# hand-off and the project's own checks run beside them. The checks run
+# side by side, each in a make of its own with its result kept in a file,
+# so a failed check stops none of the others. Only SIGNOFF PASS at both
+# levels with every check passed ends with exit 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
@@ -298,15 +298,19 @@ $(CHECK_RESULTS)/bist-sdf.result: $(CHECK_RESULTS)/scan-shift-sdf.result
 
 signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff engine-bump-sweep
 	@rm -rf $(CHECK_RESULTS)
-	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SIGNOFF_CHECKS:%=$(CHECK_RESULTS)/%.result)
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  grep -qx pass $(CHECK_RESULTS)/$$check.result || failed="$$failed $$check"; \
-	done; \
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SIGNOFF_CHECKS:%=$(CHECK_RESULTS)/%.result) \
+	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	failed=""; \
 	for level in ntt_lane ntt_engine; do \
 	  echo "== sign-off of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	  grep -v '^ *$$' $(BUILD)/signoff/$$level.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	wait $$checks; \
+	cat $(BUILD)/signoff/checks.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  grep -qx pass $(CHECK_RESULTS)/$$check.result 2>/dev/null || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both levels signed off, every own check passed"

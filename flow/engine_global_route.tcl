@@ -40,9 +40,28 @@ report_worst_slack -min
 # placement overflowed by 8 to 24 edges in the rows past the near banks.
 # Sign-off read the scan enable tree at up to 363 ps against the 320 ps
 # limit at SS, where the flow saw no pin over it, so repair keeps 25% off
-# the limit.
+# the limit. Every mode holds scan_en and test_mode by case analysis, so
+# repair would pass over their trees, whose slews sign-off reads all the
+# same (test_mode reached 342 ps at the reset bypasses), and the case
+# analysis is lifted while it runs. The layout is timed in func mode.
 global_route -start_incremental
+
+# The resets' synchronizer reset pins count as logic at a port, so a reset
+# that reaches more than a single buffer gets a buffer of its own at the
+# pin, here so that the first route stands.
+set block [ord::get_db_block]
+foreach reset {rst_n rp_rst_n trst_n} {
+  set loads [[[$block findBTerm $reset] getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $reset]] \
+    -buffer_name input_buffer -net_name input_net
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
