@@ -6,14 +6,13 @@ and the reorder buffer inside, and the chip places eight of them. Each
 needs three clocks, three resets and the bump grid over its footprint, and
 meets its neighbours on the west and east edges. The ports and registers
 are specified in the interface specification. Figures below are read from
-the final layout, runs engine-route-6 and lane-route-5, where no other
+the final layout, runs engine-route-7 and lane-route-6, where no other
 source is named.
 
-Both levels are signed off from a clean checkout of commit 86ffc39 (runs
-lane-signoff-6 and engine-signoff-7) and pass the sign-off command's
-release bars (run release-1). The engine has +52.4 ps of setup slack at SS
-and +8.6 ps of hold slack at FF in every mode, and 1.02% VDD drop at peak
-from the committed bump map (*estimate*).
+Both levels are signed off from a clean checkout of commit 05e0311 (runs
+lane-signoff-7 and engine-signoff-8) and pass the sign-off command's
+release bars (run release-2). The engine has @ENGINE_SLACK_TEXT@ in every mode, and @ENGINE_IR_TEXT@
+at peak from the committed bump map (*estimate*).
 
 Outline and pins
 ----------------
@@ -91,19 +90,19 @@ input slew (``build/handoff/ntt_engine/ntt_engine.*.lib``).
           register mean registers,     view           view           view
                         derated
    ====== ============= ============== ============== ============== ==============
-   SS     502.7         455.4 to 549.4 318.8 to 519.0 199.8 to 217.5 308.3 to 328.2
-   FF     303.3         277.5 to 334.2 196.3 to 317.7 129.0 to 139.6 195.0 to 203.4
-   TT     375.8         343.2 to 412.5 240.6 to 391.4 154.9 to 168.0 238.5 to 249.6
+   SS     487.2         433.3 to 543.0 324.8 to 512.9 214.9 to 233.9 262.5 to 289.9
+   FF     295.0         263.1 to 327.3 202.6 to 311.1 137.1 to 148.4 168.2 to 179.9
+   TT     365.1         325.5 to 405.4 246.9 to 384.7 165.8 to 179.9 204.0 to 220.2
    ====== ============= ============== ============== ============== ==============
 
 The views' minimum for ``clk`` lies well below the earliest register
-(318.8 against 455.4 ps at SS), and the chip should balance against the
+(324.8 against 433.3 ps at SS), and the chip should balance against the
 register mean rather than that minimum. The skew of the top's registers is
-26.9 ps at SS, 17.6 ps at FF and 19.8 ps at TT.
+41.3 ps at SS, 25.1 ps at FF and 30.7 ps at TT.
 
 Read through the views against these budgets, the column ports keep the
-slack below (``build/handoff/ntt_engine/check/wrapper.*.txt``, written by
-``make handoff``). ``out_ready`` fans out to the output queue's 768 selects
+slack below (``build/handoff/ntt_engine/check/compare.func.*.txt``,
+written by ``make handoff``). ``out_ready`` fans out to the output queue's 768 selects
 and is the tightest input.
 
 .. table:: Slack of the column ports through the Liberty views, in ps
@@ -111,12 +110,12 @@ and is the tightest input.
    ============= ========= ========
    Port          Setup, SS Hold, FF
    ============= ========= ========
-   ``in_data``   +190.6    +20.7
-   ``in_valid``  +92.0     +24.7
-   ``in_ready``  +145.9    +50.5
-   ``out_ready`` +53.0     +13.3
-   ``out_valid`` +115.2    +51.0
-   ``out_data``  +224.0    +33.3
+   ``in_data``   +204.6    +17.7
+   ``in_valid``  +84.5     +22.2
+   ``in_ready``  +163.2    +82.8
+   ``out_ready`` +64.5     +11.7
+   ``out_valid`` +166.5    +75.0
+   ``out_data``  +257.2    +58.3
    ============= ========= ========
 
 The register port has 2 ns of each ``rp_clk`` cycle outside the engine in
@@ -169,8 +168,8 @@ gives 49 sites, 24 of VDD and 25 of VSS.
 
 The static drop budget at peak is 1.8% for the engine from the bumps to
 the lane pins and 0.6% inside a lane, which keeps the total within 3% at
-1.25 times peak. The power report gives 140.2 mW at the workload's peak,
-52.8 mW of it in the macros (run own-checks-2). A BIST accesses all 32
+1.25 times peak. The power report gives 139.2 mW at the workload's peak,
+52.8 mW of it in the macros (run own-checks-3). A BIST accesses all 32
 macros in every cycle, 96 mW by the 3 mW rule, and the chip's own drop
 analysis should take both cases.
 
@@ -515,7 +514,7 @@ Known limitations
 - The SRAM macros have an abstract, typical-only model and draw 3 mW per
   access by rule. Macro timing in the views and every power and IR figure
   are therefore estimates. The power report and the IR drop report are
-  made on the final layouts (run own-checks-2).
+  made on the final layouts (run own-checks-3).
 - Three column port paths are not registered at the edge. ``in_valid``
   also reaches 20 registers of ``seq`` (the load counters, about 165 um
   from the pin) in the same cycle. ``in_ready`` and ``out_valid`` are their

@@ -10,8 +10,8 @@ We analyse the static drop of both rails at 1.25 times the power of the
 workload's peak window, at the typical corner and 0.7 V, and split it in two
 parts: the top from the bumps to the lane pins and its own cells, and each
 lane from its pins to its cells. The figures below are from run
-own-checks-2, on the layouts of runs lane-route-5 and engine-route-6 at
-commit 86ffc39, and they are estimates because the macros have only an
+own-checks-3, on the layouts of runs lane-route-6 and engine-route-7 at
+commit 05e0311, and they are estimates because the macros have only an
 abstract, typical-only model.
 
 Budget
@@ -28,9 +28,9 @@ Power
 Each instance draws its power in the peak window from the power report,
 times 1.25. The power report describes the window and the activity. Each
 macro draws 3 mW times the share of the window's cycles in which it is
-accessed, times 1.25. That gives 9.4 mW for the top's cells, 7.5 mW for
+accessed, times 1.25. That gives 8.7 mW for the top's cells, 7.5 mW for
 its eight reorder-buffer banks and 158 mW for the four lanes with their
-macros, 175 mW in all. Every instance that the power tables do not name
+macros, 174 mW in all. Every instance that the power tables do not name
 draws nothing, so the analysis never estimates a power of its own.
 
 Sources
@@ -52,7 +52,8 @@ of 50 um in both x and y keeps every net in place, so the 16 offsets hold 8
 different bump maps, and each result appears twice in the table below
 (offsets (75, 25) and (25, 75), for example). The committed bump map and
 the sign-off command's own IR check use the VDD bump at (75, 25), the top's
-worst for VDD.
+worst for VDD in release 1.0. On this layout it reads 1.27% on VDD and
+1.31% on VSS, within 0.03% of the worst offsets (25, 50) and (25, 0).
 
 Each lane is then analysed on the lane's own layout with its own power,
 fed only where the top's M7 straps cross its M6 straps of the same net,
@@ -70,82 +71,82 @@ Results
 The sum takes, for each offset and rail, the top's drop there and the worst
 of the four lanes on that rail.
 
-.. table:: Worst static drop of each rail at 1.25 times peak (run own-checks-2)
+.. table:: Worst static drop of each rail at 1.25 times peak (run own-checks-3)
 
    ===== ============ ============== =========== ============== ===== =======
    Rail  Worst offset Top            Worst lane  Lane           Sum   Verdict
    ===== ============ ============== =========== ============== ===== =======
-   VDD   25, 25       9.42 mV, 1.35% ``u_lane0`` 3.26 mV, 0.47% 1.81% pass
-   VSS   25, 75       9.29 mV, 1.33% ``u_lane3`` 2.88 mV, 0.41% 1.74% pass
+   VDD   25, 50       9.10 mV, 1.30% ``u_lane0`` 3.73 mV, 0.53% 1.83% pass
+   VSS   25, 0        9.29 mV, 1.33% ``u_lane0`` 3.12 mV, 0.45% 1.77% pass
    limit              2.25%                      0.75%          3%
    ===== ============ ============== =========== ============== ===== =======
 
-.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run own-checks-2)
+.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run own-checks-3)
 
    ============ ====== ===== ====== ===== ======= =======
    VDD bump, um VDD mV VDD   VSS mV VSS   Sum VDD Sum VSS
    ============ ====== ===== ====== ===== ======= =======
-   0, 0         7.46   1.07% 7.81   1.12% 1.53%   1.53%
-   0, 25        6.94   0.99% 8.09   1.16% 1.46%   1.57%
-   0, 50        7.61   1.09% 7.92   1.13% 1.55%   1.54%
-   0, 75        7.99   1.14% 7.15   1.02% 1.61%   1.43%
-   25, 0        9.32   1.33% 9.14   1.31% 1.80%   1.72%
-   25, 25       9.42   1.35% 8.94   1.28% 1.81%   1.69%
-   25, 50       8.99   1.28% 9.22   1.32% 1.75%   1.73%
-   25, 75       8.97   1.28% 9.29   1.33% 1.75%   1.74%
-   50, 0        7.61   1.09% 7.92   1.13% 1.55%   1.54%
-   50, 25       7.99   1.14% 7.15   1.02% 1.61%   1.43%
-   50, 50       7.46   1.07% 7.81   1.12% 1.53%   1.53%
-   50, 75       6.94   0.99% 8.09   1.16% 1.46%   1.57%
-   75, 0        8.99   1.28% 9.22   1.32% 1.75%   1.73%
-   75, 25       8.97   1.28% 9.29   1.33% 1.75%   1.74%
-   75, 50       9.32   1.33% 9.14   1.31% 1.80%   1.72%
-   75, 75       9.42   1.35% 8.94   1.28% 1.81%   1.69%
+   0, 0         7.74   1.11% 6.94   0.99% 1.64%   1.44%
+   0, 25        6.68   0.96% 7.86   1.12% 1.49%   1.57%
+   0, 50        6.73   0.96% 8.12   1.16% 1.49%   1.61%
+   0, 75        7.52   1.07% 7.25   1.04% 1.61%   1.48%
+   25, 0        8.70   1.24% 9.29   1.33% 1.78%   1.77%
+   25, 25       9.04   1.29% 9.05   1.29% 1.82%   1.74%
+   25, 50       9.10   1.30% 8.80   1.26% 1.83%   1.70%
+   25, 75       8.89   1.27% 9.17   1.31% 1.80%   1.76%
+   50, 0        6.73   0.96% 8.12   1.16% 1.49%   1.61%
+   50, 25       7.52   1.07% 7.25   1.04% 1.61%   1.48%
+   50, 50       7.74   1.11% 6.94   0.99% 1.64%   1.44%
+   50, 75       6.68   0.96% 7.86   1.12% 1.49%   1.57%
+   75, 0        9.10   1.30% 8.80   1.26% 1.83%   1.70%
+   75, 25       8.89   1.27% 9.17   1.31% 1.80%   1.76%
+   75, 50       8.70   1.24% 9.29   1.33% 1.78%   1.77%
+   75, 75       9.04   1.29% 9.05   1.29% 1.82%   1.74%
    ============ ====== ===== ====== ===== ======= =======
 
-.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run own-checks-2)
+.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run own-checks-3)
 
-   =========== ============== ============================= ============== ====================================
+   =========== ============== ============================= ============== =============================
    Lane        VDD            Worst VDD pin                 VSS            Worst VSS pin
-   =========== ============== ============================= ============== ====================================
-   ``u_lane0`` 3.26 mV, 0.47% ``rebuffer349`` (132.7, 85.6) 2.85 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
-   ``u_lane1`` 3.16 mV, 0.45% ``rebuffer349`` (132.7, 85.6) 2.87 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
-   ``u_lane2`` 3.25 mV, 0.46% ``rebuffer349`` (132.7, 85.6) 2.84 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
-   ``u_lane3`` 3.18 mV, 0.45% ``rebuffer349`` (132.7, 85.6) 2.88 mV, 0.41% ``clkbuf_3_2__f_clk`` (105.6, 122.6)
-   =========== ============== ============================= ============== ====================================
+   =========== ============== ============================= ============== =============================
+   ``u_lane0`` 3.73 mV, 0.53% ``rebuffer544`` (132.5, 85.6) 3.12 mV, 0.45% ``rebuffer271`` (148.8, 86.4)
+   ``u_lane1`` 3.64 mV, 0.52% ``rebuffer544`` (132.5, 85.6) 3.12 mV, 0.45% ``rebuffer271`` (148.8, 86.4)
+   ``u_lane2`` 3.72 mV, 0.53% ``rebuffer544`` (132.5, 85.6) 3.04 mV, 0.43% ``rebuffer271`` (148.8, 86.4)
+   ``u_lane3`` 3.67 mV, 0.53% ``rebuffer544`` (132.5, 85.6) 3.11 mV, 0.44% ``rebuffer271`` (148.8, 86.4)
+   =========== ============== ============================= ============== =============================
 
-.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run own-checks-2)
+.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run own-checks-3)
 
-   =========== ============= ===================== ======================= ============== ====
-   Level, rail Analysis      Instance              Master                  At, um         mV
-   =========== ============= ===================== ======================= ============== ====
-   top, VDD    offset 25, 25 ``load_slew14738``    ``BUFx2_ASAP7_75t_R``   (366.3, 165.5) 9.42
-   top, VDD    offset 25, 25 ``_16071_``           ``INVx1_ASAP7_75t_L``   (365.9, 165.5) 9.40
-   top, VDD    offset 25, 25 ``_16067_``           ``INVx1_ASAP7_75t_L``   (366.0, 165.5) 9.40
-   top, VDD    offset 25, 25 ``load_slew14739``    ``BUFx2_ASAP7_75t_R``   (365.8, 165.5) 9.40
-   top, VDD    offset 25, 25 ``load_slew14741``    ``BUFx2_ASAP7_75t_R``   (365.7, 165.5) 9.36
-   top, VSS    offset 25, 75 ``load_slew14524``    ``BUFx2_ASAP7_75t_R``   (366.0, 175.5) 9.29
-   top, VSS    offset 25, 75 ``_16103_``           ``INVx1_ASAP7_75t_L``   (365.8, 175.5) 9.28
-   top, VSS    offset 25, 75 ``_16102_``           ``INVx1_ASAP7_75t_L``   (365.8, 175.5) 9.28
-   top, VSS    offset 25, 75 ``load_slew14777``    ``BUFx2_ASAP7_75t_R``   (365.6, 175.5) 9.25
-   top, VSS    offset 25, 75 ``_16056_``           ``INVx1_ASAP7_75t_L``   (366.4, 161.5) 9.21
-   lane, VDD   ``u_lane0``   ``rebuffer349``       ``BUFx4_ASAP7_75t_R``   (132.7, 85.6)  3.26
-   lane, VDD   ``u_lane0``   ``rebuffer355``       ``BUFx4_ASAP7_75t_R``   (132.8, 85.6)  3.24
-   lane, VDD   ``u_lane0``   ``rebuffer361``       ``BUFx4_ASAP7_75t_R``   (132.4, 85.6)  3.18
-   lane, VDD   ``u_lane0``   ``rebuffer352``       ``BUFx4_ASAP7_75t_R``   (133.1, 85.6)  3.15
-   lane, VDD   ``u_lane0``   ``rebuffer353``       ``BUFx4_ASAP7_75t_R``   (133.2, 85.6)  3.14
-   lane, VSS   ``u_lane3``   ``clkbuf_3_2__f_clk`` ``BUFx12f_ASAP7_75t_L`` (105.6, 122.6) 2.88
-   lane, VSS   ``u_lane3``   ``rebuffer364``       ``BUFx4_ASAP7_75t_R``   (131.8, 85.9)  2.43
-   lane, VSS   ``u_lane3``   ``clkbuf_3_5__f_clk`` ``BUFx12f_ASAP7_75t_L`` (156.5, 103.7) 2.43
-   lane, VSS   ``u_lane3``   ``rebuffer347``       ``BUFx4_ASAP7_75t_R``   (134.4, 85.9)  2.41
-   lane, VSS   ``u_lane3``   ``rebuffer553``       ``BUFx5_ASAP7_75t_R``   (134.8, 85.9)  2.40
-   =========== ============= ===================== ======================= ============== ====
+   =========== ============= ====================================== ======================= ============== ====
+   Level, rail Analysis      Instance                               Master                  At, um         mV
+   =========== ============= ====================================== ======================= ============== ====
+   top, VDD    offset 25, 50 ``_16161_``                            ``INVx1_ASAP7_75t_R``   (365.6, 192.5) 9.10
+   top, VDD    offset 25, 50 ``_20813_``                            ``AO332x1_ASAP7_75t_L`` (364.9, 192.5) 9.06
+   top, VDD    offset 25, 50 ``u_out_if.queue_q[0][158]$_DFFE_PP_`` ``SDFHx1_ASAP7_75t_L``  (364.9, 192.5) 9.06
+   top, VDD    offset 25, 50 ``_20804_``                            ``AO32x1_ASAP7_75t_L``  (364.4, 192.5) 8.95
+   top, VDD    offset 25, 50 ``_20803_``                            ``AO32x1_ASAP7_75t_L``  (364.0, 192.5) 8.86
+   top, VSS    offset 25, 0  ``_16162_``                            ``INVx1_ASAP7_75t_R``   (365.6, 192.8) 9.29
+   top, VSS    offset 25, 0  ``_20813_``                            ``AO332x1_ASAP7_75t_L`` (364.9, 192.8) 9.25
+   top, VSS    offset 25, 0  ``u_out_if.queue_q[0][159]$_DFFE_PP_`` ``SDFHx1_ASAP7_75t_L``  (364.9, 192.8) 9.24
+   top, VSS    offset 25, 0  ``_20804_``                            ``AO32x1_ASAP7_75t_L``  (364.4, 192.8) 9.14
+   top, VSS    offset 25, 0  ``_20803_``                            ``AO32x1_ASAP7_75t_L``  (364.0, 192.8) 9.04
+   lane, VDD   ``u_lane0``   ``rebuffer544``                        ``BUFx5_ASAP7_75t_R``   (132.5, 85.6)  3.73
+   lane, VDD   ``u_lane0``   ``rebuffer561``                        ``BUFx5_ASAP7_75t_R``   (132.7, 85.6)  3.73
+   lane, VDD   ``u_lane0``   ``rebuffer354``                        ``BUFx4_ASAP7_75t_R``   (132.1, 85.6)  3.59
+   lane, VDD   ``u_lane0``   ``rebuffer364``                        ``BUFx4_ASAP7_75t_R``   (132.2, 85.6)  3.59
+   lane, VDD   ``u_lane0``   ``rebuffer526``                        ``BUFx5_ASAP7_75t_R``   (132.9, 85.6)  3.54
+   lane, VSS   ``u_lane0``   ``rebuffer271``                        ``BUFx4_ASAP7_75t_R``   (148.8, 86.4)  3.12
+   lane, VSS   ``u_lane0``   ``rebuffer288``                        ``BUFx4_ASAP7_75t_R``   (148.6, 86.4)  3.10
+   lane, VSS   ``u_lane0``   ``rebuffer306``                        ``BUFx4_ASAP7_75t_R``   (148.2, 86.4)  3.07
+   lane, VSS   ``u_lane0``   ``rebuffer299``                        ``BUFx4_ASAP7_75t_R``   (149.0, 86.4)  3.04
+   lane, VSS   ``u_lane0``   ``rebuffer308``                        ``BUFx4_ASAP7_75t_R``   (148.0, 86.4)  3.03
+   =========== ============= ====================================== ======================= ============== ====
 
-Both rails stay inside the 3% total at every offset, with 1.81% at the
+Both rails stay inside the 3% total at every offset, with 1.83% at the
 worst, the top inside its 2.25% and each lane inside its 0.75%. The lanes
 differ only in their power, and each has its worst cells in the same place,
 the repair buffers just north of the banks in the gap between ``u_s0b`` and
-``u_s1b``, where the lane's M5 straps every 2.7 um hold them to 0.47%.
+``u_s1b``, where the lane's M5 straps every 2.7 um hold them to 0.53%.
 
 .. image:: ../runs/ntt_engine_ir.png
    :width: 640
@@ -154,7 +155,7 @@ the repair buffers just north of the banks in the gap between ``u_s0b`` and
 In the top the worst cells sit at the east edge of the spine, among the
 output interface's queue registers and their buffers, which stand beside
 the pins with no lane under the bump's reach. Then come the lanes' pins:
-``u_lane1``, the north-east lane, reads 4.26 mV at its pins on VDD. The maps
+``u_lane3``, the south-east lane, reads 4.14 mV at its pins on VDD. The maps
 show the most drop of the top's own cells in each 2 um cell, with the bumps
 of the rail at its worst offset. The lanes appear blank, named with the
 drop at their pins.

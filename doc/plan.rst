@@ -905,8 +905,8 @@ top registers     the register tree, then delay buffers      lanes within 12 ps
 lanes             a buffer among the four lane gates, a      delay buffers ahead
                   small tree, each gate beside its lane's    of a gate if a lane
                   ``clk`` pin                                is early
-banks             the ``rob`` gate, a buffer, a small tree   least tap 49 to
-                  to the bank gates, each beside its macro's 62 ps at FF
+banks             the ``rob`` gate, a buffer, a small tree   least tap 55 to
+                  to the bank gates, each beside its macro's 63 ps at FF
                   clock pin
 ``rob`` registers the ``rob`` gate's own branch              within 10 ps of the
                                                              top's mean, SS
@@ -916,8 +916,13 @@ A lane's registers sit about 270 ps behind its ``clk`` pin at SS, so about
 400 ps of each lane's clock path lies after the split however the split is
 placed, and the same for the top's registers that it meets. With 5% OCV on
 both sides that leaves about 24 ps of pessimism at FF against about 33 ps
-when the branches parted at the pin. The trunk is 128.6 ps at SS and
-82.6 ps at FF (run engine-route-6).
+when the branches parted at the pin. The trunk is 140.3 ps at SS and
+88.6 ps at FF (run engine-route-7). The banks' taps are 92.3 to 100.8 ps
+at SS and 54.7 to 62.7 ps at FF, with the far pairs' gates 84 um south of
+the near pairs' beside their flipped macros' clock pins. In the lane the
+macros' taps are 128.9 to 132.1 ps at SS and 73.7 to 77.2 ps at FF, since
+the tap loop's fourth delay buffer overshoots its 105 ps aim at SS. The
+top's registers spread by 41.3 ps at SS and 25.1 ps at FF.
 
 The bank tap is the macro hold budget's 45 ps plus about one delay buffer
 (13 ps at FF). More costs hold buffers on the read data into
@@ -927,10 +932,12 @@ left where the placer put them, the taps reached 87 to 97 ps and about
 
 Hold repair may use the kit's two slowest delay cells (HB3xp67 and
 HB4xp67, 25 and 35 ps at FF) besides buffers, and pads no end that already
-meets its margin. Of the 1,024 hold cells in the top (run engine-route-6),
-most sit on the lanes' ``xo_*`` outputs into ``xbar`` and on the column input,
-where the minimum input delay of 0 against the port registers' late clock
-needs about 30 ps of data delay at FF on each of the 256 bits.
+meets its margin. Of the 873 hold cells in the top (run engine-route-7),
+585 sit on the column input, where the minimum input delay of 0 against the
+port registers' late clock needs about 30 ps of data delay at FF on each of
+the 256 bits, and 173 on the lanes' ``xo_*`` outputs into ``xbar``'s
+reorder-buffer write registers (release 1.0 had 1,024, run
+engine-route-6).
 
 The register port and TAP pins enter the 12 um channel between lanes 0 and
 1, 136 um from the spine. Two bands of 16 rows, 9.9 um wide, at the pins and
@@ -967,16 +974,17 @@ The flow repairs setup with no margin at placement, to 10 ps after the
 clock tree, 5 ps at global route and, in the engine, 10 ps after detailed
 routing (the lane keeps none there), and hold to 10 ps after the tree and
 at global route and to 8 ps after detailed routing, at SS and FF together.
-On the final layouts sign-off read setup at SS 8.6 ps better than the
-flow's last figure in the engine and 15.8 ps better in the lane, and hold
-at FF within 0.5 ps of it (runs engine-route-6 and engine-signoff-7,
-lane-route-5 and lane-signoff-6). Flat timing across the lane boundary
-read the lanes' outputs into the top 3 ps worse at FF than the engine's own
-timing (run own-checks-2). The hold margins were chosen to cover that and
-the flow's extraction with a few ps to spare, and both levels sign off with
-non-negative hold at FF (+8.6 and +9.5 ps). The setup margins keep the
-worst path of each level well above the 10 ps that we hold at SS (+52.4
-and +64.2 ps in sign-off).
+On the layouts of release 1.1 sign-off read setup at SS 1.0 ps worse than
+the flow's last figure in the engine and 7.1 ps better in the lane, and
+hold at FF 0.8 ps worse in the engine and 3.1 ps worse in the lane, where
+the worst hold is the exchange input ``xi_data[50]`` at the lane's edge
+(runs engine-route-7 and engine-signoff-8, lane-route-6 and
+lane-signoff-7). Flat timing read the paths from the top into the lanes
+at +70.8 ps and the lanes' outputs into the top at +25.0 ps at FF (run
+own-checks-3). The hold margins cover the flow's extraction with a few ps
+to spare, and both levels sign off with non-negative hold at FF (+@EH@ and
++5.3 ps). The setup margins keep the worst path of each level well above
+the 10 ps that we hold at SS (+@ES@ and +69.6 ps in sign-off).
 
 Area and targets
 ----------------
@@ -1021,16 +1029,16 @@ table counts the routed top's instances by class from its final DEF
 Class                           Release 1.0         Release 1.1
                                 (engine-route-6)    (engine-route-7)
 =============================== =================== ===================
-logic                           9,218               @LOGIC@
-registers and clock gates       4,085               @REGS@
+logic                           9,218               9,694
+registers and clock gates       4,085               4,085
 macros (lanes and banks)        12                  12
-port buffers                    8                   @PORT@
-scan lockup latches             20                  @LOCKUP@
-clock tree and repeater rows    260                 @CLOCK@
-setup repair                    4,571               @SETUP@
-slew and wire repair            3,264               @SLEW@
-hold repair                     1,024               @HOLD@
-all                             22,462              @ALL@
+port buffers                    8                   10
+scan lockup latches             20                  21
+clock tree and repeater rows    260                 265
+setup repair                    4,571               3,846
+slew and wire repair            3,264               277
+hold repair                     1,024               873
+all                             22,462              19,083
 =============================== =================== ===================
 
 Most of the 3,264 slew and wire repairs of release 1.0 answered no limit.
@@ -1041,7 +1049,8 @@ the hardened lanes and banks (``nets into or over blocks that need sharper
 edges`` in its log), which no check of the sign-off asks for. The repairs
 now keep to the libraries' and the constraints' limits and to timing, and
 the same repair meets the slew limits with 49 buffers and 237 resized
-cells. Setup repair still adds
-rebuffering on the long nets across the spine, and the logic grows by the
-gates that setup repair rebuilds. The column input's hold budget is
+cells. Setup repair still adds rebuffering on the long nets across the
+spine, and the logic grows by the gates that setup repair rebuilds. The
+hold cells fell from 1,024 to 873 with the sharper clock edges and the new
+bank taps, below the aim of 1,000. The column input's hold budget is
 unchanged, so its 256 bits keep about 30 ps of hold delay each at FF.

@@ -7,8 +7,8 @@ corner and 0.7 V, and each SRAM macro at 3 mW in every cycle that accesses
 it. Full load is the busiest stretch of the workload, when all four lanes
 run in-lane rounds while the reorder buffer drains the previous column at
 full rate. Idle is the engine waiting with its clock running. The
-figures below are from run own-checks-2, on the layouts of runs
-lane-route-5 and engine-route-6 at commit 86ffc39, and they are estimates
+figures below are from run own-checks-3, on the layouts of runs
+lane-route-6 and engine-route-7 at commit 05e0311, and they are estimates
 because the macros have only an abstract, typical-only model.
 
 Workload and windows
@@ -30,7 +30,7 @@ The RTL run finds the windows. The final netlists of both levels then run
 the same workload with the dump open, and both runs must print the same
 figures (column interval and window times), or ``make power`` stops.
 
-.. table:: Windows of the workload run (run own-checks-2)
+.. table:: Windows of the workload run (run own-checks-3)
 
    ====== ======== ======== =================
    Window From, ns To, ns   Cycles of ``clk``
@@ -76,7 +76,7 @@ quarter of the cycles for each. The engine plan counted a twiddle read in
 every cycle, 22 macros and 66 mW in all, and the workload measures 17.6
 macros' worth, 52.8 mW.
 
-.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run own-checks-2)
+.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run own-checks-3)
 
    ================================== ========= ================ =================
    Macro                              Instances Share of cycles  mW, all instances
@@ -97,42 +97,42 @@ figures of its own, which we do not use: about 60 mW at peak, of which
 Results
 -------
 
-.. table:: Full load, the peak window, power in mW (run own-checks-2)
+.. table:: Full load, the peak window, power in mW (run own-checks-3)
 
    ========================== ========== ========= ====== ====== ====== =======
    Level                      Clock tree Registers Logic  Macros Cells  Total
    ========================== ========== ========= ====== ====== ====== =======
-   ``ntt_engine`` top         1.565      2.698     3.242  5.977  7.505  13.481
-   ``u_lane0`` (``ntt_lane``) 2.499      8.282     9.169  11.707 19.950 31.658
-   ``u_lane1`` (``ntt_lane``) 2.499      8.289     9.197  11.707 19.985 31.693
-   ``u_lane2`` (``ntt_lane``) 2.499      8.287     9.161  11.707 19.947 31.654
-   ``u_lane3`` (``ntt_lane``) 2.499      8.284     9.184  11.707 19.967 31.674
-   engine                     11.561     35.839    39.953 52.807 87.354 140.160
+   ``ntt_engine`` top         1.742      2.777     2.461  5.977  6.979  12.956
+   ``u_lane0`` (``ntt_lane``) 2.325      8.277     9.236  11.707 19.838 31.545
+   ``u_lane1`` (``ntt_lane``) 2.325      8.283     9.266  11.707 19.874 31.582
+   ``u_lane2`` (``ntt_lane``) 2.325      8.281     9.229  11.707 19.835 31.543
+   ``u_lane3`` (``ntt_lane``) 2.325      8.278     9.251  11.707 19.854 31.562
+   engine                     11.043     35.895    39.443 52.807 86.381 139.187
    ========================== ========== ========= ====== ====== ====== =======
 
-.. table:: Idle, the idle window, power in mW (run own-checks-2)
+.. table:: Idle, the idle window, power in mW (run own-checks-3)
 
    ========================== ========== ========= ===== ====== ===== =====
    Level                      Clock tree Registers Logic Macros Cells Total
    ========================== ========== ========= ===== ====== ===== =====
-   ``ntt_engine`` top         0.638      0.427     0.029 0.000  1.094 1.094
-   ``u_lane0`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   ``u_lane1`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   ``u_lane2`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   ``u_lane3`` (``ntt_lane``) 0.001      0.002     0.004 0.000  0.007 0.007
-   engine                     0.641      0.436     0.045 0.000  1.123 1.123
+   ``ntt_engine`` top         0.810      0.430     0.024 0.000  1.264 1.264
+   ``u_lane0`` (``ntt_lane``) 0.001      0.002     0.005 0.000  0.008 0.008
+   ``u_lane1`` (``ntt_lane``) 0.001      0.002     0.005 0.000  0.008 0.008
+   ``u_lane2`` (``ntt_lane``) 0.001      0.002     0.005 0.000  0.008 0.008
+   ``u_lane3`` (``ntt_lane``) 0.001      0.002     0.005 0.000  0.008 0.008
+   engine                     0.813      0.439     0.044 0.000  1.295 1.295
    ========================== ========== ========= ===== ====== ===== =====
 
 The specification limits idle power to 15% of the full-load standard-cell
 power. Cells count alone on both sides, since the idle macros draw nothing
 by the 3 mW rule.
 
-.. table:: Idle standard-cell power against full load (run own-checks-2)
+.. table:: Idle standard-cell power against full load (run own-checks-3)
 
    ========= ======== ========== ===== =======
    Full load Idle     Idle share Limit Verdict
    ========= ======== ========== ===== =======
-   87.354 mW 1.123 mW 1.29%      15%   pass
+   86.381 mW 1.295 mW 1.50%      15%   pass
    ========= ======== ========== ===== =======
 
 At full load the lanes take about nine tenths of the standard-cell power,

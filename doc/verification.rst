@@ -353,7 +353,10 @@ lane's SDF is annotated into each of ``u_lane0`` to ``u_lane3``. The
 simulator applies no wire that ends on a module instance's port, so each
 top wire into a lane pin is joined to the lane's own wire from that port.
 One SDF serves every mode, since files written in shift and in mbist were
-identical.
+identical. The runs use a precision of 10 fs, because a wire that ends on
+a port of the engine takes the netlist's precision, and at 1 ps the
+0.29 ps wire into ``in_ready`` rounded to nothing and the simulator counted
+it as not applied.
 
 The kit's cell models give path delays for every cell. The flops and
 latches also carry setup and hold, pulse width, and recovery and removal on

@@ -31,7 +31,9 @@ Fixes, in the order they were tried
 3. The macro gates are ICGx8DC, same function and pins. Their outputs then
    met the limit, but the six larger clock inputs on the one branch buffer
    read 62 to 69 ps. Each pair of gates now takes the clock from a buffer
-   between them.
+   between them. Its first net took the buffer's own name, which
+   synthesis's netlist reader refused in sign-off's power check, so the
+   nets are named apart.
 4. Global route held 25% of M6 back, and its last pass overflowed by 64
    edges (90 in release 1.0) on M6 over the S0B and S1B pair, where M6 is the only horizontal
    layer and no cell pins need its tracks. M6 now keeps none back, and both
@@ -51,8 +53,8 @@ Figure                            Release 1.0        This run
 ================================= ================== ==================
 worst clock-path slew, SS         78.1 ps, 149 over  49.1 ps, 0 over
 worst clock-path slew, FF / TT    50.2 / 58.7 ps     37.8 / 38.8 ps
-flow setup SS / hold FF           +48.4 / +9.9 ps    +60.6 / +12.7 ps
-tree cells                        188                139
+flow setup SS / hold FF           +48.4 / +9.9 ps    +62.5 / +8.4 ps
+tree cells                        188                145
 global route overflow, last pass  90 edges           0
 instances (taps and fill aside)   26,321             26,213
 hold cells                        1,300              1,051

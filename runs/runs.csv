@@ -31,3 +31,9 @@ own-checks-2,both,own checks,48.4,,7.2,,,,,86ffc39
 lane-signoff-6,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26321,86ffc39
 engine-signoff-7,ntt_engine,signoff,52.4,0.0,8.6,,0,111250,22462,86ffc39
 release-1,both,signoff --release,52.4,0.0,8.6,,0,111250,22462,86ffc39
+lane-route-6,ntt_lane,6_final,62.5,0.0,8.4,0,0,12622,26213,uncommitted
+engine-congestion-1,ntt_engine,5_1_grt,58.4,0.0,10.1,0,,,,uncommitted
+engine-route-7,ntt_engine,6_final,70.0,0.0,8.9,0,0,110959,19083,uncommitted
+engine-signoff-8,ntt_engine,signoff,69.0,0.0,8.1,,0,110959,19083,05e0311
+lane-signoff-7,ntt_lane,signoff,69.6,0.0,5.3,,0,12622,26213,05e0311
+engine-route-8,ntt_engine,6_final,70.1,0.0,8.9,0,0,110960,19094,3efd860
