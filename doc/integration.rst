@@ -6,13 +6,14 @@ and the reorder buffer inside, and the chip places eight of them. Each
 needs three clocks, three resets and the bump grid over its footprint, and
 meets its neighbours on the west and east edges. The ports and registers
 are specified in the interface specification. Figures below are read from
-the final layout, runs engine-route-7 and lane-route-6, where no other
+the final layout, runs engine-route-8 and lane-route-6, where no other
 source is named.
 
 Both levels are signed off from a clean checkout of commit 05e0311 (runs
 lane-signoff-7 and engine-signoff-8) and pass the sign-off command's
-release bars (run release-2). The engine has @ENGINE_SLACK_TEXT@ in every mode, and @ENGINE_IR_TEXT@
-at peak from the committed bump map (*estimate*).
+release bars (run release-2). The engine has +66.6 ps of setup slack at SS
+and +8.3 ps of hold slack at FF in every mode, and 1.02% VDD drop at peak
+from the committed bump map (*estimate*).
 
 Outline and pins
 ----------------
@@ -90,15 +91,15 @@ input slew (``build/handoff/ntt_engine/ntt_engine.*.lib``).
           register mean registers,     view           view           view
                         derated
    ====== ============= ============== ============== ============== ==============
-   SS     487.2         433.3 to 543.0 324.8 to 512.9 214.9 to 233.9 262.5 to 289.9
-   FF     295.0         263.1 to 327.3 202.6 to 311.1 137.1 to 148.4 168.2 to 179.9
-   TT     365.1         325.5 to 405.4 246.9 to 384.7 165.8 to 179.9 204.0 to 220.2
+   SS     487.0         432.3 to 544.9 324.6 to 514.7 213.0 to 231.9 262.7 to 289.9
+   FF     294.8         262.4 to 327.5 202.5 to 311.2 135.8 to 147.1 168.3 to 179.9
+   TT     365.0         324.6 to 406.9 246.8 to 386.1 164.2 to 178.2 204.2 to 220.1
    ====== ============= ============== ============== ============== ==============
 
 The views' minimum for ``clk`` lies well below the earliest register
-(324.8 against 433.3 ps at SS), and the chip should balance against the
+(324.6 against 432.3 ps at SS), and the chip should balance against the
 register mean rather than that minimum. The skew of the top's registers is
-41.3 ps at SS, 25.1 ps at FF and 30.7 ps at TT.
+44.0 ps at SS, 25.6 ps at FF and 31.9 ps at TT.
 
 Read through the views against these budgets, the column ports keep the
 slack below (``build/handoff/ntt_engine/check/compare.func.*.txt``,
@@ -110,12 +111,12 @@ and is the tightest input.
    ============= ========= ========
    Port          Setup, SS Hold, FF
    ============= ========= ========
-   ``in_data``   +204.6    +17.7
-   ``in_valid``  +84.5     +22.2
-   ``in_ready``  +163.2    +82.8
-   ``out_ready`` +64.5     +11.7
-   ``out_valid`` +166.5    +75.0
-   ``out_data``  +257.2    +58.3
+   ``in_data``   +203.9    +20.1
+   ``in_valid``  +85.6     +21.7
+   ``in_ready``  +165.1    +83.4
+   ``out_ready`` +63.7     +12.7
+   ``out_valid`` +163.6    +74.7
+   ``out_data``  +264.3    +60.0
    ============= ========= ========
 
 The register port has 2 ns of each ``rp_clk`` cycle outside the engine in
@@ -169,7 +170,7 @@ gives 49 sites, 24 of VDD and 25 of VSS.
 The static drop budget at peak is 1.8% for the engine from the bumps to
 the lane pins and 0.6% inside a lane, which keeps the total within 3% at
 1.25 times peak. The power report gives 139.2 mW at the workload's peak,
-52.8 mW of it in the macros (run own-checks-3). A BIST accesses all 32
+52.8 mW of it in the macros (run release-2). A BIST accesses all 32
 macros in every cycle, 96 mW by the 3 mW rule, and the chip's own drop
 analysis should take both cases.
 
@@ -514,7 +515,7 @@ Known limitations
 - The SRAM macros have an abstract, typical-only model and draw 3 mW per
   access by rule. Macro timing in the views and every power and IR figure
   are therefore estimates. The power report and the IR drop report are
-  made on the final layouts (run own-checks-3).
+  made on the final layouts (run release-2).
 - Three column port paths are not registered at the edge. ``in_valid``
   also reaches 20 registers of ``seq`` (the load counters, about 165 um
   from the pin) in the same cycle. ``in_ready`` and ``out_valid`` are their

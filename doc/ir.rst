@@ -10,8 +10,8 @@ We analyse the static drop of both rails at 1.25 times the power of the
 workload's peak window, at the typical corner and 0.7 V, and split it in two
 parts: the top from the bumps to the lane pins and its own cells, and each
 lane from its pins to its cells. The figures below are from run
-own-checks-3, on the layouts of runs lane-route-6 and engine-route-7 at
-commit 05e0311, and they are estimates because the macros have only an
+release-2, on the layouts of runs lane-route-6 and engine-route-8 at
+commit 3efd860, and they are estimates because the macros have only an
 abstract, typical-only model.
 
 Budget
@@ -71,7 +71,7 @@ Results
 The sum takes, for each offset and rail, the top's drop there and the worst
 of the four lanes on that rail.
 
-.. table:: Worst static drop of each rail at 1.25 times peak (run own-checks-3)
+.. table:: Worst static drop of each rail at 1.25 times peak (run release-2)
 
    ===== ============ ============== =========== ============== ===== =======
    Rail  Worst offset Top            Worst lane  Lane           Sum   Verdict
@@ -81,30 +81,30 @@ of the four lanes on that rail.
    limit              2.25%                      0.75%          3%
    ===== ============ ============== =========== ============== ===== =======
 
-.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run own-checks-3)
+.. table:: Top's drop at each bump offset, summed with the worst lane, at 1.25 times peak (run release-2)
 
    ============ ====== ===== ====== ===== ======= =======
    VDD bump, um VDD mV VDD   VSS mV VSS   Sum VDD Sum VSS
    ============ ====== ===== ====== ===== ======= =======
    0, 0         7.74   1.11% 6.94   0.99% 1.64%   1.44%
-   0, 25        6.68   0.96% 7.86   1.12% 1.49%   1.57%
+   0, 25        6.68   0.95% 7.86   1.12% 1.49%   1.57%
    0, 50        6.73   0.96% 8.12   1.16% 1.49%   1.61%
    0, 75        7.52   1.07% 7.25   1.04% 1.61%   1.48%
    25, 0        8.70   1.24% 9.29   1.33% 1.78%   1.77%
-   25, 25       9.04   1.29% 9.05   1.29% 1.82%   1.74%
-   25, 50       9.10   1.30% 8.80   1.26% 1.83%   1.70%
+   25, 25       9.04   1.29% 9.04   1.29% 1.82%   1.74%
+   25, 50       9.10   1.30% 8.79   1.26% 1.83%   1.70%
    25, 75       8.89   1.27% 9.17   1.31% 1.80%   1.76%
    50, 0        6.73   0.96% 8.12   1.16% 1.49%   1.61%
    50, 25       7.52   1.07% 7.25   1.04% 1.61%   1.48%
    50, 50       7.74   1.11% 6.94   0.99% 1.64%   1.44%
-   50, 75       6.68   0.96% 7.86   1.12% 1.49%   1.57%
-   75, 0        9.10   1.30% 8.80   1.26% 1.83%   1.70%
+   50, 75       6.68   0.95% 7.86   1.12% 1.49%   1.57%
+   75, 0        9.10   1.30% 8.79   1.26% 1.83%   1.70%
    75, 25       8.89   1.27% 9.17   1.31% 1.80%   1.76%
    75, 50       8.70   1.24% 9.29   1.33% 1.78%   1.77%
-   75, 75       9.04   1.29% 9.05   1.29% 1.82%   1.74%
+   75, 75       9.04   1.29% 9.04   1.29% 1.82%   1.74%
    ============ ====== ===== ====== ===== ======= =======
 
-.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run own-checks-3)
+.. table:: Each lane at its own power, fed where the top's M7 crosses its M6, at 1.25 times peak (run release-2)
 
    =========== ============== ============================= ============== =============================
    Lane        VDD            Worst VDD pin                 VSS            Worst VSS pin
@@ -115,7 +115,7 @@ of the four lanes on that rail.
    ``u_lane3`` 3.67 mV, 0.53% ``rebuffer544`` (132.5, 85.6) 3.11 mV, 0.44% ``rebuffer271`` (148.8, 86.4)
    =========== ============== ============================= ============== =============================
 
-.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run own-checks-3)
+.. table:: Worst instances that draw power in each rail's worst analysis, lanes in their own coordinates, at 1.25 times peak (run release-2)
 
    =========== ============= ====================================== ======================= ============== ====
    Level, rail Analysis      Instance                               Master                  At, um         mV
@@ -128,7 +128,7 @@ of the four lanes on that rail.
    top, VSS    offset 25, 0  ``_16162_``                            ``INVx1_ASAP7_75t_R``   (365.6, 192.8) 9.29
    top, VSS    offset 25, 0  ``_20813_``                            ``AO332x1_ASAP7_75t_L`` (364.9, 192.8) 9.25
    top, VSS    offset 25, 0  ``u_out_if.queue_q[0][159]$_DFFE_PP_`` ``SDFHx1_ASAP7_75t_L``  (364.9, 192.8) 9.24
-   top, VSS    offset 25, 0  ``_20804_``                            ``AO32x1_ASAP7_75t_L``  (364.4, 192.8) 9.14
+   top, VSS    offset 25, 0  ``_20804_``                            ``AO32x1_ASAP7_75t_L``  (364.4, 192.8) 9.13
    top, VSS    offset 25, 0  ``_20803_``                            ``AO32x1_ASAP7_75t_L``  (364.0, 192.8) 9.04
    lane, VDD   ``u_lane0``   ``rebuffer544``                        ``BUFx5_ASAP7_75t_R``   (132.5, 85.6)  3.73
    lane, VDD   ``u_lane0``   ``rebuffer561``                        ``BUFx5_ASAP7_75t_R``   (132.7, 85.6)  3.73

@@ -916,13 +916,13 @@ A lane's registers sit about 270 ps behind its ``clk`` pin at SS, so about
 400 ps of each lane's clock path lies after the split however the split is
 placed, and the same for the top's registers that it meets. With 5% OCV on
 both sides that leaves about 24 ps of pessimism at FF against about 33 ps
-when the branches parted at the pin. The trunk is 140.3 ps at SS and
-88.6 ps at FF (run engine-route-7). The banks' taps are 92.3 to 100.8 ps
-at SS and 54.7 to 62.7 ps at FF, with the far pairs' gates 84 um south of
+when the branches parted at the pin. The trunk is 140.1 ps at SS and
+88.5 ps at FF (run engine-route-8). The banks' taps are 92.5 to 100.8 ps
+at SS and 54.9 to 62.7 ps at FF, with the far pairs' gates 84 um south of
 the near pairs' beside their flipped macros' clock pins. In the lane the
 macros' taps are 128.9 to 132.1 ps at SS and 73.7 to 77.2 ps at FF, since
 the tap loop's fourth delay buffer overshoots its 105 ps aim at SS. The
-top's registers spread by 41.3 ps at SS and 25.1 ps at FF.
+top's registers spread by 44.0 ps at SS and 25.6 ps at FF.
 
 The bank tap is the macro hold budget's 45 ps plus about one delay buffer
 (13 ps at FF). More costs hold buffers on the read data into
@@ -932,7 +932,7 @@ left where the placer put them, the taps reached 87 to 97 ps and about
 
 Hold repair may use the kit's two slowest delay cells (HB3xp67 and
 HB4xp67, 25 and 35 ps at FF) besides buffers, and pads no end that already
-meets its margin. Of the 873 hold cells in the top (run engine-route-7),
+meets its margin. Of the 873 hold cells in the top (run engine-route-8),
 585 sit on the column input, where the minimum input delay of 0 against the
 port registers' late clock needs about 30 ps of data delay at FF on each of
 the 256 bits, and 173 on the lanes' ``xo_*`` outputs into ``xbar``'s
@@ -974,17 +974,16 @@ The flow repairs setup with no margin at placement, to 10 ps after the
 clock tree, 5 ps at global route and, in the engine, 10 ps after detailed
 routing (the lane keeps none there), and hold to 10 ps after the tree and
 at global route and to 8 ps after detailed routing, at SS and FF together.
-On the layouts of release 1.1 sign-off read setup at SS 1.0 ps worse than
+On the layouts of release 1.1 sign-off read setup at SS 3.5 ps worse than
 the flow's last figure in the engine and 7.1 ps better in the lane, and
-hold at FF 0.8 ps worse in the engine and 3.1 ps worse in the lane, where
+hold at FF 0.6 ps worse in the engine and 3.1 ps worse in the lane, where
 the worst hold is the exchange input ``xi_data[50]`` at the lane's edge
-(runs engine-route-7 and engine-signoff-8, lane-route-6 and
-lane-signoff-7). Flat timing read the paths from the top into the lanes
+(runs engine-route-8, lane-route-6 and release-2). Flat timing read the paths from the top into the lanes
 at +70.8 ps and the lanes' outputs into the top at +25.0 ps at FF (run
 own-checks-3). The hold margins cover the flow's extraction with a few ps
-to spare, and both levels sign off with non-negative hold at FF (+@EH@ and
+to spare, and both levels sign off with non-negative hold at FF (+8.3 and
 +5.3 ps). The setup margins keep the worst path of each level well above
-the 10 ps that we hold at SS (+@ES@ and +69.6 ps in sign-off).
+the 10 ps that we hold at SS (+66.6 and +69.6 ps in sign-off).
 
 Area and targets
 ----------------
@@ -1027,18 +1026,18 @@ table counts the routed top's instances by class from its final DEF
 
 =============================== =================== ===================
 Class                           Release 1.0         Release 1.1
-                                (engine-route-6)    (engine-route-7)
+                                (engine-route-6)    (engine-route-8)
 =============================== =================== ===================
 logic                           9,218               9,694
 registers and clock gates       4,085               4,085
 macros (lanes and banks)        12                  12
-port buffers                    8                   10
+port buffers                    8                   11
 scan lockup latches             20                  21
 clock tree and repeater rows    260                 265
 setup repair                    4,571               3,846
-slew and wire repair            3,264               277
+slew and wire repair            3,264               287
 hold repair                     1,024               873
-all                             22,462              19,083
+all                             22,462              19,094
 =============================== =================== ===================
 
 Most of the 3,264 slew and wire repairs of release 1.0 answered no limit.

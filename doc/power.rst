@@ -7,8 +7,8 @@ corner and 0.7 V, and each SRAM macro at 3 mW in every cycle that accesses
 it. Full load is the busiest stretch of the workload, when all four lanes
 run in-lane rounds while the reorder buffer drains the previous column at
 full rate. Idle is the engine waiting with its clock running. The
-figures below are from run own-checks-3, on the layouts of runs
-lane-route-6 and engine-route-7 at commit 05e0311, and they are estimates
+figures below are from run release-2, on the layouts of runs
+lane-route-6 and engine-route-8 at commit 3efd860, and they are estimates
 because the macros have only an abstract, typical-only model.
 
 Workload and windows
@@ -30,7 +30,7 @@ The RTL run finds the windows. The final netlists of both levels then run
 the same workload with the dump open, and both runs must print the same
 figures (column interval and window times), or ``make power`` stops.
 
-.. table:: Windows of the workload run (run own-checks-3)
+.. table:: Windows of the workload run (run release-2)
 
    ====== ======== ======== =================
    Window From, ns To, ns   Cycles of ``clk``
@@ -76,7 +76,7 @@ quarter of the cycles for each. The engine plan counted a twiddle read in
 every cycle, 22 macros and 66 mW in all, and the workload measures 17.6
 macros' worth, 52.8 mW.
 
-.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run own-checks-3)
+.. table:: Macros at full load, 3 mW each times the share of cycles that access it (run release-2)
 
    ================================== ========= ================ =================
    Macro                              Instances Share of cycles  mW, all instances
@@ -97,20 +97,20 @@ figures of its own, which we do not use: about 60 mW at peak, of which
 Results
 -------
 
-.. table:: Full load, the peak window, power in mW (run own-checks-3)
+.. table:: Full load, the peak window, power in mW (run release-2)
 
    ========================== ========== ========= ====== ====== ====== =======
    Level                      Clock tree Registers Logic  Macros Cells  Total
    ========================== ========== ========= ====== ====== ====== =======
-   ``ntt_engine`` top         1.742      2.777     2.461  5.977  6.979  12.956
+   ``ntt_engine`` top         1.742      2.777     2.462  5.977  6.980  12.957
    ``u_lane0`` (``ntt_lane``) 2.325      8.277     9.236  11.707 19.838 31.545
    ``u_lane1`` (``ntt_lane``) 2.325      8.283     9.266  11.707 19.874 31.582
-   ``u_lane2`` (``ntt_lane``) 2.325      8.281     9.229  11.707 19.835 31.543
+   ``u_lane2`` (``ntt_lane``) 2.325      8.281     9.229  11.707 19.835 31.542
    ``u_lane3`` (``ntt_lane``) 2.325      8.278     9.251  11.707 19.854 31.562
-   engine                     11.043     35.895    39.443 52.807 86.381 139.187
+   engine                     11.043     35.895    39.443 52.807 86.381 139.188
    ========================== ========== ========= ====== ====== ====== =======
 
-.. table:: Idle, the idle window, power in mW (run own-checks-3)
+.. table:: Idle, the idle window, power in mW (run release-2)
 
    ========================== ========== ========= ===== ====== ===== =====
    Level                      Clock tree Registers Logic Macros Cells Total
@@ -127,7 +127,7 @@ The specification limits idle power to 15% of the full-load standard-cell
 power. Cells count alone on both sides, since the idle macros draw nothing
 by the 3 mW rule.
 
-.. table:: Idle standard-cell power against full load (run own-checks-3)
+.. table:: Idle standard-cell power against full load (run release-2)
 
    ========= ======== ========== ===== =======
    Full load Idle     Idle share Limit Verdict

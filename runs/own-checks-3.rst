@@ -4,7 +4,9 @@ Own checks of release 1.1
 The hand-off and the project's own checks as ``make signoff`` runs them,
 side by side, from a clean checkout of commit 05e0311 at 8 threads, on the
 layouts of runs lane-route-6 and engine-route-7, which that build
-reproduced with the same figures.
+reproduced with the same figures. Every check passed but the two netlist
+runs with delays, described below. Run release-2 repeats all of them on
+the final build.
 
 ================================ ======================== ========================
 Check                            own-checks-2             own-checks-3
@@ -23,10 +25,15 @@ BIST and TAP, no delays          pass                     pass
 Scan shift with delays           not run                  every chain of both
                                                           levels shifts at SS and
                                                           FF with no timing
-                                                          violation; the engine's
-                                                          runs fail on one SDF wire
-                                                          entry not applied
-BIST with delays                 not run                  @BISTSDF@
+                                                          violation; failed on one
+                                                          SDF wire not applied,
+                                                          passed at 10 fs
+BIST with delays                 not run                  MBSTAT 0x1 through the TAP
+                                                          at SS and FF, the bench's
+                                                          bist run at FF, no timing
+                                                          violation; failed on the
+                                                          same wire, passed at
+                                                          10 fs
 Flat timing, registers, SS       +48.4 / +28.2 ps         +104.8 / +31.4 ps
 Flat timing, registers, FF hold  +7.2 ps                  +8.9 ps
 Flat timing, ports, SS           +50.7 / +36.2 ps         +60.8 / +37.3 ps
@@ -55,10 +62,14 @@ gates and more tree cells, so the idle share rose to 1.50%. The lane's
 worst drop rose to 0.53% at its repair buffers north of the banks, inside
 its 0.75% share.
 
-The scan shift with delays passed in every chain at both corners, and the
-cell models reported no timing violation, but the engine's SDF was applied
-to 54,373 of its 54,374 wire entries, and the check fails on any entry that
-the simulator does not apply. The simulator does not name the entry, and
-none of the wires' ends differs in kind from release 1.0's SDF, which it
-applied in full. The lane's runs applied every entry. Power and IR rest
+The scan shift and the BIST with delays passed in every chain and macro
+at both corners, and the cell models reported no timing violation, but the
+engine's SDF was applied to 54,373 of its 54,374 wire entries, and the
+checks fail on any entry that the simulator does not apply. The simulator
+does not name the entry. Halving the SDF's wire entries in runs that stop
+after annotation found it in 16 steps: the 0.29 ps wire from the output
+buffer to ``in_ready``, which the netlist's 1 ps precision rounds to
+nothing. With the runs at 10 fs (commit dc161d4, the simulator's option
+alone) both checks passed on the same build, every entry applied, the
+bench's ``bist`` run at FF included (1,322 s). Power and IR rest
 on the macros' typical-only model and are estimates.

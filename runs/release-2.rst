@@ -9,17 +9,45 @@ whole sign-offs, and ran each sign-off under the release bars, which add
 the record check against ``runs/signoff.csv`` as the make signoff of
 commit 05e0311 recorded it::
 
-@LOG@
+  SIGNOFF PASS ntt_lane: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+  PASS  slack        72 of 72 items passed
+          setup/func/SS 0.066561 ns, out_ready to u_out_if.queue_q[1][23]/D
+  PASS  electrical   19 of 19 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 1.0239 % (at most 1.8), 7.17 mV at u_lane0 (88.641, 300.153)
+          drop/VSS 0.896 % (at most 1.8), 6.27 mV at _16162_ (365.607, 192.78)
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS ntt_engine: 31 passed; not applicable: frozen, antenna, faults
+  make signoff: both levels signed off, every own check passed
 
 ================================ ================ ================
 Figure                           ntt_lane         ntt_engine
 ================================ ================ ================
-@TABLE@
+Setup slack, SS                  +69.6 ps         +66.6 ps
+Hold slack, FF                   +5.3 ps          +8.3 ps
+Static IR drop at peak, VDD/VSS  0.36% / 0.28%    1.02% / 0.90%
+Power at peak                    32.9 mW          146.3 mW, lanes
+                                                  included
+Standard-cell area               4,091.8 um2      2,874.2 um2 (top)
+Coverage, lines / branches       100% / 100%      99.2% / 97.2%
+Mutants caught, all / control    30 of 30 /       29 of 30 /
+                                 19 of 20         17 of 20
+Record check                     19 of 19         20 of 20
 ================================ ================ ================
 
 Own checks in the same run:
 
-@CHECKS@
+All fifteen passed: the hand-off with its view comparison (no port path
+of either level more than 1.0 ps better through a view), ``xcheck``,
+``latency`` (6 cycles), ``vt-share`` (0% SLVT of 123,946), ``scan-shift``,
+``bist-netlist``, ``flat-timing`` (registers +104.8 / +31.4 ps at SS and
++8.9 ps at FF, ports +60.9 / +40.9 and +12.1 ps), ``power`` (idle 1.50%),
+``ir`` (worst sum 1.83% at 1.25 x peak), ``port-registers`` (15.8 um),
+``clock-slew`` (59.99 ps at SS at most), ``outline`` (none outside),
+``scan-shift-sdf`` and ``bist-sdf`` (every SDF entry applied, no timing
+violation, the bench's ``bist`` run at FF included) and ``mutant-proofs``
+(four equivalent). The whole run took 67 minutes.
 
 A clean-checkout CI run of the same commit ran beside it and passed all
 eleven steps in 614 s::
