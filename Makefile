@@ -264,6 +264,7 @@ include tools/netsim_sdf.mk
 include tools/mutants.mk
 include formal/formal.mk
 include ci.mk
+include eco/stall_count/eco.mk
 
 # whole sign-off of each level, lane first, one run at a time, while the
 # hand-off and the project's own checks run beside them. The checks run

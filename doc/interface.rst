@@ -128,7 +128,8 @@ acknowledged with ``rp_err`` high, has no effect and reads 0.
 ====== ============= ======= =============================================
 Addr   Name          Access  Fields
 ====== ============= ======= =============================================
-0x00   ``ID``        RO      32'h4E54_0100
+0x00   ``ID``        RO      32'h4E54_0101 from release 1.2 (32'h4E54_0100
+                             before)
 0x01   ``CTRL``      RW      [0] ``enable``, [1] ``tw_valid``
 0x02   ``STATUS``    RO      [0] ``idle``, [1] ``tw_valid``, [2] ``bist_busy``,
                              [3] ``bist_done``, [4] ``bist_fail``, [5] ``loading``
@@ -140,6 +141,8 @@ Addr   Name          Access  Fields
 0x08   ``TW_DATA3``  RW      twiddle bits 127:96
 0x09   ``TW_WRITE``  WO      any write commits the twiddle, reads 0
 0x0A   ``COLUMNS``   RO      columns fully unloaded since ``rst_n``, wrapping
+0x0B   ``STALLS``    RW      core cycles with ``out_valid`` high and
+                             ``out_ready`` low, saturating; from release 1.2
 ====== ============= ======= =============================================
 
 ``CTRL.enable`` allows columns to start. ``CTRL.tw_valid`` tells the engine
@@ -170,6 +173,19 @@ A ``TW_WRITE`` while ``STATUS.idle`` is 0 is acknowledged without
 ``ERROR`` bits are sticky. Writing 1 to a bit clears it, and ``rst_n``
 clears them all.
 
+``STALLS`` (from release 1.2) counts the core cycles in which the hash
+engine holds the engine off, that is ``out_valid`` high and ``out_ready``
+low at a rising edge of ``clk``. It stops at 32'hFFFF_FFFF. A write of any
+value clears it, and ``rst_n`` clears it; ``rp_rst_n`` and ``trst_n`` leave
+it as it is. The stall is registered at the output port, so a cycle is
+added to the count one core cycle after it happens. A read returns the
+count as it stands in the core cycle in which the request is taken, so it
+lags the port by two core cycles: a stall that is seen at the port in core
+cycle n is in a read that is taken in cycle n + 2 or later. In a memory
+BIST ``out_valid`` is low and nothing is counted. Scan shift leaves the
+count undefined until the next ``rst_n``. Release 1.1 answers 0x0B as an
+unlisted address.
+
 Where requests meet
 -------------------
 
@@ -191,6 +207,16 @@ Register request while ``rst_n`` is asserted    acknowledged with ``rp_err``, no
 Register request in the cycle ``rst_n`` ends    acknowledged with ``rp_err`` until the core's
                                                 release reaches the register port, then normal
 Input beat while ``rst_n`` is asserted          not taken, ``in_ready`` is low
+``STALLS`` write in a core cycle that is        the clear wins, ``STALLS`` reads 0 afterwards
+counted                                         and counts again from the next stalled cycle
+``STALLS`` read in a core cycle that is         returns the count before that cycle is added
+counted
+``rst_n`` alone in mid-count                    ``STALLS`` is 0 once the release reaches the
+                                                core, and counts again from there
+``rp_rst_n`` or ``trst_n`` alone in mid-count   ``STALLS`` keeps counting; a read after the
+                                                reset returns every stalled cycle
+BIST start with ``STALLS`` non-zero             ``STALLS`` keeps its value through the BIST
+Scan shift                                      ``STALLS`` is undefined until the next ``rst_n``
 =============================================== ====================================================
 
 Resets
@@ -205,7 +231,7 @@ Reset        Minimum length           What it does alone
 ============ ======================== ====================================================
 ``rst_n``    16 ``clk``, 4 ``rp_clk`` Clears the core, the lanes' control, both halves of
              and 4 ``tck`` edges      the register and BIST crossings, and ``CTRL``,
-                                      ``ERROR`` and ``COLUMNS``. A column in flight is
+                                      ``ERROR``, ``COLUMNS`` and ``STALLS``. A column in flight is
                                       lost and ``out_valid`` drops. Twiddle entries
                                       survive, but ``tw_valid`` is cleared. A running
                                       BIST stops, and ``STATUS.bist_busy`` and
