@@ -246,10 +246,11 @@ class Design:
         self.evaluate_all()
 
     def seed(self, key):
-        """Random values of a source. A quarter of the states draw every bus
-        (a port's or a register's bits) as a small number and a quarter as
-        a number with every bit above the fourth set, so that exact matches
-        of addresses and full counts are met often."""
+        """Random values of a source. Half the states are uniform. In the
+        other half every bus (a port's or a register's bits) is drawn as a
+        small number, as a number with every bit above the fourth set, or
+        as a run of ones from bit 0 up to a random bit that is 0, so that
+        exact matches of addresses, full counts and carries are met often."""
         if key not in self.seeds:
             name = key[1]
             match = re.fullmatch(r"(.*?)\[(\d+)\](.*)", name)
@@ -259,16 +260,21 @@ class Design:
             value = generator.integers(0, 2 ** 63, size=WORDS, dtype=np.uint64) \
                 ^ (generator.integers(0, 2 ** 63, size=WORDS, dtype=np.uint64) << np.uint64(1))
             bus_key = ("bus", key[0], bus)
+            section = (WORDS // 8) * 64
             if bus_key not in self.seeds:
                 digest = hashlib.sha256(repr(bus_key).encode()).digest()
                 bus_generator = np.random.default_rng(int.from_bytes(digest[:8], "little"))
-                self.seeds[bus_key] = bus_generator.integers(0, 16, size=(WORDS // 2) * 64)
-            low = self.seeds[bus_key]
-            quarter = (WORDS // 4) * 64
-            if bit < 4:
-                bits = ((low >> bit) & 1).astype(np.uint8)
-            else:
-                bits = np.concatenate([np.zeros(quarter, dtype=np.uint8), np.ones(quarter, dtype=np.uint8)])
+                self.seeds[bus_key] = (bus_generator.integers(0, 16, size=2 * section),
+                                       bus_generator.integers(0, 33, size=2 * section))
+            small, run = self.seeds[bus_key]
+            free = np.unpackbits(value[WORDS // 2:].view(np.uint8), bitorder="little")
+            bits = np.empty(4 * section, dtype=np.uint8)
+            bits[:section] = (small[:section] >> bit) & 1 if bit < 4 else 0
+            bits[section:2 * section] = 1 if bit >= 4 else (small[section:] >> bit) & 1
+            ones = run < bit
+            zero = run == bit
+            tail = free[2 * section:]
+            bits[2 * section:] = np.where(ones, 1, np.where(zero, 0, tail))
             value[WORDS // 2:] = np.packbits(bits, bitorder="little").view(np.uint64)
             self.seeds[key] = value
         return self.seeds[key]
@@ -339,6 +345,42 @@ class Design:
             self.order.append(current)
             stack.pop()
         return self.signature[net]
+
+    def support(self, net):
+        """The registers, ports and macro pins that a net depends on."""
+        net = self.resolve(net)
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if self.netlist.ports.get(current) == "input" or current not in self.driver:
+                self.supports[current] = frozenset([("port", current)]) if current not in self.driver else frozenset()
+                stack.pop()
+                continue
+            inst, pin = self.driver[current]
+            cell, pins = self.netlist.insts[inst]
+            kind = self.cells[cell]["kind"]
+            if kind != "comb":
+                self.supports[current] = frozenset([(kind, inst if kind == "flop" else f"{inst}/{pin}")])
+                stack.pop()
+                continue
+            inputs = [self.resolve(input_net) for input_pin, input_net in pins.items() if input_pin != pin]
+            pending = [item for item in inputs if item not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            merged = frozenset()
+            for item in inputs:
+                merged = merged | self.supports[item]
+            self.supports[current] = merged
+            stack.pop()
+        return self.supports[net]
 
     def endpoints(self, skip):
         points = {}
@@ -477,6 +519,7 @@ class Patch:
         return f"{self.prefix}_{kind}_{self.count}"
 
     def refresh(self):
+        self.old.supports = {}
         self.old.signature = {}
         self.old.order = []
         self.old.evaluate_all()
@@ -547,30 +590,46 @@ class Patch:
                 return True
         return False
 
-    def lookup(self, signature, avoid):
+    def lookup(self, signature, avoid, new_net=None):
         """An existing net with this signature. A net that is nearly always
         0 or 1 on these states tells too little, so it is copied instead."""
         ones = popcount(signature)
-        if ones < 64 or ones > WORDS * 64 - 64:
-            return None
-        # Of equal nets, a port's or a register's own net comes first and a
-        # repair buffer's last, so that new loads stay off the paths that
-        # repair has already worked on.
+        if ones < WORDS * 64 // 20 or ones > WORDS * 64 - WORDS * 64 // 20:
+            return self.source_net(signature, avoid)
+        # Of equal nets, a register's own net comes first, then an input
+        # port's buffer, and a repair buffer last, so that new loads stay off
+        # the paths that repair has already worked on. An input port's own
+        # net feeds its buffer alone.
         candidates = [net for net in self.by_signature.get(signature.tobytes(), [])
-                      if net not in avoid and not self.is_clock(net)]
+                      if net not in avoid and not self.is_clock(net) and net in self.old.driver]
+        # Equal signatures over other registers are a coincidence: a net is
+        # taken only where it depends on the same registers, ports and macro
+        # pins as the new netlist's.
+        if new_net is not None:
+            wanted = self.new.support(new_net)
+            candidates = [net for net in candidates if self.old.support(net) == wanted]
         if not candidates:
             return None
         return min(candidates, key=self.rank)
 
+    def source_net(self, signature, avoid):
+        """Of rare functions only a register's, a macro's or a tie's own
+        net is taken, since two such signatures can agree by chance."""
+        for net in self.by_signature.get(signature.tobytes(), []):
+            if net in avoid or net not in self.old.driver:
+                continue
+            inst, _ = self.old.driver[net]
+            if self.old.cells[self.old.netlist.insts[inst][0]]["kind"] != "comb":
+                return net
+        return None
+
     def rank(self, net):
-        if self.old.netlist.ports.get(net) == "input":
-            return 0
         inst, _ = self.old.driver[net]
-        cell = self.old.netlist.insts[inst][0]
+        cell, pins = self.old.netlist.insts[inst]
         if self.old.cells[cell]["kind"] != "comb":
-            return 1
+            return 0
         if re.match(r"(BUF|HB|INV)", cell):
-            return 3
+            return 1 if self.old.netlist.ports.get(pins.get("A")) == "input" else 3
         return 2
 
     def realize(self, net, avoid, dry=None):
@@ -581,7 +640,7 @@ class Patch:
         if dry is None and net in self.realized:
             return self.realized[net]
         signature = self.new.value(net)
-        existing = self.lookup(signature, avoid)
+        existing = self.lookup(signature, avoid, net)
         if existing is not None:
             return existing
         if net not in self.new.driver:

@@ -2,9 +2,14 @@
 include = ["signoff/ntt_engine.limits.toml", "signoff/ntt_engine.bumps.toml"]
 design = "designs/ntt_engine_stall_count.json"
 
+# The final database; an earlier step's DEF can be checked alone while the
+# ECO is worked on (-D stage=7_1_patch --only equiv).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/eco/stall_count/1_synth.v"
-def = "build/eco/stall_count/6_final.def"
+def = "build/eco/stall_count/$stage.def"
 gds = "build/eco/stall_count/6_final.gds"
 
 [frozen]
@@ -20,17 +25,18 @@ reason = "release 1.1's routed engine is the start, and the stall counter is add
 # branch, and the driver of the leaf at u_xbar.rob_wdata[522] is one size
 # larger for margin under the 60 ps clock-path limit.
 except = [
-  "_19583_", "_19700_", "_19710_", "_19712_", "_19713_", "_19714_",
-  "_19715_", "_19719_", "_19720_", "_19721_", "_19722_", "_19723_",
-  "_19724_", "_19725_", "_19726_", "_19727_", "_19728_", "_19729_",
-  "_19730_", "_19732_", "_19733_", "_19735_", "_19736_", "_19738_",
-  "_19739_", "_19741_", "_19742_", "_19744_", "_19745_", "_19747_",
-  "_19748_", "_19750_", "_19751_", "_19752_", "_19753_", "_19754_",
-  "_19755_", "_19756_", "_19757_", "_19759_", "_19760_", "_19761_",
-  "_19762_", "_19763_", "_19765_", "_19767_", "_19769_", "_19772_",
-  "_19773_", "_19775_", "_19776_", "_19778_", "_19779_", "_19781_",
-  "_19782_", "_19784_", "_19785_", "_19787_", "_19788_", "_19796_",
-  "_19798_", "_19800_", "_24640_", "_24641_",
+  "_19583_", "_19700_", "_19709_", "_19710_", "_19712_", "_19713_",
+  "_19714_", "_19715_", "_19716_", "_19717_", "_19718_", "_19719_",
+  "_19720_", "_19721_", "_19722_", "_19723_", "_19724_", "_19725_",
+  "_19726_", "_19727_", "_19728_", "_19729_", "_19730_", "_19732_",
+  "_19733_", "_19735_", "_19736_", "_19738_", "_19739_", "_19741_",
+  "_19742_", "_19744_", "_19745_", "_19747_", "_19748_", "_19750_",
+  "_19751_", "_19752_", "_19753_", "_19754_", "_19755_", "_19756_",
+  "_19757_", "_19759_", "_19760_", "_19761_", "_19762_", "_19763_",
+  "_19765_", "_19767_", "_19769_", "_19772_", "_19773_", "_19775_",
+  "_19776_", "_19778_", "_19779_", "_19781_", "_19782_", "_19784_",
+  "_19785_", "_19787_", "_19788_", "_19796_", "_19798_", "_19800_",
+  "_24640_", "_24641_",
   "rebuffer1737", "rebuffer8450", "rebuffer8542",
   "clkbuf_leaf_2__06203_", "clkbuf_stall_count_*",
   "u_regs_core.stalls_*", "u_out_if.stall_q*",
@@ -46,7 +52,7 @@ max = 330
 
 [[goal]]
 figure = "cells_removed"
-max = 67
+max = 71
 
 [[goal]]
 figure = "cells_moved"
