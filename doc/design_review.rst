@@ -9,7 +9,10 @@ change to the lane's grid, the engine's clock structure, the column port
 registers and the channel's repeater rows, made on its first layout (run
 engine-route-6, first build). U1 to U7 come from a review of the plan's
 changes for release 1.1 (the reorder-buffer bank pairs, the clock-edge
-limit at every corner, the outline rule and the top's instance count). Each finding is shown by a failing case,
+limit at every corner, the outline rule and the top's instance count). E1
+to E4 come from a review of the release 1.2 stall counter and the way it is
+added by ECO, made against the released RTL, constraints and run records.
+Each finding is shown by a failing case,
 and each is fixed in the engine plan. A serious finding would give wrong
 results or miss a limit, and a moderate one would cost power, area or test
 coverage without being caught. The bench runs are named as in the testbench.
@@ -295,3 +298,47 @@ coverage without being caught. The bench runs are named as in the testbench.
      - Filled in from run engine-route-7, with the repair counts from the
        log.
      - ``scripts/instance_classes.py``
+   * - E1
+     - serious
+     - The nearest leaf with room beside ``regs_core`` is an ``xbar``
+       leaf on the gated ``xbar_clk``, which is shut through the in-lane
+       rounds and while the engine waits. The stall window over rounds 7
+       to 4 would add nothing, a clear after the last column would never
+       reach the counter, and equivalence would fail on the registers'
+       clock.
+     - The counter's flops sit on the ungated ``clk`` register tree on a
+       leaf buffer of their own. The ECO's clock step traces each new
+       flop's clock to its first clock gate or port and stops where it
+       differs from the new netlist's.
+     - sign-off ``equiv`` (clocks item) of the ECO; the bench's
+       ``stall_count`` run on the ECO's netlist
+   * - E2
+     - serious
+     - The leaf at ``u_xbar.rob_wdata[522]`` read 59.99 ps at SS only
+       because its route moved beside buffers added last, and any ECO
+       reroutes neighbouring wires.
+     - Its driver is one size larger (BUFx4 to BUFx8) before the ECO's
+       routes, and every clock pin at 60 ps or less at SS, FF and TT in
+       each mode is one of the ECO's targets.
+     - ``make eco-check-clock-slew`` and sign-off ``electrical`` of the ECO
+   * - E3
+     - medium
+     - ``regs_port`` refuses 0x0B on its own side, so with only
+       ``regs_core`` patched every ``STALLS`` access returns an error.
+       Copying whole fan-in cones would rebuild the 147 ``hold_*``
+       enables.
+     - ``regs_port`` is in the patch for the decode and ``ID``. The
+       patch is made at the decode term, one gate, and equivalence proves
+       the result.
+     - sign-off ``equiv`` of the ECO against the resynthesized netlist;
+       the bench's reads and clears of ``STALLS`` and of an unlisted
+       address
+   * - E4
+     - moderate
+     - A sink added to an existing leaf clocks every register on it later,
+       so hold into them and setup out of them move on nets that the ECO
+       never touched.
+     - New flops get their own leaves. The whole ECO'd database is timed
+       at every corner and repaired where slack moved, with the start's
+       cells kept in size and place.
+     - sign-off ``slack`` of the ECO and ``make eco-check-flat-timing``

@@ -1053,3 +1053,126 @@ spine, and the logic grows by the gates that setup repair rebuilds. The
 hold cells fell from 1,024 to 873 with the sharper clock edges and the new
 bank taps, below the aim of 1,000. The column input's hold budget is
 unchanged, so its 256 bits keep about 30 ps of hold delay each at FF.
+
+Release 1.2: the stall counter
+------------------------------
+
+Release 1.2 adds ``STALLS``, a count of the core cycles in which the hash
+engine holds the engine off, so that the hash engines for eight NTT
+engines can be sized from the prover's real workload. The register and its
+cases are specified in the interface notes. Release 1.1 had been handed
+off, so the change is an ECO on its routed engine: the RTL, constraints
+and stage scripts of release 1.1 stay as they are, ``make`` still builds
+its lane and engine, and the lanes, their views and the engine's grid,
+pins and outline do not change.
+
+Structure
+~~~~~~~~~
+
+=================== ================= ===================================================
+Part                Place and clock   Logic
+=================== ================= ===================================================
+``stall_q``         ``out_if``, at    ``out_valid & !out_ready``, a port register of
+                    ``out_ready``;    ``out_ready``. The branch gate is open whenever
+                    output branch     ``out_valid`` is high, so the flop falls with it.
+``stalls_q``        beside            two 16-bit halves, each with a flag that is set
+                    ``regs_core``;    while the half reads all ones. The flags give the
+                    ungated ``clk``   carry into the upper half and the stop at
+                                      32'hFFFF_FFFF, and are prepared from the count and
+                                      the increment for the value that the half takes.
+clear               ``regs_core``     ``take`` of a write to 0x0B, from the request
+                                      fields that already cross (``hold_addr_q`` is four
+                                      bits); a clear wins over a counted cycle
+read                ``regs_core``     ``rdata_q`` takes the count in the cycle the
+                                      request is taken
+decode and ``ID``   ``regs_port``     0x0B joins the core addresses; ``ID`` is
+                                      32'h4E54_0101
+=================== ================= ===================================================
+
+The counter sits on the ungated tree because the ``xbar`` and the other
+branch gates are shut through the in-lane rounds and while the engine
+waits, when stalls are counted and clears arrive. A plain 32-bit increment
+with its saturation detect, as first written, ran through 16 gates and
+missed the period by 695 ps after placement, before any repair, so the
+halves and flags follow the same plan as ``COLUMNS``. The count then has 35
+flops: 32, the two flags and ``stall_q``.
+
+ECO steps
+~~~~~~~~~
+
+Each step is a script in ``eco/stall_count`` with a checkpoint in
+``build/eco/stall_count``, run by ``make eco-final``.
+
+==== ============================ ==================================================
+Step Script                       Work
+==== ============================ ==================================================
+1    ``rtl.patch``, synthesis     the patch is applied to a copy of the RTL and
+                                  bench (``patch --fuzz=0``, so a hunk that no
+                                  longer applies stops the build), and the copy is
+                                  synthesized by the frozen script and settings
+2    ``scripts/eco_patch.py``,    the gate edits, found by simulating the routed
+     ``2_patch.tcl``              netlist and the new one; fill is removed
+3    ``3_place.tcl``              new cells beside their logic, ``stall_q`` at
+                                  ``out_ready``, start cells locked
+4    ``4_clock.tcl``              leaf buffers for the new flops, each new flop's
+                                  clock source held to the new netlist's, the
+                                  ``rob_wdata[522]`` leaf driver one size up
+5    ``5_scan.tcl``               the new flops join the chains, chain table
+                                  written again
+6    ``6_grt.tcl``                global routes of the changed nets, timing at
+                                  every corner, slew and setup repair with start
+                                  cells untouched; fails on overflow
+7    ``7_route.tcl``              detailed routes, setup and hold repair on
+                                  extracted wires, router and antenna checks
+8    engine finish, GDS, views    fill, SPEF, netlist and GDS by the engine's own
+                                  finish step, then the hand-off views
+==== ============================ ==================================================
+
+The edit is found by simulation, because no tool gives a functional patch.
+Both netlists are simulated on the same 16,384 random states of their
+registers, macros and inputs. Half the states draw every bus as a small
+number, as a number with every bit above the fourth set, or as a run of
+ones up to a random bit, so that exact address matches, full counts and
+carries are met. An endpoint whose signature differs is mended at the net
+whose replacement by a net of the new netlist mends the most endpoints with
+the fewest new gates. New gates are copied from the new netlist until they
+reach a net that an existing net equals, and only where both depend on the
+same registers, ports and macro pins, because two signatures over other
+registers can agree by chance. The 147 ``hold_*`` enables of ``regs_port``
+are mended at the decode term with one gate, each response bit of
+``regs_core`` at its multiplexer term with 4 to 8 gates, and the ID bit at
+its own. Gates left without loads are swept (71 cells, listed in the
+sign-off configuration). Sign-off's equivalence check then proves the
+result against the resynthesized netlist, register by register.
+
+New flops get leaf buffers of their own, beside the nearest leaf of the
+same clock gate or port and fed from that leaf's parent, so no existing
+leaf gains a sink and the new flops sit at the depth of their neighbours.
+The start's cells keep their size and place in every step. Repairs add
+buffers and size the ECO's own cells, and the router's ECO step and
+every legalization run with the start locked. Hold is repaired on extracted
+wires only: at global route the start's routed nets are timed on estimates,
+and a first trial put a hold buffer on ``out_ready``'s fanout that cost the
+worst setup path 28 ps.
+
+ECO targets
+~~~~~~~~~~~
+
+The figures of the ``[frozen]`` comparison get bounds of the ECO's own,
+derived from the patch (step 2) before the layout was run.
+
+================= ======= ===================================================
+Figure            Bound   Derivation
+================= ======= ===================================================
+``cells_added``   342     the patch's 272 cells, 2 leaf buffers and a quarter
+                          of the patch again for repair
+``cells_removed`` 71      the cells that the patch sweeps, and no other
+``cells_moved``   0       start cells are locked; the resized leaf driver
+                          keeps its place
+``nets_rerouted`` 1,500   the 400 nets whose pins the patch changes, the
+                          clock parents, scan links and repair nets, about
+                          470, and twice as many neighbours that the router
+                          moves aside (trial route of this ECO)
+clock pins        60 ps   every clock pin at SS, FF and TT in every mode, as
+                          release 1.1
+================= ======= ===================================================

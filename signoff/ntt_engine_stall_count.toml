@@ -48,7 +48,7 @@ except = [
 # the repair's nets and the neighbours that the router moves aside.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 342
 
 [[goal]]
 figure = "cells_removed"
