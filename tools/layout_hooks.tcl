@@ -43,10 +43,3 @@ proc use_extraction_rules {file} {
 proc repair_for_limits_only {} {
   set_signoff_parts -noise_cures 0
 }
-
-# Global routes for the nets that an ECO changed on a routed database,
-# which opens an incremental session that global_route -end_incremental
-# closes. Returns the overflow and timing as a dict.
-proc route_changed_nets {} {
-  return [follow_edits]
-}
