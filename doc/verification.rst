@@ -385,3 +385,100 @@ are shared between checks with negative limits, the simulator takes about
 few ps are left to ``flat-timing``. The TT corner and random start states
 are not run with delays.
 
+STALLS (release 1.2)
+--------------------
+
+Release 1.2 adds ``STALLS`` to the engine by ECO. Its bench is the release
+1.1 bench with ``eco/stall_count/bench.patch`` applied, which sets the new
+``ID`` (32'h4E54_0101), moves the unlisted-address case from 0x0B to 0x0C
+and adds the ``stall_count`` test. The sign-off command allows twelve bench
+runs, so the ``stalls`` run goes on to ``stall_count`` after its own checks,
+and ``+test=stall_count`` runs it alone.
+
+The bench keeps its own count of stalled cycles. Just before each rising
+edge of ``clk`` it notes whether ``out_valid`` is high and ``out_ready`` low,
+and it keeps the running total for the last 1,024 core cycles. We see the
+register crossing only from the port, so each ``STALLS`` access is placed in
+core cycles by its ``rp_clk`` edges. By the plan's handshake the core takes
+a request on its third edge after the ``rp_clk`` edge that samples it. When
+no core-bound request was acknowledged in the 8 ``rp_clk`` cycles before,
+and no core edge lies within 2 ps of that ``rp_clk`` edge, the bench takes
+that cycle as exact. A read taken in cycle m must then return exactly the
+stalls seen at the port from the last clear up to cycle m - 2, and a clear
+taken in cycle m also drops the stall of cycle m - 1, which is counted in
+the same edge. Otherwise the read must lie between the counts at the
+earliest and the latest cycle in which the core can have taken it, the
+latest being the last core edge before the acknowledge's synchronizer.
+
+=================================== ===============================================
+Case                                What the run does
+=================================== ===============================================
+random stall patterns               patterns of four seeds, two columns each, with
+                                    the input at full rate, so that each column
+                                    drains under the next one's in-lane rounds.
+                                    Stalls last 1 cycle (40%), 2 to 8, 10 to 69
+                                    or 100 to 399 cycles, with reads and clears
+                                    at random, most of them exact
+clear or read in a counted cycle    reads and clears in a stall of hundreds of
+                                    cycles, so that a cycle is counted in the
+                                    edge that takes them
+clear while idle                    a clear, then reads right after it and 500
+                                    cycles later, which must be 0
+``rp_rst_n`` alone in mid-count     at its minimum length in a long stall, then a
+                                    read in the first cycle after it, which must
+                                    hold every stalled cycle
+``trst_n`` alone in mid-count       the same, with an IDCODE read started in the
+                                    first ``tck`` cycle as well
+``rst_n`` alone in mid-count        at its minimum length in a long stall, then a
+                                    read in the first cycle after it, repeated
+                                    while it gets ``rp_err``, which must be 0, and
+                                    a column whose stalls are counted from there
+carry into the upper half           a clear and then 65,600 stalled cycles, read
+                                    exactly
+BIST with ``STALLS`` non-zero       reads before, during and after the BIST must
+                                    agree
+=================================== ===============================================
+
+The run fails unless it has seen single and long stalls, stalls in in-lane
+rounds, accesses in in-lane rounds, at least one read and one clear in a
+counted cycle, and 20 exact reads. In the ``stalls`` run (seed 1) it saw
+1,849 single stalls, 239 of 100 cycles or more and 9,878 stalled cycles in
+in-lane rounds, and checked 993 reads and 298 clears exactly (685 and 216 of
+them in a counted cycle) and 148 reads by bounds. ``make stall-count-bad``
+builds the bench by Verilator on a copy whose stall skips its port register,
+so that a read gains a cycle, and passes only when the run fails on a
+``STALLS`` read.
+
+The count is kept as two 16-bit halves, each with a flag that is set while
+the half is all ones. ``make stall-saturation`` proves seven properties by
+SBY (``smtbmc`` on z3, k-induction) in a copy of the patched
+``ntt_regs_core``:
+
+=============== =====================================================================
+Property        Holds in every cycle after the first
+=============== =====================================================================
+``held_at_top`` a stall at 32'hFFFF_FFFF with ``rst_n`` high and no write leaves it
+                at 32'hFFFF_FFFF
+``no_wrap``     a count that is not 0 stays non-zero unless written or reset
+``counts_one``  a stall below 32'hFFFF_FFFF adds exactly one
+``holds``       a cycle without a stall, write or reset changes nothing
+``clears``      a write or ``rst_n`` leaves 0
+``low_flag``,   each half's flag is set exactly while the half is all ones
+``high_flag``
+=============== =====================================================================
+
+Every input of the module is free. The proof starts from any state in which
+the flags agree with the count, which includes every state that ``rst_n``
+leads to, and it takes about 3 s. The bench can't reach the top of the
+count, which takes 2^32 stalled cycles, nor the single cycle in which the
+low half carries, which only the proof covers (a copy whose low flag is set
+one count late passes the bench and fails ``low_flag``).
+``make stall-saturation-bad`` runs the same proof on a copy whose count
+steps on past 32'hFFFF_FFFF, and passes only when ``no_wrap`` fails.
+
+On the patched RTL the ECO's ``design``, ``bench``, ``coverage`` and
+``mutants`` checks passed: 99.2% of lines and 97.2% of branches with no line
+of the new logic missed, and 29 of 30 and 17 of 20 mutants caught. Both
+mutants drawn in the new logic were caught by the ``stalls`` run, and the
+four survivors are those of release 1.1 (section Coverage and mutants).
+Scan shift leaving ``STALLS`` undefined until ``rst_n`` is not tested.

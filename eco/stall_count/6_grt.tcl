@@ -5,6 +5,7 @@ source flow/load_corners.tcl
 source flow/save.tcl
 source flow/reports.tcl
 source $::env(ECO_DIR)/common.tcl
+source $::env(ECO_HOOKS)
 
 set block [ord::get_db_block]
 

@@ -23,7 +23,8 @@ $(ECO_SRC)/applied: $(ECO)/src.stamp
 	@cd $(ECO_SRC) && find rtl tb tests -type f | sort | xargs sha256sum > applied
 
 # synthesis of the patched RTL, with the frozen script and settings
-$(ECO)/1_synth.stamp: $(ECO_SRC)/applied designs/ntt_engine.json $(ENGINE_SDC) tools/synth.tcl tools/flow.mk FORCE
+$(ECO_RTL): $(ECO_SRC)/applied ;
+$(ECO)/1_synth.stamp: $(ECO_RTL) designs/ntt_engine.json $(ENGINE_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(call stamp,$(VT) $(DONT_USE_CELLS) $(NTT_MODE) $(ECO_RTL))
 $(ECO)/1_synth.v: $(ECO)/1_synth.stamp
 	@echo "synthesis: ntt_engine with the stall counter"
@@ -44,8 +45,11 @@ $(ECO)/patch/edits.tcl: $(ECO)/patch.stamp
 	  --zero scan_en test_mode --skip 'scan_out\[[0-9]+\]' 'u_lane[0-3]/scan_in\[[0-9]+\]' \
 	  --prefix stall_count --tcl $@ --report $(ECO)/patch/report.txt
 
-ECO_ENV = $(ENGINE_CORNER_ENV) RESULTS_DIR=$(ECO) ECO_DIR=$(ECO_DIR) CLOCK_TREE_BUILT=1
-ECO_FLOW := $(ENGINE_SDC) $(ENGINE_FLOW_CORNERS)
+# The layout tool's ECO commands stand in a hook file of their own, so that
+# release 1.1's stage scripts and hooks stay as they were.
+ECO_HOOKS := tools/eco_hooks.tcl
+ECO_ENV = $(ENGINE_CORNER_ENV) RESULTS_DIR=$(ECO) ECO_DIR=$(ECO_DIR) ECO_HOOKS=$(ECO_HOOKS) CLOCK_TREE_BUILT=1
+ECO_FLOW := $(ENGINE_SDC) $(ENGINE_FLOW_CORNERS) $(ECO_HOOKS)
 
 $(ECO)/7_1_patch.stamp: $(ENGINE)/6_final.odb $(ECO)/patch/edits.tcl $(ECO_DIR)/2_patch.tcl $(ECO_FLOW) FORCE
 	$(call stamp,$(VT))
@@ -134,3 +138,5 @@ eco-try:
 $(ECO)/eco_cells.png: $(ECO)/6_final.def $(ENGINE)/6_final.def scripts/eco_picture.py scripts/layout_picture.py
 	python3 scripts/eco_picture.py --start $(ENGINE)/6_final.def --final $(ECO)/6_final.def --png $@ \
 	  --lef $(MACRO_LEFS) $(LANE)/ntt_lane.lef
+
+include eco/stall_count/verify.mk
