@@ -2,12 +2,13 @@
 
 LATENCY := $(BUILD)/latency
 LATENCY_RTL ?= $(LANE_RTL)
+LATENCY_BENCH ?= tests/lane_latency_tb.sv
 
 latency:
 	@mkdir -p $(LATENCY)
 	@{ for file in $(LATENCY_RTL); do echo $$file; done; \
 	   for model in $(XCHECK_MODELS); do echo "-v $$model"; done; \
-	   echo tests/lane_latency_tb.sv; } > $(LATENCY)/files.f
+	   echo $(LATENCY_BENCH); } > $(LATENCY)/files.f
 	@$(XCHECK_TOOL) sim -f $(LATENCY)/files.f --top lane_latency_tb --seed 1 -nospecify > $(LATENCY)/run.log 2>&1; \
 	  status=$$?; grep -E 'FIGURE|LATENCY' $(LATENCY)/run.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'LATENCY PASS' $(LATENCY)/run.log; then \

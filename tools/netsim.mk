@@ -4,6 +4,8 @@ NETSIM := $(BUILD)/netsim
 NETSIM_RUNS ?= $(NETSIM)
 NETSIM_LANE ?= $(LANE)
 NETSIM_ENGINE ?= $(ENGINE)
+NETSIM_SCAN_BENCH ?= tests/scan_shift_tb.sv
+NETSIM_BENCH ?= tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv
 NETSIM_TOOL ?= poppy
 NETSIM_TIMEOUT ?= 900
 NETSIM_SIM = timeout $(NETSIM_TIMEOUT) $(NETSIM_TOOL) sim --threads 4 --seed 1 -nospecify --timescale 1ns/1ps
@@ -64,7 +66,7 @@ scan-shift-lane: netsim-models
 	@mkdir -p $(NETSIM_RUNS)/scan_lane
 	@python3 scripts/scan_lengths.py --lane $(NETSIM_LANE)/scan_chains.txt \
 	  -o $(NETSIM_RUNS)/scan_lane/chains.txt > $(NETSIM_RUNS)/scan_lane/chains.log
-	@$(call netsim_files,$(NETSIM_LANE)/6_final.v tests/scan_shift_tb.sv,$(NETSIM_RUNS)/scan_lane/files.f)
+	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_SCAN_BENCH),$(NETSIM_RUNS)/scan_lane/files.f)
 	$(call netsim_run,scan-shift lane,$(NETSIM_RUNS)/scan_lane,scan_shift_tb,+chains=$(NETSIM_RUNS)/scan_lane/chains.txt,$(SCAN_LINES),SCAN PASS)
 
 scan-shift-engine: netsim-models
@@ -73,7 +75,7 @@ scan-shift-engine: netsim-models
 	@python3 scripts/scan_lengths.py --lane $(NETSIM_LANE)/scan_chains.txt \
 	  --engine $(NETSIM_ENGINE)/scan_chains.txt --engine-netlist $(NETSIM_ENGINE)/6_final.v \
 	  -o $(NETSIM_RUNS)/scan_engine/chains.txt > $(NETSIM_RUNS)/scan_engine/chains.log
-	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v tests/scan_shift_tb.sv,$(NETSIM_RUNS)/scan_engine/files.f)
+	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(NETSIM_RUNS)/scan_engine/files.f)
 	$(call netsim_run,scan-shift engine,$(NETSIM_RUNS)/scan_engine,scan_shift_tb,+define+SCAN_ENGINE +chains=$(NETSIM_RUNS)/scan_engine/chains.txt,$(SCAN_LINES),SCAN PASS)
 
 # The same on a copy of the lane's netlist in which one flop (the first from
@@ -111,7 +113,7 @@ bist-netlist: $(addprefix bist-netlist-,$(BIST_TESTS))
 $(addprefix bist-netlist-,$(BIST_TESTS)): bist-netlist-%: netsim-models
 	@$(call netsim_inputs,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v)
 	@mkdir -p $(NETSIM_RUNS)/bench_$*
-	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv,$(NETSIM_RUNS)/bench_$*/files.f)
+	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v $(NETSIM_BENCH),$(NETSIM_RUNS)/bench_$*/files.f)
 	$(call netsim_run,bist-netlist $*,$(NETSIM_RUNS)/bench_$*,ntt_engine_tb,+test=$*,^(test |STATUS|BENCH|[0-9]+ columns),BENCH PASS)
 
 # The BIST run on a macro model that stores an all-ones word with bit 0

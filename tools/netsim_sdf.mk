@@ -5,6 +5,7 @@ SDFSIM_RUNS ?= $(SDFSIM)
 SDFSIM_SDF ?= $(SDFSIM)/sdf
 SDFSIM_LANE ?= $(LANE)
 SDFSIM_ENGINE ?= $(ENGINE)
+SDFSIM_BIST_BENCH ?= tests/bist_tap_tb.sv
 SDFSIM_STA ?= sta
 SDFSIM_TOOL ?= poppy
 SDFSIM_TIMEOUT ?= 5400
@@ -128,7 +129,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-lane-$(corner)): scan-shift-sd
 	@mkdir -p $(SDFSIM_RUNS)/scan_lane_$*
 	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
 	  -o $(SDFSIM_RUNS)/scan_lane_$*/chains.txt > $(SDFSIM_RUNS)/scan_lane_$*/chains.log
-	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v tests/scan_shift_tb.sv,$(SDFSIM_RUNS)/scan_lane_$*/files.f)
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_lane_$*/files.f)
 	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt $(call sdf_options,$*,),SCAN PASS,1)
 
 $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-sdf-engine-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
@@ -137,7 +138,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-
 	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
 	  --engine $(SDFSIM_ENGINE)/scan_chains.txt --engine-netlist $(SDFSIM_ENGINE)/6_final.v \
 	  -o $(SDFSIM_RUNS)/scan_engine_$*/chains.txt > $(SDFSIM_RUNS)/scan_engine_$*/chains.log
-	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tests/scan_shift_tb.sv,$(SDFSIM_RUNS)/scan_engine_$*/files.f)
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_engine_$*/files.f)
 	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5)
 
 # memory BIST through the TAP at core speed, at both corners, and the
@@ -149,13 +150,13 @@ bist-sdf: $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) bist-sdf-bench-
 $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)): bist-sdf-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
 	@mkdir -p $(SDFSIM_RUNS)/bist_$*
-	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tests/bist_tap_tb.sv,$(SDFSIM_RUNS)/bist_$*/files.f)
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_BIST_BENCH),$(SDFSIM_RUNS)/bist_$*/files.f)
 	$(call sdfsim_run,bist-sdf $*,$(SDFSIM_RUNS)/bist_$*,bist_tap_tb,$(call sdf_options,$*,bist_tap_tb.dut),BIST PASS,5)
 
 bist-sdf-bench-fast: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine.fast.sdf
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
 	@mkdir -p $(SDFSIM_RUNS)/bench_bist_fast
-	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv,$(SDFSIM_RUNS)/bench_bist_fast/files.f)
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(NETSIM_BENCH),$(SDFSIM_RUNS)/bench_bist_fast/files.f)
 	$(call sdfsim_run,bist-sdf bench fast,$(SDFSIM_RUNS)/bench_bist_fast,ntt_engine_tb,+test=bist $(call sdf_options,fast,ntt_engine_tb.dut),BENCH PASS,5)
 
 # Bad inputs, each a copy of the SDF files with one delay made late
@@ -190,6 +191,8 @@ scan-shift-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engi
 
 # BIST at the slow corner: the clock gate of lane 0 (CLK to GCLK) gets
 # 400 ps, which breaks hold on the top's paths into lane 0.
+# At 10 fs the late clock shows as failed macros of lane 0 alone (MBSTAT
+# 36'h3F3: done, fail and flags 4 to 9) rather than as a timing check.
 bist-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/engine.slow.sdf
 	@mkdir -p $(SDFSIM)/bad/bist-sdf-bad/sdf
 	@cp $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/lane_inner.slow.sdf $(SDFSIM)/bad/bist-sdf-bad/sdf/
@@ -204,8 +207,9 @@ bist-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/engine.slo
 	    SDFSIM_SDF=$(SDFSIM)/bad/bist-sdf-bad/sdf > $(SDFSIM)/bad/bist-sdf-bad/make.log 2>&1; then \
 	  cat $(SDFSIM)/bad/bist-sdf-bad/make.log; echo "bist-sdf-bad: a lane clock 400 ps late passed"; exit 1; fi; \
 	grep -E 'FAIL|MBSTAT|violation' $(SDFSIM)/bad/bist-sdf-bad/make.log; \
-	if ! grep -q '^bist-sdf slow: violation: .* at .*\.u_lane0\.' $(SDFSIM)/bad/bist-sdf-bad/make.log; then \
-	  echo "bist-sdf-bad: the run failed, but named no violation in lane 0"; exit 1; fi; \
+	if ! grep -q '^bist-sdf slow: violation: .* at .*\.u_lane0\.' $(SDFSIM)/bad/bist-sdf-bad/make.log \
+	    && ! grep -q 'BIST FAIL BIST finished with MBSTAT 0000003f3 ' $(SDFSIM)/bad/bist-sdf-bad/make.log; then \
+	  echo "bist-sdf-bad: the run failed, but named neither a violation in lane 0 nor lane 0's six macros"; exit 1; fi; \
 	echo "bist-sdf-bad: the late lane clock was refused, as it must be"
 
 .PHONY: sdf sdfsim-models scan-shift-sdf $(SDFSIM_SCAN_RUNS) bist-sdf $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) \

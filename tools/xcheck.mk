@@ -2,6 +2,8 @@
 
 XCHECK_TOOL ?= poppy
 XCHECK := $(BUILD)/xcheck
+XCHECK_RTL ?= $(ENGINE_RTL)
+XCHECK_BENCH ?= tb/ntt_engine_xcheck_tb.sv
 
 # kit models: the clock gate's cell, the latch primitive it uses, the reset
 # bypass cell, the macro
@@ -12,9 +14,9 @@ XCHECK_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 
 xcheck:
 	@mkdir -p $(XCHECK)
-	@{ for file in $(ENGINE_RTL); do echo $$file; done; \
+	@{ for file in $(XCHECK_RTL); do echo $$file; done; \
 	   for model in $(XCHECK_MODELS); do echo "-v $$model"; done; \
-	   echo tb/ntt_engine_xcheck_tb.sv; } > $(XCHECK)/files.f
+	   echo $(XCHECK_BENCH); } > $(XCHECK)/files.f
 	@$(XCHECK_TOOL) sim -f $(XCHECK)/files.f --top ntt_engine_xcheck_tb --seed 1 -nospecify > $(XCHECK)/run.log 2>&1; \
 	  status=$$?; tail -3 $(XCHECK)/run.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(XCHECK)/run.log; then \
