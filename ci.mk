@@ -26,7 +26,7 @@ include tools/equiv.mk
 # Steps take threads from the pool in the order listed, so the longest
 # chains go first.
 CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-early-lane ci-equiv \
-  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane
+  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane ci-function-eco ci-early-eco
 
 # The engine's coverage and mutants gain only a sixth from 8 threads to 12,
 # because about half of their time (Yosys, the bench build, the proofs) runs
@@ -34,6 +34,8 @@ CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-ea
 ci-function-engine.threads := 8
 ci-function-lane.threads := 4
 ci-xcheck.threads := 1
+ci-function-eco.threads := 4
+ci-early-eco.threads := 2
 
 ci-flow-lane.threads := 4
 ci-flow-engine.threads := 4
@@ -144,6 +146,20 @@ ci-function-engine:
 
 ci-function-lane:
 	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_function,--only $(CI_FUNCTION_CHECKS))
+
+# The stall counter's ECO on its patched RTL and bench, which make writes
+# under build/ where its configuration reads them. Its mutants run in the
+# whole sign-off, to keep the landing checks near 20 minutes.
+CI_ECO_FUNCTION_CHECKS ?= $(CI_FUNCTION_CHECKS),coverage
+ci-function-eco:
+	@$(CI_MAKE) $(ECO_SRC)/applied
+	$(call signoff_partial,signoff/ntt_engine_stall_count.toml,$(CI)/eco_function,--only $(CI_ECO_FUNCTION_CHECKS))
+
+# The ECO is made on a routed database, which CI does not build, so its
+# early check reads the patched RTL's synthesized netlist.
+ci-early-eco:
+	@$(CI_MAKE) eco-synth
+	$(call signoff_partial,signoff/ntt_engine_stall_count.toml,$(CI)/eco_early,--early $(ECO)/1_synth.v)
 
 # no control output unknown after reset, in four states
 ci-xcheck:

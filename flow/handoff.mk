@@ -32,9 +32,12 @@ HANDOFF_GDS_ntt_engine := --block ntt_lane=4
 
 # The kit's Liberty at a corner, and a level's with its macros and lanes
 # in a mode. The engine reads the lane's hand-off views, whose functional
-# ones must equal those beside the lane's database (lane_views.txt).
+# ones must equal those beside the lane's database (lane_views.txt). An
+# engine handed off alone (HANDOFF_LEVELS=ntt_engine) reads the lane's views
+# from HANDOFF_LANE_DIR, which holds an earlier hand-off of the lane.
+HANDOFF_LANE_DIR ?= $(HANDOFF)/ntt_lane
 handoff_kit_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
-handoff_lane_view = $(if $(filter ntt_engine,$(1)),$(HANDOFF)/ntt_lane/ntt_lane.$(2).$(3).lib)
+handoff_lane_view = $(if $(filter ntt_engine,$(1)),$(HANDOFF_LANE_DIR)/ntt_lane.$(2).$(3).lib)
 handoff_libs = $(call handoff_kit_libs,$(3)) $(MACRO_SLOW_LIBS) $(call handoff_lane_view,$(1),$(2),$(3))
 
 HANDOFF_INPUTS_ntt_lane = $(addprefix $(HANDOFF_LANE)/6_final.,odb gds spef v) $(LANE_SDC)
@@ -173,9 +176,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # The engine was built and timed on the lane's views beside its database,
 # so the lane's hand-off views must be those files.
-$(HANDOFF)/ntt_lane/check/lane_views.txt: $(HANDOFF)/ntt_lane/ntt_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/ntt_lane/ntt_lane.%.lib)
+$(HANDOFF)/ntt_lane/check/lane_views.txt: $(HANDOFF_LANE_DIR)/ntt_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF_LANE_DIR)/ntt_lane.%.lib)
 	@for view in $(notdir $^); do \
-	  cmp -s $(HANDOFF)/ntt_lane/$$view $(HANDOFF_LANE)/$$view \
+	  cmp -s $(HANDOFF_LANE_DIR)/$$view $(HANDOFF_LANE)/$$view \
 	    || { echo "handoff: $(HANDOFF_LANE)/$$view is not the view of the lane's database"; exit 1; }; \
 	done
 	@echo "ntt_lane views: $(notdir $^) equal those beside the database in $(HANDOFF_LANE)" > $@
@@ -186,7 +189,7 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS_$(level))) 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@cat $(HANDOFF_CHECKS) > $(HANDOFF)/summary.txt
 	@cat $(HANDOFF)/summary.txt
-	@echo "handoff: every view of both levels written and read back"
+	@echo "handoff: every view of $(subst ntt_lane ntt_engine,both levels,$(HANDOFF_LEVELS)) written and read back"
 
 # The engine's abstract with the pin in_valid taken out, and its
 # functional view at the slow corner twice doctored: with the setup arc of
@@ -260,7 +263,7 @@ handoff-bad: $(HANDOFF_VIEWS_ntt_engine) $(HANDOFF_ENGINE_CHECK)/ntt_engine.outl
 	  || { echo "handoff-bad: the load sweep's edit did not apply"; exit 1; }
 	@if python3 scripts/handoff_derate.py derate --model $(HANDOFF_ENGINE_CHECK)/ntt_engine.func.slow.model.lib \
 	    --sdc $(HANDOFF_ENGINE_CHECK)/ntt_engine.func.slow.view.sdc --loads $(HANDOFF_BAD)/loads/ntt_engine.func.slow.loads \
-	    --hold-margin 0 --out $(HANDOFF_BAD)/loads/ntt_engine.func.slow.lib > $(HANDOFF_BAD)/loads/derate.log 2>&1; then \
+	    --hold-margin 0 --output-margin 0 --out $(HANDOFF_BAD)/loads/ntt_engine.func.slow.lib > $(HANDOFF_BAD)/loads/derate.log 2>&1; then \
 	  echo "handoff-bad: a view was written from a load sweep that disagrees with the model"; exit 1; fi
 	@cat $(HANDOFF_BAD)/loads/derate.log
 	@grep -q 'handoff: the cell_rise table of out_valid from clk reads' $(HANDOFF_BAD)/loads/derate.log \

@@ -11,7 +11,9 @@ POWER_LANE_SPEF ?= $(POWER_LANE)/6_final.spef
 POWER_ENGINE_SPEF ?= $(POWER_ENGINE)/6_final.spef
 POWER_BUMPS ?= $(POWER_ENGINE)/bumps
 POWER_NETLISTS = $(POWER_LANE)/6_final.v $(POWER_ENGINE)/6_final.v
-POWER_BENCH := tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv
+POWER_RTL ?= $(ENGINE_RTL)
+POWER_BENCH ?= tb/ntt_ref_pkg.sv tb/ntt_engine_tb.sv
+POWER_DUMP ?= tests/power_dump.sv
 POWER_WORKLOAD := +test=workload +seed=1
 POWER_VOLTS := 0.7
 POWER_IDLE_PCT := 15
@@ -23,16 +25,16 @@ POWER_WINDOWS_FILE ?= $(POWER)/windows.txt
 
 # The RTL run finds the windows, and the netlists then run the same
 # workload with the dump open in them. Both must print the same figures.
-$(POWER)/sim.stamp: $(ENGINE_RTL) $(POWER_BENCH) tests/power_dump.sv $(POWER_NETLISTS) tools/power_sim.mk FORCE
+$(POWER)/sim.stamp: $(POWER_RTL) $(POWER_BENCH) $(POWER_DUMP) $(POWER_NETLISTS) tools/power_sim.mk FORCE
 	$(call stamp,$(POWER_WORKLOAD) $(KIT))
 $(POWER)/windows.txt $(POWER)/workload.vcd &: $(POWER)/sim.stamp
 	@echo "power: workload on the RTL, then on the final netlists"
 	$(call power_sim_models,$(POWER)/models)
-	$(call power_sim_run,$(POWER),rtl,$(ENGINE_RTL) $(POWER_BENCH),ntt_engine_tb,$(POWER_WORKLOAD))
+	$(call power_sim_run,$(POWER),rtl,$(POWER_RTL) $(POWER_BENCH),ntt_engine_tb,$(POWER_WORKLOAD))
 	@grep '^FIGURE ' $(POWER)/rtl.log > $(POWER)/rtl.figures
 	@grep -E '^FIGURE (peak|idle)_(from|to)_ns [0-9.]+$$' $(POWER)/rtl.log | awk '{ print "+" $$2 "=" $$3 }' > $(POWER)/windows.args
 	@test $$(wc -l < $(POWER)/windows.args) -eq 4 || { echo "power: the workload printed no peak and idle windows"; exit 1; }
-	$(call power_sim_run,$(POWER),netlist,$(POWER_NETLISTS) $(POWER_BENCH) tests/power_dump.sv,ntt_engine_tb power_dump,$(POWER_WORKLOAD) +power_vcd=$(POWER)/workload.vcd $$(cat $(POWER)/windows.args))
+	$(call power_sim_run,$(POWER),netlist,$(POWER_NETLISTS) $(POWER_BENCH) $(POWER_DUMP),ntt_engine_tb power_dump,$(POWER_WORKLOAD) +power_vcd=$(POWER)/workload.vcd $$(cat $(POWER)/windows.args))
 	@grep '^FIGURE ' $(POWER)/netlist.log > $(POWER)/netlist.figures
 	@cmp -s $(POWER)/rtl.figures $(POWER)/netlist.figures \
 	  || { echo "power: the netlists' workload differs from the RTL's"; diff $(POWER)/rtl.figures $(POWER)/netlist.figures; exit 1; }

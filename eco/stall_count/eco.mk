@@ -140,3 +140,4 @@ $(ECO)/eco_cells.png: $(ECO)/6_final.def $(ENGINE)/6_final.def scripts/eco_pictu
 	  --lef $(MACRO_LEFS) $(LANE)/ntt_lane.lef
 
 include eco/stall_count/verify.mk
+include eco/stall_count/checks.mk
