@@ -100,6 +100,19 @@ the ECO yet (the release run records them)::
           error run: runs/signoff.csv has no row for ntt_engine_stall_count
   figures: ... synth_cells=14257 ... setup_slack_ns=0.067922 hold_slack_ns=0.009371 ...
 
+================= ======= ========
+Figure            Bound   Measured
+================= ======= ========
+``cells_added``   342     323
+``cells_removed`` 71      71
+``cells_moved``   0       0
+``nets_rerouted`` 1,500   1,168
+``cells_resized``         1
+setup, SS                 +67.9 ps (``out_ready`` to ``u_out_if.queue_q[1][23]``)
+hold, FF                  +9.4 ps
+IR at peak, VDD   1.8%    1.02%
+================= ======= ========
+
 The mutants' four survivors are release 1.1's (lane ``step_q``, lane 3's
 BIST enable, ``regs_port``'s ``launch`` and the BIST's ``armed_q``); both
 mutants drawn in the new logic were caught.
