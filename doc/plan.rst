@@ -1024,21 +1024,21 @@ The top synthesizes to 14,155 cells of its own and routes at more. The
 table counts the routed top's instances by class from its final DEF
 (``scripts/instance_classes.py``), taps, end caps and fill aside.
 
-=============================== =================== ===================
-Class                           Release 1.0         Release 1.1
-                                (engine-route-6)    (engine-route-8)
-=============================== =================== ===================
-logic                           9,218               9,694
-registers and clock gates       4,085               4,085
-macros (lanes and banks)        12                  12
-port buffers                    8                   11
-scan lockup latches             20                  21
-clock tree and repeater rows    260                 265
-setup repair                    4,571               3,846
-slew and wire repair            3,264               287
-hold repair                     1,024               873
-all                             22,462              19,094
-=============================== =================== ===================
+=============================== =================== =================== ===================
+Class                           Release 1.0         Release 1.1         Release 1.2
+                                (engine-route-6)    (engine-route-8)    (eco-stall-count-1)
+=============================== =================== =================== ===================
+logic                           9,218               9,694               9,863
+registers and clock gates       4,085               4,085               4,120
+macros (lanes and banks)        12                  12                  12
+port buffers                    8                   11                  11
+scan lockup latches             20                  21                  21
+clock tree and repeater rows    260                 265                 267
+setup repair                    4,571               3,846               3,864
+slew and wire repair            3,264               287                 314
+hold repair                     1,024               873                 874
+all                             22,462              19,094              19,346
+=============================== =================== =================== ===================
 
 Most of the 3,264 slew and wire repairs of release 1.0 answered no limit.
 At global route the repair found 397 slew violations and 129 long wires but
@@ -1053,6 +1053,8 @@ spine, and the logic grows by the gates that setup repair rebuilds. The
 hold cells fell from 1,024 to 873 with the sharper clock edges and the new
 bank taps, below the aim of 1,000. The column input's hold budget is
 unchanged, so its 256 bits keep about 30 ps of hold delay each at FF.
+Release 1.2's ECO adds the counter's gates and flops, two leaf buffers and
+about 50 repair cells, and sweeps 71 cells of the old terms.
 
 Release 1.2: the stall counter
 ------------------------------
