@@ -481,4 +481,10 @@ On the patched RTL the ECO's ``design``, ``bench``, ``coverage`` and
 of the new logic missed, and 29 of 30 and 17 of 20 mutants caught. Both
 mutants drawn in the new logic were caught by the ``stalls`` run, and the
 four survivors are those of release 1.1 (section Coverage and mutants).
-Scan shift leaving ``STALLS`` undefined until ``rst_n`` is not tested.
+The ECO's sign-off runs every bench line, the ``stalls`` run with its
+``STALLS`` test among them, on the resynthesized netlist and on the ECO's
+final netlist from random and all-ones starts (``gatesim``, 24 of 24 in run
+eco-stall-count-1), and proves the final netlist equal to the
+resynthesized one and to the patched RTL (``equiv``, ``rtl``). Every own check of release 1.1 that judges the engine also runs
+on the ECO'd engine (``make eco-checks``). Scan shift leaving ``STALLS``
+undefined until ``rst_n`` is not tested.
