@@ -172,6 +172,14 @@ build folder (``ir.rst``) and the maps by ``make ir-maps``. Both are made
 from the last ``make ir``, which keeps the voltages of each rail's worst
 analysis at each level.
 
+Release 1.2
+-----------
+
+The ECO of release 1.2 leaves the grid and the bumps as they are and adds
+about 250 cells to the top. ``make eco-check-ir`` on the ECO'd engine
+gives the same worst figures at 1.25 times peak as release 1.1: top 1.33%,
+lane 0.53%, worst sum 1.83% over the 16 bump offsets (run release-3).
+
 What the figures leave out
 --------------------------
 

@@ -147,6 +147,19 @@ The tables are written by ``make power-tables REPORT_RUN=NAME`` into the
 power build folder (``power.rst``), titled with the run, and replace the
 ones above whole.
 
+Release 1.2
+-----------
+
+The ECO'd engine of release 1.2 runs the same workload with the same
+windows (``make eco-check-power``, run release-3). Its 35 new flops sit on
+the ungated register tree, so they clock while the engine waits.
+
+========= ======== ========== ===== =======
+Full load Idle     Idle share Limit Verdict
+========= ======== ========== ===== =======
+86.459 mW 1.368 mW 1.58%      15%   pass
+========= ======== ========== ===== =======
+
 What the figures leave out
 --------------------------
 
