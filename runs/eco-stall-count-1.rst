@@ -62,6 +62,13 @@ changed nets with 16 edges over after its first pass and none after its
 reroute; repair inserted 49 buffers and resized 70 of the ECO's cells, and
 one hold buffer after extraction.
 
+``make eco-final`` lists every cell that the ECO added, removed or resized
+in ``build/eco/stall_count/eco_cells.txt``, with its origin: 272 cells of
+the patch, 2 leaf buffers and 49 repair cells (47 buffers, BUFx2 to
+BUFx5, and 2 inverters), 71 swept, and the one
+resized leaf driver. That list was written after run release-3, from the
+same databases.
+
 .. image:: eco_stall_count_cells.png
    :width: 420
    :alt: the ECO's added cells, red, its leaf buffers, green, and the removed cells, blue

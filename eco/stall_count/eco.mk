@@ -125,7 +125,7 @@ eco-clock: $(ECO)/7_3_clock.odb
 eco-scan: $(ECO)/7_4_scan.odb
 eco-grt: $(ECO)/7_5_grt.odb
 eco-route: $(ECO)/7_6_route.odb
-eco-final: $(ECO_FINAL) $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/eco_cells.png
+eco-final: $(ECO_FINAL) $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/eco_cells.png $(ECO)/eco_cells.txt
 
 .PHONY: eco-synth eco-patch eco-clock eco-place
 
@@ -133,6 +133,11 @@ eco-final: $(ECO_FINAL) $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/eco_cells.p
 eco-try:
 	@mkdir -p $(TRY_DIR)
 	@$(ENGINE_CORNER_ENV) RESULTS_DIR=$(TRY_DIR) CLOCK_TREE_BUILT=1 STAGE_DB=$(TRY_DB) $(call layout,$(TRY_SCRIPT),$(TRY_DIR)/try.log)
+
+# every cell that the ECO added, removed or resized, with its origin
+$(ECO)/eco_cells.txt: $(ECO)/6_final.def $(ENGINE)/6_final.def $(ECO)/patch/edits.tcl scripts/eco_cells.py scripts/eco_picture.py
+	python3 scripts/eco_cells.py --start $(ENGINE)/6_final.def --final $(ECO)/6_final.def --prefix stall_count \
+	  --registers $(ECO)/patch/report.txt --out $@
 
 # picture of the cells that the ECO added and removed
 $(ECO)/eco_cells.png: $(ECO)/6_final.def $(ENGINE)/6_final.def scripts/eco_picture.py scripts/layout_picture.py
