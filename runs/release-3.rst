@@ -24,9 +24,15 @@ The ECO's goals read ``cells_added`` 323 (at most 342), ``cells_removed``
 71 (71), ``cells_moved`` 0 (0) and ``nets_rerouted`` 1,168 (1,500) in its
 report, the same as in run eco-stall-count-1.
 
-The record check is not applicable in a run that records. The release
-bars, which hold every main figure to the recorded file, were not run on
-release 1.2.
+The record check is not applicable in a run that records. In the same
+clone, a whole sign-off of the ECO'd engine under the release bars then
+held its figures to the file just recorded and passed, in 40 minutes::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ntt_engine_stall_count: 32 passed; not applicable: antenna, faults
+
+The lane and release 1.1's engine were not run under the release bars
+again; they passed them in run release-2.
 
 ================================ ================ ================ ================
 Figure                           ntt_lane         ntt_engine (1.1) ECO'd engine
