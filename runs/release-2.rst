@@ -7,17 +7,25 @@ commit 3efd860. It rebuilt both levels from synthesis to GDS in 6 minutes
 engine-route-8), ran the hand-off and every own check beside the two
 whole sign-offs, and ran each sign-off under the release bars, which add
 the record check against ``runs/signoff.csv`` as the make signoff of
-commit 05e0311 recorded it::
+commit 05e0311 recorded it. The lane's sign-off printed::
 
+  PASS  electrical   19 of 19 items passed, 462 s
+  PASS  slack        54 of 54 items passed, 463 s
+  PASS  ir           2 of 2 items passed, 1246 s
+  PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS ntt_lane: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults
-  PASS  slack        72 of 72 items passed
+
+and the engine's, with the worst setup path and the worst drop of each
+rail from its report::
+
+  PASS  electrical   19 of 19 items passed, 620 s
+  PASS  slack        72 of 72 items passed, 623 s
           setup/func/SS 0.066561 ns, out_ready to u_out_if.queue_q[1][23]/D
-  PASS  electrical   19 of 19 items passed
-  PASS  ir           2 of 2 items passed
+  PASS  ir           2 of 2 items passed, 1347 s
           drop/VDD 1.0239 % (at most 1.8), 7.17 mV at u_lane0 (88.641, 300.153)
           drop/VSS 0.896 % (at most 1.8), 6.27 mV at _16162_ (365.607, 192.78)
-  PASS  record       20 of 20 items passed
+  PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS ntt_engine: 31 passed; not applicable: frozen, antenna, faults
   make signoff: both levels signed off, every own check passed
 

@@ -1,43 +1,43 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-lane-place-1,ntt_lane,3_2_place,73.3,0.0,-7.2,0.100,,12588,26127,uncommitted
-lane-place-2,ntt_lane,3_2_place,87.1,0.0,-5.8,0.100,,12471,24894,uncommitted
-engine-place-1,ntt_engine,3_2_place,124.0,0.0,40.1,0.098,,110917,18376,uncommitted
-engine-place-2,ntt_engine,3_2_place,94.4,0.0,40.4,0.100,,110898,18026,uncommitted
-lane-place-3,ntt_lane,3_2_place,80.7,0.0,-5.7,0.099,,12484,24916,uncommitted
-engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitted
-lane-route-1,ntt_lane,6_final,82.6,0.0,5.4,0,0,12627,26239,uncommitted
-lane-route-2,ntt_lane,6_final,82.6,0.0,12.5,0,0,12648,26541,uncommitted
-lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,0763998
-lane-orientation,ntt_lane,4_1_cts,57.7,0.0,-5.6,,,,,uncommitted
-engine-route-1,ntt_engine,5_1_grt,-181.5,-72981.3,4.3,12519,,111926,,uncommitted
-engine-route-2,ntt_engine,5_1_grt,-49.6,-307.7,9.2,149,,112154,32444,uncommitted
-engine-route-3,ntt_engine,6_final,10.3,0.0,12.8,172,0,112483,36534,uncommitted
-engine-route-4,ntt_engine,6_final,12.8,0.0,12.6,171,0,112299,34560,09321e5
-engine-signoff-1,ntt_engine,signoff,7.4,0.0,12.4,,,112299,34560,09321e5
-lane-route-4,ntt_lane,6_final,62.8,0.0,10.0,0,0,12643,26431,ca3aa6a
-lane-signoff-3,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,cfe8a6e
-engine-signoff-2,ntt_engine,signoff,,,,,,,,6b088ca
-engine-signoff-3,ntt_engine,signoff,-73.1,-1472.0,,,,,,6e31c37
-lane-signoff-4,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,823aa35
-engine-signoff-4,ntt_engine,signoff,11.4,0.0,12.3,,0,112009,31458,823aa35
-own-checks-1,both,own checks,62.8,,10.0,,,,136362,e93ef6e
-engine-route-5,ntt_engine,6_final,11.6,0.0,12.8,0,0,111948,30638,e93ef6e
-engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e
-lane-route-5,ntt_lane,6_final,48.4,0.0,9.9,90,0,12649,26315,fc0b339
-lane-signoff-5,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26315,fc0b339
-engine-signoff-6,ntt_engine,signoff,,,,,,,,13335bf
-engine-route-6,ntt_engine,6_final,43.8,0.0,8.1,191,0,111250,22462,86ffc39
-own-checks-2,both,own checks,48.4,,7.2,,,,,86ffc39
-lane-signoff-6,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26321,86ffc39
-engine-signoff-7,ntt_engine,signoff,52.4,0.0,8.6,,0,111250,22462,86ffc39
-release-1,both,signoff --release,52.4,0.0,8.6,,0,111250,22462,86ffc39
-lane-route-6,ntt_lane,6_final,62.5,0.0,8.4,0,0,12622,26213,uncommitted
-engine-congestion-1,ntt_engine,5_1_grt,58.4,0.0,10.1,0,,,,uncommitted
-engine-route-7,ntt_engine,6_final,70.0,0.0,8.9,0,0,110959,19083,uncommitted
-engine-signoff-8,ntt_engine,signoff,69.0,0.0,8.1,,0,110959,19083,05e0311
-lane-signoff-7,ntt_lane,signoff,69.6,0.0,5.3,,0,12622,26213,05e0311
-engine-route-8,ntt_engine,6_final,70.1,0.0,8.9,0,0,110960,19094,3efd860
-release-2,both,signoff --release,66.6,0.0,8.3,0,0,110960,19094,3efd860
-eco-stall-count-1,ntt_engine_stall_count,6_final,72.1,0.0,9.4,0,0,110995,19346,8009ed8
-release-3,all three,signoff --record,67.9,0.0,9.4,0,0,110995,19346,8009ed8
-release-3-eco,ntt_engine_stall_count,signoff --release,67.9,0.0,9.4,,0,110995,19346,8009ed8
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,reproduced_by
+lane-place-1,ntt_lane,3_2_place,73.3,0.0,-7.2,0.100,,12588,26127,uncommitted,not rerun
+lane-place-2,ntt_lane,3_2_place,87.1,0.0,-5.8,0.100,,12471,24894,uncommitted,not rerun
+engine-place-1,ntt_engine,3_2_place,124.0,0.0,40.1,0.098,,110917,18376,uncommitted,not rerun
+engine-place-2,ntt_engine,3_2_place,94.4,0.0,40.4,0.100,,110898,18026,uncommitted,not rerun
+lane-place-3,ntt_lane,3_2_place,80.7,0.0,-5.7,0.099,,12484,24916,uncommitted,not rerun
+engine-place-3,ntt_engine,3_2_place,111.9,0.0,40.9,0.100,,110753,17878,uncommitted,not rerun
+lane-route-1,ntt_lane,6_final,82.6,0.0,5.4,0,0,12627,26239,uncommitted,not rerun
+lane-route-2,ntt_lane,6_final,82.6,0.0,12.5,0,0,12648,26541,uncommitted,not rerun
+lane-route-3,ntt_lane,6_final,81.3,0.0,12.6,0,0,12629,26364,0763998,
+lane-orientation,ntt_lane,4_1_cts,57.7,0.0,-5.6,,,,,uncommitted,not rerun
+engine-route-1,ntt_engine,5_1_grt,-181.5,-72981.3,4.3,12519,,111926,,uncommitted,not rerun
+engine-route-2,ntt_engine,5_1_grt,-49.6,-307.7,9.2,149,,112154,32444,uncommitted,not rerun
+engine-route-3,ntt_engine,6_final,10.3,0.0,12.8,172,0,112483,36534,uncommitted,not rerun
+engine-route-4,ntt_engine,6_final,12.8,0.0,12.6,171,0,112299,34560,09321e5,
+engine-signoff-1,ntt_engine,signoff,7.4,0.0,12.4,,,112299,34560,09321e5,
+lane-route-4,ntt_lane,6_final,62.8,0.0,10.0,0,0,12643,26431,ca3aa6a,
+lane-signoff-3,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,cfe8a6e,
+engine-signoff-2,ntt_engine,signoff,,,,,,,,6b088ca,
+engine-signoff-3,ntt_engine,signoff,-73.1,-1472.0,,,,,,6e31c37,
+lane-signoff-4,ntt_lane,signoff,79.5,0.0,9.6,,0,12643,26431,823aa35,
+engine-signoff-4,ntt_engine,signoff,11.4,0.0,12.3,,0,112009,31458,823aa35,
+own-checks-1,both,own checks,62.8,,10.0,,,,136362,e93ef6e,
+engine-route-5,ntt_engine,6_final,11.6,0.0,12.8,0,0,111948,30638,e93ef6e,
+engine-signoff-5,ntt_engine,signoff,15.5,0.0,12.6,,0,111948,30638,e93ef6e,
+lane-route-5,ntt_lane,6_final,48.4,0.0,9.9,90,0,12649,26315,fc0b339,
+lane-signoff-5,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26315,fc0b339,
+engine-signoff-6,ntt_engine,signoff,,,,,,,,13335bf,
+engine-route-6,ntt_engine,6_final,43.8,0.0,8.1,191,0,111250,22462,86ffc39,
+own-checks-2,both,own checks,48.4,,7.2,,,,,86ffc39,
+lane-signoff-6,ntt_lane,signoff,64.2,0.0,9.5,,0,12649,26321,86ffc39,
+engine-signoff-7,ntt_engine,signoff,52.4,0.0,8.6,,0,111250,22462,86ffc39,
+release-1,both,signoff --release,52.4,0.0,8.6,,0,111250,22462,86ffc39,
+lane-route-6,ntt_lane,6_final,62.5,0.0,8.4,0,0,12622,26213,uncommitted,engine-signoff-8 at 05e0311; release-2 at 3efd860 (byte for byte)
+engine-congestion-1,ntt_engine,5_1_grt,58.4,0.0,10.1,0,,,,uncommitted,engine-signoff-8 at 05e0311 (its global route)
+engine-route-7,ntt_engine,6_final,70.0,0.0,8.9,0,0,110959,19083,uncommitted,engine-signoff-8 at 05e0311
+engine-signoff-8,ntt_engine,signoff,69.0,0.0,8.1,,0,110959,19083,05e0311,
+lane-signoff-7,ntt_lane,signoff,69.6,0.0,5.3,,0,12622,26213,05e0311,
+engine-route-8,ntt_engine,6_final,70.1,0.0,8.9,0,0,110960,19094,3efd860,
+release-2,both,signoff --release,66.6,0.0,8.3,0,0,110960,19094,3efd860,
+eco-stall-count-1,ntt_engine_stall_count,6_final,72.1,0.0,9.4,0,0,110995,19346,8009ed8,
+release-3,all three,signoff --record,67.9,0.0,9.4,0,0,110995,19346,8009ed8,
+release-3-eco,ntt_engine_stall_count,signoff --release,67.9,0.0,9.4,,0,110995,19346,8009ed8,
