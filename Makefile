@@ -279,7 +279,7 @@ CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
   outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad eco-pin-order-bad \
-  stall-count-bad
+  stall-count-bad eco-scan-stalls-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
 
 $(CHECK_RESULTS)/%.result: FORCE

@@ -486,5 +486,18 @@ The ECO's sign-off runs every bench line, the ``stalls`` run with its
 final netlist from random and all-ones starts (``gatesim``, 24 of 24 in run
 eco-stall-count-1), and proves the final netlist equal to the
 resynthesized one and to the patched RTL (``equiv``, ``rtl``). Every own check of release 1.1 that judges the engine also runs
-on the ECO'd engine (``make eco-checks``). Scan shift leaving ``STALLS``
-undefined until ``rst_n`` is not tested.
+on the ECO'd engine (``make eco-checks``).
+
+Scan shift is the one row of the meeting table that only the netlist can
+show, since the chains exist only in the layout. In the ECO'd engine's
+scan-shift runs, without delays and at SS and FF with them, the bench goes
+on after the chains have been judged. It reports the counter's flops as the
+shift left them (seed 1: 16 of the 32 count bits at 1, none unknown) and
+fails if they are all 0 or unknown, since ``rst_n`` would then have nothing
+to clear. It then stops the clocks, leaves test mode, holds all three
+resets for 32 core cycles and reads ``ID`` and ``STALLS`` through the
+register port, which must return 32'h4E54_0101 and 0. ``make
+eco-scan-stalls-bad`` runs the same bench with ``rst_n`` left out of the
+resets and passes only when the run fails on the ``STALLS`` read (it read
+32'h8075_A7C1). The runs use seed 1 only, in which the stall flop itself
+held 0 after the shift.

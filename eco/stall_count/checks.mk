@@ -110,6 +110,28 @@ eco-pin-order-bad:
 	  || { echo "eco-pin-order-bad: the check did not name both swapped pins"; exit 1; }
 	@echo "eco-pin-order-bad: the swapped in_ready and in_valid were refused, as they must be"
 
+# The engine's scan shift on a copy of the bench that leaves rst_n out of
+# the resets after the shift, so that STALLS keeps what the shift left. The
+# run must fail on the STALLS read.
+ECO_SCAN_STALLS_BAD := $(ECO_CHECK_DIR)/scan_stalls_bad
+
+eco-scan-stalls-bad: $(ECO_SOURCES)
+	@rm -rf $(ECO_SCAN_STALLS_BAD)
+	@mkdir -p $(ECO_SCAN_STALLS_BAD)
+	@sed "/^ *rst_n = 1'b0;\$$/d" $(ECO_SRC)/tests/scan_shift_tb.sv > $(ECO_SCAN_STALLS_BAD)/scan_shift_tb.sv
+	@test "$$(diff $(ECO_SRC)/tests/scan_shift_tb.sv $(ECO_SCAN_STALLS_BAD)/scan_shift_tb.sv | grep -c '^<')" = 1 \
+	  || { echo "eco-scan-stalls-bad: the edit did not apply"; exit 1; }
+	@diff $(ECO_SRC)/tests/scan_shift_tb.sv $(ECO_SCAN_STALLS_BAD)/scan_shift_tb.sv | sed -n 's/^< */eco-scan-stalls-bad: left out: /p'
+	@if $(ECO_MAKE) scan-shift-engine NETSIM=$(ECO_SCAN_STALLS_BAD) NETSIM_ENGINE=$(ECO) \
+	    NETSIM_SCAN_BENCH=$(ECO_SCAN_STALLS_BAD)/scan_shift_tb.sv > $(ECO_SCAN_STALLS_BAD)/make.log 2>&1; then \
+	  cat $(ECO_SCAN_STALLS_BAD)/make.log; echo "eco-scan-stalls-bad: STALLS passed without rst_n after the shift"; exit 1; fi
+	@grep -E '^SCAN|^scan-shift' $(ECO_SCAN_STALLS_BAD)/make.log
+	@grep -q '^SCAN FAIL STALLS reads ' $(ECO_SCAN_STALLS_BAD)/make.log \
+	  || { echo "eco-scan-stalls-bad: the run failed, but not on the STALLS read"; exit 1; }
+	@echo "eco-scan-stalls-bad: STALLS left by the shift without rst_n was refused, as it must be"
+
+.PHONY: eco-scan-stalls-bad
+
 # Each check in a make of its own, its result kept in a file, as make
 # signoff runs release 1.1's. The sources are brought up to date once,
 # here, because checks side by side would each patch them again.
