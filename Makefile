@@ -265,6 +265,7 @@ include tools/mutants.mk
 include formal/formal.mk
 include ci.mk
 include eco/stall_count/eco.mk
+include flow/usage.mk
 
 # whole sign-off of each level, lane first and the stall counter's ECO
 # last, one run at a time, while the hand-off and the project's own checks
