@@ -496,7 +496,8 @@ shift left them (seed 1: 16 of the 32 count bits at 1, none unknown) and
 fails if they are all 0 or unknown, since ``rst_n`` would then have nothing
 to clear. It then stops the clocks, leaves test mode, holds all three
 resets for 32 core cycles and reads ``ID`` and ``STALLS`` through the
-register port, which must return 32'h4E54_0101 and 0. ``make
+register port, which must return 32'h4E54_0101 and 0, as they did in
+run release-4. ``make
 eco-scan-stalls-bad`` runs the same bench with ``rst_n`` left out of the
 resets and passes only when the run fails on the ``STALLS`` read (it read
 32'h8075_A7C1). The runs use seed 1 only, in which the stall flop itself
