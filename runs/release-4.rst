@@ -76,6 +76,30 @@ Static IR drop at peak, VDD/VSS  0.36% / 0.28%    1.02% / 0.90%    1.02% / 0.90%
 Record check                     19 of 19         20 of 20         20 of 20
 ================================ ================ ================ ================
 
+CI failed on the commit before this release run: its two ECO steps, which
+started in the same second, each ran make on the patched copy of the
+sources and broke each other's. From commit 503e88c one step writes the
+copy and both wait for it. A clean-checkout CI run of 503e88c, alone on the
+machine, then passed all fourteen steps in 804 s, and one of commit 48672bb
+(whose files differ from the final release commit's only in documents)
+in 1,014 s::
+
+  ci-function-engine   pass    626 s        8    1 s
+  ci-flow-lane         pass     28 s        4    3 s
+  ci-flow-engine       pass     75 s        4   31 s
+  ci-early-engine      pass    206 s        4  106 s
+  ci-early-lane        pass    233 s        4  313 s
+  ci-equiv             pass     16 s        2  547 s
+  ci-floorplan         pass      4 s        1  549 s
+  ci-port-registers    pass      2 s        1  550 s
+  ci-outline           pass     11 s        1  554 s
+  ci-xcheck            pass      2 s        1  555 s
+  ci-function-lane     pass    142 s        4  565 s
+  ci-eco-src           pass      1 s        1  628 s
+  ci-function-eco      pass    385 s        4  629 s
+  ci-early-eco         pass    192 s        2  631 s
+  14 passed, 0 failed, 1014 s in all
+
 Not run here: ``make checks-bad``. The new ``eco-scan-stalls-bad`` was run
 alone and refused the bench without ``rst_n`` on the ``STALLS`` read
 (32'h8075A7C1).
