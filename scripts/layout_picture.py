@@ -27,11 +27,14 @@ class Picture:
         self.cell.shapes(layer).insert(db.DBox(x1, y1, x2, y2))
 
     def text(self, layer, string, x, y, size, centre=False):
-        text = db.DText(string, db.DTrans(db.DVector(x, y)))
-        text.size = size
-        if centre:
-            text.halign = db.HAlign.HAlignCenter
-        self.cell.shapes(layer).insert(text)
+        # Text drawn as polygons, because a text object gets an origin mark
+        # in the saved image.
+        generator = db.TextGenerator.default_generator()
+        scale = size / (generator.height() * generator.dbu())
+        region = generator.text(string, self.layout.dbu, scale)
+        shift_x = x - (region.bbox().width() * self.layout.dbu / 2 if centre else 0)
+        region.transform(db.ICplxTrans(1, 0, False, db.DVector(shift_x, y) * (1 / self.layout.dbu)))
+        self.cell.shapes(layer).insert(region)
 
     def image(self, columns, rows, pixel, x, y, red, green, blue):
         """Colours from 0 to 1, row by row from the south-west pixel."""
@@ -44,6 +47,7 @@ class Picture:
         view.set_config("grid-visible", "false")
         view.set_config("text-font", "2")
         view.set_config("apply-text-trans", "true")
+        view.set_config("markers-visible", "false")
         view.show_layout(self.layout, False)
         view.clear_layers()
         view.max_hier()
