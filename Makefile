@@ -13,7 +13,7 @@ THREADS ?= 8
 BUILD := build
 
 # every result, from committed files
-all: lane-final lane-views engine-final engine-bumps engine-bump-handoff handoff eco-final eco-handoff
+all: lane-final lane-views engine-final engine-bumps engine-bump-handoff handoff
 
 include tools/flow.mk
 
@@ -264,23 +264,22 @@ include tools/netsim_sdf.mk
 include tools/mutants.mk
 include formal/formal.mk
 include ci.mk
-include eco/stall_count/eco.mk
+include tests/checks.mk
 include flow/usage.mk
 
-# whole sign-off of each level, lane first and the stall counter's ECO
-# last, one run at a time, while the hand-off and the project's own checks
-# run beside them, release 1.1's first and then the ECO's. The checks run
-# side by side, each in a make of its own with its result kept in a file,
-# so a failed check stops none of the others. Only SIGNOFF PASS at both
-# levels with every check passed ends with exit 0.
+# whole sign-off of each level, lane first, one run at a time, while the
+# hand-off and the project's own checks run beside them. The checks run side
+# by side, each in a make of its own with its result kept in a file, so a
+# failed check stops none of the others. Only SIGNOFF PASS at both levels
+# with every check passed ends with exit 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
   outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad eco-pin-order-bad \
-  stall-count-bad eco-scan-stalls-bad
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
+  stall-count-bad scan-stalls-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
 
 $(CHECK_RESULTS)/%.result: FORCE
@@ -300,14 +299,13 @@ $(CHECK_RESULTS)/bist-netlist.result: $(CHECK_RESULTS)/scan-shift.result
 $(CHECK_RESULTS)/scan-shift-sdf.result: $(CHECK_RESULTS)/bist-netlist.result
 $(CHECK_RESULTS)/bist-sdf.result: $(CHECK_RESULTS)/scan-shift-sdf.result
 
-signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff engine-bump-sweep eco-final
-	@rm -rf $(CHECK_RESULTS) $(ECO_CHECK_RESULTS)
+signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff engine-bump-sweep
+	@rm -rf $(CHECK_RESULTS)
 	@mkdir -p $(BUILD)/signoff
-	@{ $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SIGNOFF_CHECKS:%=$(CHECK_RESULTS)/%.result); \
-	   $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(ECO_CHECK_RESULTS); } \
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(SIGNOFF_CHECKS:%=$(CHECK_RESULTS)/%.result) \
 	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	failed=""; \
-	for level in ntt_lane ntt_engine ntt_engine_stall_count; do \
+	for level in ntt_lane ntt_engine; do \
 	  echo "== sign-off of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	  grep -v '^ *$$' $(BUILD)/signoff/$$level.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
@@ -317,11 +315,8 @@ signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff eng
 	for check in $(SIGNOFF_CHECKS); do \
 	  grep -qx pass $(CHECK_RESULTS)/$$check.result 2>/dev/null || failed="$$failed $$check"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  grep -qx pass $(ECO_CHECK_DIR)/$$check.result 2>/dev/null || failed="$$failed eco-$$check"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level signed off, the ECO included, every own check passed"
+	echo "make signoff: both levels signed off, every own check passed"
 
 # each own check on a broken input, which it must refuse
 checks-bad:

@@ -26,7 +26,7 @@ include tools/equiv.mk
 # Steps take threads from the pool in the order listed, so the longest
 # chains go first.
 CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-early-lane ci-equiv \
-  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane ci-eco-src ci-function-eco ci-early-eco
+  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane
 
 # The engine's coverage and mutants gain only a sixth from 8 threads to 12,
 # because about half of their time (Yosys, the bench build, the proofs) runs
@@ -34,11 +34,6 @@ CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-ea
 ci-function-engine.threads := 8
 ci-function-lane.threads := 4
 ci-xcheck.threads := 1
-ci-eco-src.threads := 1
-ci-function-eco.threads := 4
-ci-function-eco.needs := ci-eco-src
-ci-early-eco.threads := 2
-ci-early-eco.needs := ci-eco-src
 
 ci-flow-lane.threads := 4
 ci-flow-engine.threads := 4
@@ -149,26 +144,6 @@ ci-function-engine:
 
 ci-function-lane:
 	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_function,--only $(CI_FUNCTION_CHECKS))
-
-# The stall counter's ECO on its patched RTL and bench, which make writes
-# under build/ where its configuration reads them. One step writes them
-# before the two that read them, since two makes that write the same copy
-# side by side break each other's. Its mutants run in the whole sign-off,
-# to keep the landing checks near 20 minutes.
-CI_ECO_FUNCTION_CHECKS ?= $(CI_FUNCTION_CHECKS),coverage
-ci-eco-src:
-	@$(CI_MAKE) $(ECO_SRC)/applied
-
-ci-function-eco:
-	@test -f $(ECO_SRC)/applied || { echo "eco: no patched sources in $(ECO_SRC)"; exit 1; }
-	$(call signoff_partial,signoff/ntt_engine_stall_count.toml,$(CI)/eco_function,--only $(CI_ECO_FUNCTION_CHECKS))
-
-# The ECO is made on a routed database, which CI does not build, so its
-# early check reads the patched RTL's synthesized netlist. Its make finds
-# the patched copy up to date and leaves it as it is.
-ci-early-eco:
-	@$(CI_MAKE) eco-synth
-	$(call signoff_partial,signoff/ntt_engine_stall_count.toml,$(CI)/eco_early,--early $(ECO)/1_synth.v)
 
 # no control output unknown after reset, in four states
 ci-xcheck:

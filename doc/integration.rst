@@ -512,13 +512,13 @@ Release 1.2 adds the ``STALLS`` register (0x0B) and sets ``ID`` to
 32'h4E54_0101. It is an ECO on release 1.1's routed engine: the ports,
 pins and their order, the outline, the power grid, the bump map and every
 lane are release 1.1's, so the engine drops into a chip top placed on
-release 1.1's abstract without change. ``make eco-final`` builds the ECO'd
-engine into ``build/eco/stall_count`` and ``make eco-handoff`` writes its
-views into ``build/eco/stall_count/handoff/ntt_engine``, under the names of
-the table above. The engine's views there are read with release 1.1's lane
-views, which do not change. ``make eco-pin-order`` compares the ECO'd
-abstract's pins, with their direction, use and order, against release
-1.1's.
+release 1.1's abstract without change. At commit ``abc527c``, ``make
+eco-final`` builds the ECO'd engine into ``build/eco/stall_count`` and
+``make eco-handoff`` writes its views into
+``build/eco/stall_count/handoff/ntt_engine``, under the names of the table
+above. The engine's views there are read with release 1.1's lane views,
+which do not change. ``make eco-pin-order`` compares the ECO'd abstract's
+pins, with their direction, use and order, against release 1.1's.
 
 Two chains grow. Chain 9 takes the 34 flops of the counter after
 ``u_seq.columns_q[0]``, and chain 12 takes the stall flop after
@@ -532,8 +532,8 @@ Chain Top flops    Flops Inversion from ``scan_in`` to ``scan_out``
 ===== ============ ===== =============================================
 
 A load now takes 1,376 shift cycles, 13.8 us at 100 MHz. The chain table
-of the ECO'd engine is ``build/eco/stall_count/scan_chains.txt``, and
-``make eco-check-scan-shift`` flushes every chain through it.
+of the ECO'd engine is ``build/eco/stall_count/scan_chains.txt``, and at
+that commit ``make eco-check-scan-shift`` flushes every chain through it.
 
 Known limitations
 -----------------

@@ -177,6 +177,7 @@ Release 1.2
 
 The ECO of release 1.2 leaves the grid and the bumps as they are and adds
 about 250 cells to the top. ``make eco-check-ir`` on the ECO'd engine
+(commit ``abc527c``)
 gives the same worst figures at 1.25 times peak as release 1.1: top 1.33%,
 lane 0.53%, worst sum 1.83% over the 16 bump offsets (run release-3).
 

@@ -1066,7 +1066,11 @@ cases are specified in the interface notes. Release 1.1 had been handed
 off, so the change is an ECO on its routed engine: the RTL, constraints
 and stage scripts of release 1.1 stay as they are, ``make`` still builds
 its lane and engine, and the lanes, their views and the engine's grid,
-pins and outline do not change.
+pins and outline do not change. Release 1.2 is built from commit
+``abc527c``. From release 2.0 the ECO's RTL and bench patches are the
+sources, and ``eco/stall_count`` has left the tree, because its start,
+release 1.1's engine, can no longer be built from it. The section stays as
+the record of how release 1.2 was made.
 
 Structure
 ~~~~~~~~~
@@ -1102,8 +1106,8 @@ flops: 32, the two flags and ``stall_q``.
 ECO steps
 ~~~~~~~~~
 
-Each step is a script in ``eco/stall_count`` with a checkpoint in
-``build/eco/stall_count``, run by ``make eco-final``.
+Each step was a script in ``eco/stall_count`` with a checkpoint in
+``build/eco/stall_count``, run by ``make eco-final`` (commit ``abc527c``).
 
 ==== ============================ ==================================================
 Step Script                       Work

@@ -151,7 +151,7 @@ Release 1.2
 -----------
 
 The ECO'd engine of release 1.2 runs the same workload with the same
-windows (``make eco-check-power``, run release-3). Its 35 new flops sit on
+windows (``make eco-check-power`` at commit ``abc527c``, run release-3). Its 35 new flops sit on
 the ungated register tree, so they clock while the engine waits.
 
 ========= ======== ========== ===== =======

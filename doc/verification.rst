@@ -385,15 +385,16 @@ are shared between checks with negative limits, the simulator takes about
 few ps are left to ``flat-timing``. The TT corner and random start states
 are not run with delays.
 
-STALLS (release 1.2)
---------------------
+STALLS
+------
 
-Release 1.2 adds ``STALLS`` to the engine by ECO. Its bench is the release
-1.1 bench with ``eco/stall_count/bench.patch`` applied, which sets the new
-``ID`` (32'h4E54_0101), moves the unlisted-address case from 0x0B to 0x0C
-and adds the ``stall_count`` test. The sign-off command allows twelve bench
-runs, so the ``stalls`` run goes on to ``stall_count`` after its own checks,
-and ``+test=stall_count`` runs it alone.
+Release 1.2 added ``STALLS`` to the engine by ECO, with a patch of the RTL
+and of the bench. From release 2.0 both patches are the sources, and the
+bench is the one that verified release 1.2: it checks the new ``ID``
+(32'h4E54_0101), sends the unlisted-address case to 0x0C and has the
+``stall_count`` test. The sign-off command allows twelve bench runs, so the
+``stalls`` run goes on to ``stall_count`` after its own checks, and
+``+test=stall_count`` runs it alone.
 
 The bench keeps its own count of stalled cycles. Just before each rising
 edge of ``clk`` it notes whether ``out_valid`` is high and ``out_ready`` low,
@@ -451,8 +452,7 @@ so that a read gains a cycle, and passes only when the run fails on a
 
 The count is kept as two 16-bit halves, each with a flag that is set while
 the half is all ones. ``make stall-saturation`` proves seven properties by
-SBY (``smtbmc`` on z3, k-induction) in a copy of the patched
-``ntt_regs_core``:
+SBY (``smtbmc`` on z3, k-induction) in a copy of ``ntt_regs_core``:
 
 =============== =====================================================================
 Property        Holds in every cycle after the first
@@ -476,29 +476,24 @@ one count late passes the bench and fails ``low_flag``).
 ``make stall-saturation-bad`` runs the same proof on a copy whose count
 steps on past 32'hFFFF_FFFF, and passes only when ``no_wrap`` fails.
 
-On the patched RTL the ECO's ``design``, ``bench``, ``coverage`` and
-``mutants`` checks passed: 99.2% of lines and 97.2% of branches with no line
-of the new logic missed, and 29 of 30 and 17 of 20 mutants caught. Both
-mutants drawn in the new logic were caught by the ``stalls`` run, and the
-four survivors are those of release 1.1 (section Coverage and mutants).
-The ECO's sign-off runs every bench line, the ``stalls`` run with its
-``STALLS`` test among them, on the resynthesized netlist and on the ECO's
-final netlist from random and all-ones starts (``gatesim``, 24 of 24 in run
-eco-stall-count-1), and proves the final netlist equal to the
-resynthesized one and to the patched RTL (``equiv``, ``rtl``). Every own check of release 1.1 that judges the engine also runs
-on the ECO'd engine (``make eco-checks``).
+In release 1.2, on the ECO's patched RTL, the ``design``, ``bench``,
+``coverage`` and ``mutants`` checks passed: 99.2% of lines and 97.2% of
+branches with no line of the new logic missed, and 29 of 30 and 17 of 20
+mutants caught. Both mutants drawn in the new logic were caught by the
+``stalls`` run (run eco-stall-count-1). On the main line these checks run
+on the engine's own RTL in CI and in ``make signoff``.
 
 Scan shift is the one row of the meeting table that only the netlist can
-show, since the chains exist only in the layout. In the ECO'd engine's
-scan-shift runs, without delays and at SS and FF with them, the bench goes
-on after the chains have been judged. It reports the counter's flops as the
-shift left them (seed 1: 16 of the 32 count bits at 1, none unknown) and
-fails if they are all 0 or unknown, since ``rst_n`` would then have nothing
-to clear. It then stops the clocks, leaves test mode, holds all three
-resets for 32 core cycles and reads ``ID`` and ``STALLS`` through the
-register port, which must return 32'h4E54_0101 and 0, as they did in
-run release-4. ``make
-eco-scan-stalls-bad`` runs the same bench with ``rst_n`` left out of the
-resets and passes only when the run fails on the ``STALLS`` read (it read
-32'h8075_A7C1). The runs use seed 1 only, in which the stall flop itself
-held 0 after the shift.
+show, since the chains exist only in the layout. In the engine's scan-shift
+runs, without delays and at SS and FF with them, the bench goes on after
+the chains have been judged. It reports the counter's flops as the shift
+left them (release 1.2, seed 1: 16 of the 32 count bits at 1, none unknown)
+and fails if they are all 0 or unknown, since ``rst_n`` would then have
+nothing to clear. It then stops the clocks, leaves test mode, holds all
+three resets for 32 core cycles and reads ``ID`` and ``STALLS`` through the
+register port, which must return 32'h4E54_0101 and 0. The run without
+delays takes the bench seeds 1, 2 and 3 (``SCAN_SEEDS``), so the shifted
+contents differ from run to run; the runs with delays take seed 1. ``make
+scan-stalls-bad`` runs the same bench with ``rst_n`` left out of the resets
+and passes only when the run fails on the ``STALLS`` read (release 1.2's
+ECO'd engine read 32'h8075_A7C1).

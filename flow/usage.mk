@@ -1,4 +1,4 @@
-# Routing usage of the engine's gcells, release 1.1 and the stall counter ECO
+# Routing usage of the engine's gcells
 #
 #   make congestion-usage congestion-usage-bad
 
@@ -11,9 +11,8 @@ USAGE_AREA_ABOVE ?= 100 222 270 231
 USAGE_TOLERANCE ?= 1.0
 
 # The inputs are named, not made prerequisites, so that this target never
-# starts a stage of the engine or the ECO. The script fails on a missing one.
-USAGE_11 := $(USAGE)/release_1_1
-USAGE_ECO := $(USAGE)/eco
+# starts a stage of the engine. The script fails on a missing one.
+USAGE_ENGINE := $(USAGE)/engine
 USAGE_ENV = $(ENGINE_CORNER_ENV) CLOCK_TREE_BUILT=1
 
 # usage_session DATABASE, OUT_DIR, PASS
@@ -28,43 +27,32 @@ endef
 USAGE_SCRIPT = python3 scripts/congestion_usage.py --layers $(USAGE_LAYERS) --area $(USAGE_AREA) --also-area $(USAGE_AREA_ABOVE) \
   --tolerance $(USAGE_TOLERANCE) --lef $(MACRO_LEFS) $(LANE)/ntt_lane.lef
 
-# Release 1.1: the global route stage's first route again on its input,
-# whose totals its log gives, and the routed wires of the final database,
-# the ECO's start, in the router's terms.
+# The global route stage's first route again on its input, whose totals its
+# log gives, and the routed wires of the final database, in the router's
+# terms.
 congestion-usage-sessions: override THREADS = $(USAGE_THREADS)
 congestion-usage-sessions:
-	$(call usage_session,$(ENGINE)/4_1_cts.odb,$(USAGE_11),empty)
-	$(call usage_session,$(ENGINE)/4_1_cts.odb,$(USAGE_11),route)
-	$(call usage_session,$(ENGINE)/6_final.odb,$(USAGE_11),wires)
-	$(call usage_session,$(ECO)/7_5_grt.odb,$(USAGE_ECO),empty)
-	$(call usage_session,$(ECO)/7_5_grt.odb,$(USAGE_ECO),stored)
-	$(call usage_session,$(ECO)/6_final.odb,$(USAGE_ECO),wires)
+	$(call usage_session,$(ENGINE)/4_1_cts.odb,$(USAGE_ENGINE),empty)
+	$(call usage_session,$(ENGINE)/4_1_cts.odb,$(USAGE_ENGINE),route)
+	$(call usage_session,$(ENGINE)/6_final.odb,$(USAGE_ENGINE),wires)
 
-# The ECO's global route step routes the changed nets among the kept wires
-# and prints no congestion table, so only its capacity is held to a log.
 congestion-usage: congestion-usage-sessions
-	$(USAGE_SCRIPT) --grid $(USAGE_11)/route --empty $(USAGE_11)/empty \
-	  --check $(ENGINE)/5_1_grt.log $(USAGE_11)/route.log --check-resource $(USAGE_11)/empty.log --def $(ENGINE)/4_1_cts.def \
-	  --title "ntt_engine, release 1.1, global route" --out $(USAGE)/engine_usage_1_1
-	$(USAGE_SCRIPT) --grid $(USAGE_11)/wires --empty $(USAGE_11)/empty \
-	  --check-resource $(ENGINE)/5_1_grt.log $(USAGE_11)/empty.log --def $(ENGINE)/6_final.def \
-	  --title "ntt_engine, release 1.1, routed wires" --out $(USAGE)/engine_usage_1_1_wires
-	$(USAGE_SCRIPT) --grid $(USAGE_ECO)/stored --empty $(USAGE_ECO)/empty \
-	  --check-resource $(ENGINE)/5_1_grt.log $(USAGE_ECO)/empty.log --def $(ECO)/7_5_grt.def \
-	  --title "ntt_engine, stall counter ECO, after its global route" --out $(USAGE)/engine_usage_eco
-	$(USAGE_SCRIPT) --grid $(USAGE_ECO)/wires --empty $(USAGE_ECO)/empty \
-	  --check-resource $(ENGINE)/5_1_grt.log $(USAGE_ECO)/empty.log --def $(ECO)/6_final.def \
-	  --title "ntt_engine, stall counter ECO, routed wires" --out $(USAGE)/engine_usage_eco_wires
+	$(USAGE_SCRIPT) --grid $(USAGE_ENGINE)/route --empty $(USAGE_ENGINE)/empty \
+	  --check $(ENGINE)/5_1_grt.log $(USAGE_ENGINE)/route.log --check-resource $(USAGE_ENGINE)/empty.log --def $(ENGINE)/4_1_cts.def \
+	  --title "ntt_engine, global route" --out $(USAGE)/engine_usage
+	$(USAGE_SCRIPT) --grid $(USAGE_ENGINE)/wires --empty $(USAGE_ENGINE)/empty \
+	  --check-resource $(ENGINE)/5_1_grt.log $(USAGE_ENGINE)/empty.log --def $(ENGINE)/6_final.def \
+	  --title "ntt_engine, routed wires" --out $(USAGE)/engine_usage_wires
 
-# The release 1.1 map with M4's demand in the log raised by a tenth, which
+# The first route's log with M4's demand raised by a tenth, which
 # the totals check must refuse.
 congestion-usage-bad:
 	@mkdir -p $(USAGE)/bad
-	@test -f $(USAGE_11)/route.M4.csv || { echo "congestion-usage-bad: run make congestion-usage first"; exit 1; }
+	@test -f $(USAGE_ENGINE)/route.M4.csv || { echo "congestion-usage-bad: run make congestion-usage first"; exit 1; }
 	@awk '/Final congestion report/ { table = 1 } table && $$1 == "M4" { $$3 = int($$3 * 1.1) } { print }' \
 	  $(ENGINE)/5_1_grt.log > $(USAGE)/bad/5_1_grt.log
 	@! cmp -s $(ENGINE)/5_1_grt.log $(USAGE)/bad/5_1_grt.log || { echo "congestion-usage-bad: the edit did not apply"; exit 1; }
-	@if $(USAGE_SCRIPT) --grid $(USAGE_11)/route --empty $(USAGE_11)/empty --check $(USAGE)/bad/5_1_grt.log \
+	@if $(USAGE_SCRIPT) --grid $(USAGE_ENGINE)/route --empty $(USAGE_ENGINE)/empty --check $(USAGE)/bad/5_1_grt.log \
 	  --def $(ENGINE)/4_1_cts.def --title "doctored log" --out $(USAGE)/bad/engine_usage > $(USAGE)/bad/check.log 2>&1; then \
 	  cat $(USAGE)/bad/check.log; echo "congestion-usage-bad: a log with M4's demand 10% higher passed"; exit 1; \
 	elif grep -q 'M4 demand [0-9]* against [0-9]* in $(USAGE)/bad/5_1_grt.log' $(USAGE)/bad/check.log; then \

@@ -33,3 +33,30 @@ mutant-proofs-bad:
 	  fi
 
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# STALLS count and saturation on ntt_regs_core
+# The count can't reach 32'hFFFF_FFFF in simulation, so saturation is proved.
+STALL_PROOF ?= $(FORMAL)/stalls
+STALL_PROOF_TIMEOUT ?= 600
+
+stall-saturation:
+	@formal/stalls/saturation.sh rtl rtl/ntt_regs_core.sv $(STALL_PROOF)/good $(STALL_PROOF_TIMEOUT)
+
+# The same proof on a copy whose count steps on past 32'hFFFF_FFFF and wraps
+# to 0, which must fail on a named property.
+stall-saturation-bad:
+	@mkdir -p $(STALL_PROOF)/wrap
+	@sed 's/assign stall_step = stall & .*;/assign stall_step = stall;/' rtl/ntt_regs_core.sv \
+	  > $(STALL_PROOF)/wrap/ntt_regs_core.sv
+	@! cmp -s rtl/ntt_regs_core.sv $(STALL_PROOF)/wrap/ntt_regs_core.sv \
+	  || { echo "stall-saturation-bad: the edit did not apply"; exit 1; }
+	@formal/stalls/saturation.sh rtl $(STALL_PROOF)/wrap/ntt_regs_core.sv $(STALL_PROOF)/wrap/proof \
+	    $(STALL_PROOF_TIMEOUT) > $(STALL_PROOF)/wrap/result.txt; \
+	  status=$$?; cat $(STALL_PROOF)/wrap/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q 'Assert failed in ntt_regs_core: no_wrap' $(STALL_PROOF)/wrap/result.txt; then \
+	    echo "stall-saturation-bad: the wrapping count fails no_wrap, as it must"; \
+	  else \
+	    echo "stall-saturation-bad: the wrapping count was not refused (exit $$status)"; exit 1; \
+	  fi
+
+.PHONY: stall-saturation stall-saturation-bad

@@ -103,6 +103,7 @@ module ntt_engine
   logic                         unloading;
   logic                         out_active;
   logic                         column_done;
+  logic                         out_stall;
   logic                         idle;
 
   // registers
@@ -441,7 +442,8 @@ module ntt_engine
     .read_data(rob_read_data),
     .unloading(unloading),
     .active(out_active),
-    .column_done(column_done)
+    .column_done(column_done),
+    .stall(out_stall)
   );
 
   // control
@@ -516,6 +518,7 @@ module ntt_engine
     .bist_start(bist_start),
     .bist_refused(bist_refused),
     .column_done(column_done),
+    .stall(out_stall),
     .ctrl_enable(ctrl_enable),
     .tw_valid(tw_valid),
     .tw_commit(tw_commit),

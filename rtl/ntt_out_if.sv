@@ -25,7 +25,8 @@ module ntt_out_if
 
   output logic                    unloading,
   output logic                    active,
-  output logic                    column_done
+  output logic                    column_done,
+  output logic                    stall
 );
 
   localparam int DEPTH = 3;
@@ -46,6 +47,7 @@ module ntt_out_if
   logic [1:0]              count_pop;
   logic [1:0]              count_stay;
   logic                    held_stay;
+  logic                    stall_q;
   logic [BEAT_W-1:0]       held_data_q;
   logic [BEAT_W-1:0]       queue_q [DEPTH];
   logic [BEAT_W-1:0]       queue_pop [DEPTH];
@@ -147,11 +149,19 @@ module ntt_out_if
     end
   end
 
+  // Stall for STALLS, a port register of out_ready. The branch gate is open
+  // whenever out_valid is high, so the flop falls with out_valid and is
+  // never left at 1.
+  always_ff @(posedge gated_clk) begin
+    stall_q <= out_valid & !out_ready;
+  end
+
   assign out_valid = valid_q & rst_n;
   assign out_data = queue_q[0];
   assign unloading = unload_q;
   assign active = unload_q | pending_q | held_q | (count_q != '0);
   assign column_done = done_q;
+  assign stall = stall_q;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

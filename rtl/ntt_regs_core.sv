@@ -30,6 +30,7 @@ module ntt_regs_core
   input  logic              bist_start,
   input  logic              bist_refused,
   input  logic              column_done,
+  input  logic              stall,
 
   output logic              ctrl_enable,
   output logic              tw_valid,
@@ -44,6 +45,7 @@ module ntt_regs_core
   localparam logic [3:0] ADDR_ERROR = 4'h3;
   localparam logic [3:0] ADDR_COLUMNS = 4'hA;
   localparam logic [3:0] ADDR_TW_WRITE = 4'h9;
+  localparam logic [3:0] ADDR_STALLS = 4'hB;
 
   logic        clear_n;
   logic        req_sync;
@@ -53,6 +55,7 @@ module ntt_regs_core
   logic        write_ctrl;
   logic        write_error;
   logic        write_tw;
+  logic        write_stalls;
   logic        store_tw;
   logic        enable_q;
   logic        tw_valid_q;
@@ -60,6 +63,11 @@ module ntt_regs_core
   logic        refused_q;
   logic [31:0] columns_q;
   logic        low_full_q;
+  logic [31:0] stalls_q;
+  logic        stalls_low_full_q;
+  logic        stalls_high_full_q;
+  logic        stall_step;
+  logic        stall_carry;
   logic [31:0] rdata_q;
   logic        stored_q;
   logic        commit_q;
@@ -98,6 +106,7 @@ module ntt_regs_core
   assign write_ctrl = take & req_we & (req_addr == ADDR_CTRL);
   assign write_error = take & req_we & (req_addr == ADDR_ERROR);
   assign write_tw = take & req_we & (req_addr == ADDR_TW_WRITE);
+  assign write_stalls = take & req_we & (req_addr == ADDR_STALLS);
   // a BIST that starts in this cycle clears the twiddles, so it wins
   assign store_tw = write_tw & idle & !bist_start;
 
@@ -107,6 +116,7 @@ module ntt_regs_core
       ADDR_STATUS: read_value = {26'b0, loading, bist_fail, bist_done, bist_busy, tw_valid_q, idle};
       ADDR_ERROR: read_value = {30'b0, refused_q, tw_busy_q};
       ADDR_COLUMNS: read_value = columns_q;
+      ADDR_STALLS: read_value = stalls_q;
       default: read_value = '0;
     endcase
   end
@@ -170,6 +180,34 @@ module ntt_regs_core
         end
       end
       low_full_q <= &columns_q[15:0];
+    end
+  end
+
+  // STALLS
+  // stall is registered at the output port, so each cycle is counted one
+  // cycle late. The count is kept as two halves, each with a flag that is
+  // set while the half reads all ones, so that neither the carry into the
+  // upper half nor the stop at all ones waits for a 32-bit increment. The
+  // flags are prepared from the current count and the increment, for the
+  // value that the half takes at the edge. A clear wins over a cycle
+  // counted in the same edge.
+  assign stall_step = stall & !(stalls_low_full_q & stalls_high_full_q);
+  assign stall_carry = stall_step & stalls_low_full_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_stalls) begin
+      stalls_q <= '0;
+      stalls_low_full_q <= 1'b0;
+      stalls_high_full_q <= 1'b0;
+    end else begin
+      if (stall_step) begin
+        stalls_q[15:0] <= stalls_q[15:0] + 1'b1;
+      end
+      if (stall_carry) begin
+        stalls_q[31:16] <= stalls_q[31:16] + 1'b1;
+      end
+      stalls_low_full_q <= stall_step ? (stalls_q[15:0] == 16'hFFFE) : stalls_low_full_q;
+      stalls_high_full_q <= stall_carry ? (stalls_q[31:16] == 16'hFFFE) : stalls_high_full_q;
     end
   end
 

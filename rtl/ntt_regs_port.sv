@@ -41,7 +41,8 @@ module ntt_regs_port
   localparam logic [7:0] ADDR_TW_DATA3 = 8'h08;
   localparam logic [7:0] ADDR_TW_WRITE = 8'h09;
   localparam logic [7:0] ADDR_COLUMNS = 8'h0A;
-  localparam logic [31:0] ID_VALUE = 32'h4E54_0100;
+  localparam logic [7:0] ADDR_STALLS = 8'h0B;
+  localparam logic [31:0] ID_VALUE = 32'h4E54_0101;
   localparam logic [3:0] CORE_TW_WRITE = 4'h9;
 
   logic                  clear_n;
@@ -83,7 +84,7 @@ module ntt_regs_port
   assign data_word = 2'(rp_addr - ADDR_TW_DATA0);
   assign is_local = (rp_addr == ADDR_ID) | (rp_addr == ADDR_TW_INDEX) | is_data;
   assign is_core = (rp_addr == ADDR_CTRL) | (rp_addr == ADDR_STATUS) | (rp_addr == ADDR_ERROR)
-                 | (rp_addr == ADDR_TW_WRITE) | (rp_addr == ADDR_COLUMNS);
+                 | (rp_addr == ADDR_TW_WRITE) | (rp_addr == ADDR_COLUMNS) | (rp_addr == ADDR_STALLS);
 
   always_comb begin
     if (rp_addr == ADDR_ID) begin

@@ -73,6 +73,10 @@ same databases.
    :width: 420
    :alt: the ECO's added cells, red, its leaf buffers, green, and the removed cells, blue
 
+The picture was drawn by ``scripts/eco_picture.py`` from release 1.1's and
+the ECO's final DEF files of run release-4, as of commit ``50aad39``; the
+script left the tree with the ECO at release 2.0.
+
 =============================== ================== ==================
 Figure                          Release 1.1        Release 1.2 (ECO)
 =============================== ================== ==================

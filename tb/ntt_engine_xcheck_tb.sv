@@ -189,6 +189,7 @@ module ntt_engine_xcheck_tb;
         rp_access(1'b0, 8'h02, '0);
         rp_access(1'b1, 8'h01, 32'h1);
         rp_access(1'b0, 8'h0B, '0);
+        rp_access(1'b0, 8'h0C, '0);
         rp_access(1'b1, 8'h04, 32'h0);
         rp_access(1'b1, 8'h09, 32'h0);
         rp_access(1'b0, 8'h03, '0);

@@ -25,6 +25,13 @@ module scan_shift_tb;
   logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+`ifdef SCAN_ENGINE
+  logic rp_req = 1'b0;
+  logic [7:0] rp_addr = 8'd0;
+  logic rp_ack;
+  logic rp_err;
+  logic [31:0] rp_rdata;
+`endif
 
 `ifdef SCAN_ENGINE
   ntt_engine dut (
@@ -38,13 +45,13 @@ module scan_shift_tb;
     .out_data(),
     .rp_clk(rp_clk),
     .rp_rst_n(rp_rst_n),
-    .rp_req(1'b0),
+    .rp_req(rp_req),
     .rp_we(1'b0),
-    .rp_addr(8'd0),
+    .rp_addr(rp_addr),
     .rp_wdata(32'd0),
-    .rp_ack(),
-    .rp_err(),
-    .rp_rdata(),
+    .rp_ack(rp_ack),
+    .rp_err(rp_err),
+    .rp_rdata(rp_rdata),
     .tck(tck),
     .trst_n(trst_n),
     .tms(tms),
@@ -202,6 +209,128 @@ module scan_shift_tb;
     failures++;
   endtask
 
+`ifdef SCAN_ENGINE
+  // STALLS after the shift, cleared by rst_n
+
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_STALLS = 8'h0B;
+  localparam bit [31:0] ID_VALUE = 32'h4E54_0101;
+  localparam int RESET_CYCLES = 32;
+  localparam int ACK_CYCLES = 32;
+
+  // The counter's flops by their names in the final netlist. Each holds the
+  // complement of its bit at QN.
+  wire [31:0] stalls_flops_n = {
+    dut.\u_regs_core.stalls_q[31]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[30]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[29]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[28]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[27]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[26]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[25]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[24]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[23]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[22]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[21]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[20]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[19]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[18]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[17]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[16]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[15]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[14]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[13]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[12]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[11]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[10]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[9]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[8]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[7]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[6]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[5]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[4]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[3]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[2]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[1]$_SDFFE_PP0P_ .QN,
+    dut.\u_regs_core.stalls_q[0]$_SDFFE_PP0P_ .QN
+  };
+  wire stall_flop_n = dut.\u_out_if.stall_q$_SDFF_PP0_ .QN;
+
+  // A read is presented at a falling edge of rp_clk and held until the
+  // falling edge after the one that sees rp_ack.
+  task automatic read_register(string name, bit [7:0] address, output logic [31:0] data);
+    int waited;
+    @(negedge rp_clk);
+    rp_addr = address;
+    rp_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+    end while (rp_ack !== 1'b1 && waited < ACK_CYCLES);
+    if (rp_ack !== 1'b1) begin
+      fail($sformatf("%s read after rst_n not acknowledged in %0d rp_clk cycles (rp_ack %b)", name, ACK_CYCLES, rp_ack));
+    end
+    data = rp_rdata;
+    if (rp_err !== 1'b0) begin
+      fail($sformatf("%s read after rst_n answered with rp_err %b", name, rp_err));
+    end
+    @(negedge rp_clk);
+    rp_req = 1'b0;
+  endtask
+
+  task automatic check_reset_after_shift();
+    logic [31:0] stalls;
+    logic [31:0] id;
+
+    stalls = ~stalls_flops_n;
+    $display("SCAN STALLS after the shift: %0d of 32 count bits at 1, %0d unknown, stall flop %b",
+             $countones(stalls), $countbits(stalls, 1'bx, 1'bz), ~stall_flop_n);
+    if ($isunknown(stalls) || stalls == '0) begin
+      fail("the shift left the STALLS count at 0 or unknown, so rst_n would have nothing to clear");
+    end
+
+    // Functional mode is entered with every clock stopped low. rp_clk then
+    // starts half a period after clk, so that requests cross between the
+    // two with half a period to spare rather than racing the skew between
+    // their trees.
+    @(negedge tck);
+    #(1.0);
+    force clk = 1'b0;
+    force rp_clk = 1'b0;
+    force tck = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(1.0);
+    release clk;
+    release tck;
+    #(PERIOD / 2.0);
+    release rp_clk;
+
+    // every reset at once, well past each minimum length
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(PERIOD / 4.0);
+    rst_n = 1'b1;
+    rp_rst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (RESET_CYCLES) @(posedge rp_clk);
+
+    read_register("ID", ADDR_ID, id);
+    read_register("STALLS", ADDR_STALLS, stalls);
+    $display("SCAN STALLS reads 32'h%h and ID 32'h%h after rst_n", stalls, id);
+    if (id !== ID_VALUE) begin
+      fail($sformatf("ID reads 32'h%h after rst_n, expected 32'h%h", id, ID_VALUE));
+    end
+    if (stalls !== 32'h0) begin
+      fail($sformatf("STALLS reads 32'h%h after rst_n, expected 0", stalls));
+    end
+  endtask
+`endif
+
   initial begin
     string path;
     bit [63:0] seed;
@@ -260,6 +389,9 @@ module scan_shift_tb;
     if (failures > 0) begin
       fail($sformatf("%0d of %0d chains", failures, CHAINS));
     end
+`ifdef SCAN_ENGINE
+    check_reset_after_shift();
+`endif
     $display("SCAN PASS");
     $finish;
   end

@@ -1,221 +1,0 @@
-# Release 1.2: the engine top with the output stall counter, by ECO on release 1.1
-include = ["signoff/ntt_engine.limits.toml", "signoff/ntt_engine.bumps.toml"]
-design = "designs/ntt_engine_stall_count.json"
-
-# The final database; an earlier step's DEF can be checked alone while the
-# ECO is worked on (-D stage=7_1_patch --only equiv).
-[vars]
-stage = "6_final"
-
-[files]
-synth = "build/eco/stall_count/1_synth.v"
-def = "build/eco/stall_count/$stage.def"
-gds = "build/eco/stall_count/6_final.gds"
-
-[frozen]
-start = "build/engine/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1's routed engine is the start, and the stall counter is added to it by ECO"
-# Placement: the gates that the patch leaves without loads are swept. They
-# are the old terms that the patch replaces (the response multiplexer of
-# regs_core, the core-address decode and the ID bit of regs_port) and
-# three repair buffers on them.
-# Clock tree: the counter and its two all-ones flags get a leaf buffer of
-# their own on the ungated register tree, the stall flop one on the output
-# branch, and the driver of the leaf at u_xbar.rob_wdata[522] is one size
-# larger for margin under the 60 ps clock-path limit.
-except = [
-  "_19583_", "_19700_", "_19709_", "_19710_", "_19712_", "_19713_",
-  "_19714_", "_19715_", "_19716_", "_19717_", "_19718_", "_19719_",
-  "_19720_", "_19721_", "_19722_", "_19723_", "_19724_", "_19725_",
-  "_19726_", "_19727_", "_19728_", "_19729_", "_19730_", "_19732_",
-  "_19733_", "_19735_", "_19736_", "_19738_", "_19739_", "_19741_",
-  "_19742_", "_19744_", "_19745_", "_19747_", "_19748_", "_19750_",
-  "_19751_", "_19752_", "_19753_", "_19754_", "_19755_", "_19756_",
-  "_19757_", "_19759_", "_19760_", "_19761_", "_19762_", "_19763_",
-  "_19765_", "_19767_", "_19769_", "_19772_", "_19773_", "_19775_",
-  "_19776_", "_19778_", "_19779_", "_19781_", "_19782_", "_19784_",
-  "_19785_", "_19787_", "_19788_", "_19796_", "_19798_", "_19800_",
-  "_24640_", "_24641_",
-  "rebuffer1737", "rebuffer8450", "rebuffer8542",
-  "clkbuf_leaf_2__06203_", "clkbuf_stall_count_*",
-  "u_regs_core.stalls_*", "u_out_if.stall_q*",
-]
-
-# The ECO's own bounds, derived in the plan from the patch before the run:
-# the patch's cells, two leaf buffers and a quarter more for repair; only
-# the swept cells removed; no start cell moved; the nets whose pins change,
-# the repair's nets and the neighbours that the router moves aside.
-[[goal]]
-figure = "cells_added"
-max = 342
-
-[[goal]]
-figure = "cells_removed"
-max = 71
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1500
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ntt_engine.sdc"]
-vars = { NTT_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ntt_engine.sdc"]
-vars = { NTT_MODE = "shift" }
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/ntt_engine.sdc"]
-vars = { NTT_MODE = "mbist" }
-
-[timing]
-depth_derates = "the lanes' Liberty views carry the lane's own 5% OCV in every arc and check (the hand-off scales the arcs that the model writer leaves nominal), so the top takes the lane instances at 1.0 and does not derate them a second time"
-
-# port budgets that the specification leaves open
-# rp_err is valid with rp_ack and keeps its budget.
-[[timing.port]]
-name = "rp_err"
-modes = ["func", "mbist"]
-output_ns = [0.0, 2.0]
-load_ff = 10
-
-# The column and register ports are idle in scan shift, and keep their
-# functional budgets against the shift clocks.
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["rp_req", "rp_we", "rp_addr*", "rp_wdata*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["rp_ack", "rp_err", "rp_rdata*"]
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-load_ff = 10
-
-# Scan ports are timed against clk in every mode, with 40% of its period
-# outside the engine (4 ns of the 10 ns shift cycle).
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 40.0]
-load_ff = 10
-
-# macros
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "ntt_lane"
-lef = "build/lane/ntt_lane.lef"
-gds = "build/lane/6_final.gds"
-lib = { slow = "build/lane/ntt_lane.slow.lib", typical = "build/lane/ntt_lane.typical.lib", fast = "build/lane/ntt_lane.fast.lib" }
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are swapped in and stitched in the layout, so synthesis and the RTL have the scan ports unconnected and the lanes' scan inputs tied low; a lane reads scan_in only with scan_en high"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a chain changes clock or passes between a lane and the top"
-
-# crossings
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tap_rst.*"]
-modes = ["func", "mbist"]
-reason = "the TAP's own reset is released by a single stage on the falling edge of tck, so that the TAP follows TMS from the next rising edge as IEEE 1149.1 hosts expect; the stage has half a TCK period (10 ns) to settle, and the reset_tap and reset_all bench runs assert and release trst_n in mid-traffic"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rp_rst_n", "trst_n"]
-modes = ["func", "mbist"]
-reason = "each reset asserts asynchronously and is released through a synchronizer in every clock that it clears"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs_port*req_q*", "u_tap*req_q*"]
-to = ["u_regs_core*u_req_sync*", "u_mbist*u_start_sync*"]
-reason = "four-phase requests, the register port's to the core and the TAP's BIST start to the core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs_core*ack_q*", "u_mbist*ack_q*"]
-to = ["u_regs_port*u_ack_sync*", "u_tap*u_ack_sync*"]
-reason = "four-phase acknowledges from the core, back to the register port and to the TAP"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist*busy_q*", "u_mbist*done_q*", "u_mbist*refused_q*"]
-to = ["u_tap*u_status_sync*"]
-reason = "BIST status levels into the TAP"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs_port*hold_*"]
-reason = "register request words and twiddle words, held in the register port until the core acknowledges the request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs_core*rdata_q*", "u_regs_core*stored_q*"]
-reason = "register response, held in the core until the request drops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist*flags_q*"]
-reason = "BIST fail flags, taken into MBSTAT only while the synchronized done is set, and held from done until the next start"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*_lane"]
-to = ["u_lane*.scan_in"]
-modes = ["func", "mbist"]
-reason = "scan chains from a top segment on rp_clk into a lane chain on clk through a lockup latch; the lane's scan flops take scan_in only with scan_en high, in shift mode, where both clocks run at 10 ns"
-
-# power at the peak workload window
-[power]
-workload = "test=workload"
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
-# The IR sources come from the bump map (make engine-bumps), whose
-# [power] sources.VDD and sources.VSS are committed as
-# signoff/ntt_engine.bumps.toml and held to the built copy.
-
-[[rebuilt]]
-committed = "signoff/ntt_engine.bumps.toml"
-built = "build/engine/ntt_engine.bumps.toml"
