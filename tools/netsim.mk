@@ -69,14 +69,21 @@ scan-shift-lane: netsim-models
 	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_SCAN_BENCH),$(NETSIM_RUNS)/scan_lane/files.f)
 	$(call netsim_run,scan-shift lane,$(NETSIM_RUNS)/scan_lane,scan_shift_tb,+chains=$(NETSIM_RUNS)/scan_lane/chains.txt,$(SCAN_LINES),SCAN PASS)
 
-scan-shift-engine: netsim-models
+# The engine's run reads STALLS after the shift, whose contents follow the
+# bench's seed, so it runs at several.
+SCAN_SEEDS ?= 1 2 3
+SCAN_ENGINE_RUNS := $(addprefix scan-shift-engine-seed-,$(SCAN_SEEDS))
+
+scan-shift-engine: $(SCAN_ENGINE_RUNS)
+
+$(SCAN_ENGINE_RUNS): scan-shift-engine-seed-%: netsim-models
 	@$(call netsim_inputs,$(NETSIM_LANE)/6_final.v $(NETSIM_LANE)/scan_chains.txt $(NETSIM_ENGINE)/6_final.v $(NETSIM_ENGINE)/scan_chains.txt)
-	@mkdir -p $(NETSIM_RUNS)/scan_engine
+	@mkdir -p $(NETSIM_RUNS)/scan_engine_seed$*
 	@python3 scripts/scan_lengths.py --lane $(NETSIM_LANE)/scan_chains.txt \
 	  --engine $(NETSIM_ENGINE)/scan_chains.txt --engine-netlist $(NETSIM_ENGINE)/6_final.v \
-	  -o $(NETSIM_RUNS)/scan_engine/chains.txt > $(NETSIM_RUNS)/scan_engine/chains.log
-	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(NETSIM_RUNS)/scan_engine/files.f)
-	$(call netsim_run,scan-shift engine,$(NETSIM_RUNS)/scan_engine,scan_shift_tb,+define+SCAN_ENGINE +chains=$(NETSIM_RUNS)/scan_engine/chains.txt,$(SCAN_LINES),SCAN PASS)
+	  -o $(NETSIM_RUNS)/scan_engine_seed$*/chains.txt > $(NETSIM_RUNS)/scan_engine_seed$*/chains.log
+	@$(call netsim_files,$(NETSIM_LANE)/6_final.v $(NETSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(NETSIM_RUNS)/scan_engine_seed$*/files.f)
+	$(call netsim_run,scan-shift engine seed $*,$(NETSIM_RUNS)/scan_engine_seed$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(NETSIM_RUNS)/scan_engine_seed$*/chains.txt +seed=$*,$(SCAN_LINES),SCAN PASS)
 
 # The same on a copy of the lane's netlist in which one flop (the first from
 # the 100th in the file whose output is the next flop's scan input) takes its
@@ -129,5 +136,5 @@ bist-netlist-bad: netsim-models
 	  echo "bist-netlist-bad: macros that can't hold all ones passed"; exit 1; \
 	else echo "bist-netlist-bad: the faulty macros were flagged, as they must be"; fi
 
-.PHONY: netsim-models scan-shift scan-shift-lane scan-shift-engine scan-shift-bad bist-netlist \
+.PHONY: netsim-models scan-shift scan-shift-lane scan-shift-engine $(SCAN_ENGINE_RUNS) scan-shift-bad bist-netlist \
   bist-netlist-bad $(addprefix bist-netlist-,$(BIST_TESTS))
