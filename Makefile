@@ -266,6 +266,8 @@ include formal/formal.mk
 include ci.mk
 include tests/checks.mk
 include flow/usage.mk
+include flow/instances.mk
+include flow/pins.mk
 
 # whole sign-off of each level, lane first, one run at a time, while the
 # hand-off and the project's own checks run beside them. The checks run side
@@ -277,7 +279,7 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
-  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation
+  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
   stall-count-bad scan-stalls-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
@@ -288,11 +290,12 @@ $(CHECK_RESULTS)/%.result: FORCE
 	  then echo pass > $@; else echo FAIL > $@; fi
 	@echo "== $*: $$(cat $@), log in $(CHECK_RESULTS)/$*.log"
 
-# The outline check reads the hand-off abstracts, the netlist simulations
+# The outline and pin-order checks read the hand-off abstracts, the netlist simulations
 # share their cell models and delay files, and the power and IR analyses
 # and the Vt count take the final netlists as targets of the layout, so
 # these wait for each other.
 $(CHECK_RESULTS)/outline.result: $(CHECK_RESULTS)/handoff.result
+$(CHECK_RESULTS)/pin-order.result: $(CHECK_RESULTS)/handoff.result
 $(CHECK_RESULTS)/power.result: $(CHECK_RESULTS)/vt-share.result
 $(CHECK_RESULTS)/ir.result: $(CHECK_RESULTS)/power.result
 $(CHECK_RESULTS)/bist-netlist.result: $(CHECK_RESULTS)/scan-shift.result
