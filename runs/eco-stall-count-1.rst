@@ -136,10 +136,10 @@ abstract.
 
 Release 1.1's engine rebuilt in this checkout equals the one before it
 byte for byte, and the release run's clean clone (run release-3) rebuilt
-the same lane, engine and ECO'd engine byte for byte. The release-2 clone's
-engine differed from its first global route on (its repair found 335 slew
-violations there and 347 here, with identical inputs), which we have not
-explained. The ECO's steps find every object by query, and the only start
+the same lane, engine and ECO'd engine byte for byte. The logs that were
+kept as release-2's, which seemed to show an engine routed differently from
+identical inputs, came from the clean clone of 05e0311, whose global-route
+script had no reset buffers (run engine-repro-1). The ECO's steps find every object by query, and the only start
 cells that its configuration names are the swept ones. The three repair
 buffers among them have the same names and connections in release-2's
 database; the ECO was not run on that database.

@@ -43,3 +43,4 @@ release-3,all three,signoff --record,67.9,0.0,9.4,0,0,110995,19346,8009ed8,
 release-3-eco,ntt_engine_stall_count,signoff --release,67.9,0.0,9.4,,0,110995,19346,8009ed8,
 release-4-lane,ntt_lane,signoff --release,69.6,0.0,5.3,,0,12622,26213,503e88c,
 release-4,all three,signoff --release,67.9,0.0,9.4,0,0,110995,19346,abc527c,
+engine-repro-1,ntt_engine,5_1_grt,58.4,0.0,10.1,0,,110960,19093,abc527c,
