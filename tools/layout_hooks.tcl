@@ -43,3 +43,38 @@ proc use_extraction_rules {file} {
 proc repair_for_limits_only {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Clock nets are routed first and kept within a stretch of their bounding
+# box, so that the router takes no detour around a full layer.
+proc keep_clock_nets_short {stretch slack_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set_net_routing -max_length [expr {$stretch * $span + $slack_um}] [get_nets [$net getName]]
+    incr count
+  }
+  return $count
+}
