@@ -49,7 +49,41 @@ proc check_macros {} {
 # Inputs without a delay are allowed, since resets are bounded by
 # set_max_delay alone.
 proc check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks]} {
+  # Spare flops have their clock pin tied low until a metal change uses
+  # them, so they are the only unclocked registers allowed.
+  sta::redirect_string_begin
+  set clocked [check_setup -verbose -no_clock]
+  set report [sta::redirect_string_end]
+  set lines {}
+  if {!$clocked} {
+    set lines [split [string trim $report] \n]
+  }
+  set listed 0
+  set others {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+      error "check_setup: can't read '$line'"
+    }
+    incr listed
+    if {![string match spare_* $pin]} {
+      lappend others $pin
+    }
+  }
+  if {!$clocked && (![info exists count] || $listed != $count)} {
+    error "check_setup: the unclocked registers could not be read"
+  }
+  if {[llength $others] > 0} {
+    puts "unclocked: [join [lrange $others 0 9] {, }]"
+    error "[llength $others] register clock pins are unclocked"
+  }
+  if {$listed > 0} {
+    puts "check_setup: $listed unclocked clock pins, all of spare flops"
+  }
+
+  if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -loops -generated_clocks]} {
     error "the constraints leave paths untimed"
   }
 }

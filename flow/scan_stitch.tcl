@@ -111,7 +111,8 @@ foreach inst [$block getInsts] {
     dict set lanes $index $inst
     continue
   }
-  if {![regexp {^SDF([HL])} $master_name -> edge]} {
+  # Spare flops stay off the chains, since a metal change must not break one.
+  if {![regexp {^SDF([HL])} $master_name -> edge] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [clock_source [$inst findITerm CLK]] source inverted

@@ -17,6 +17,12 @@ source flow/scan_clocks.tcl
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
+  # Spare flops keep their plain master and stay off the chains. They are
+  # added after this loop, and a rerun on a database that holds them must
+  # leave them as they are.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   set name [$master getName]
   if {![regsub {^DFF([HL])QN(x[0-9])} $name {SDF\1\2} twin_name]
@@ -54,6 +60,7 @@ foreach line $kept {
 }
 close $listing
 
+source flow/spare_cells.tcl
 
 global_connect
 check_supplies

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the placed lane, from its DEF and the flow's settings."""
+"""Floorplan and scan targets of the placed lane, and the spare cells of either level, from a DEF and the flow's settings."""
 
 import argparse
 import re
@@ -27,8 +27,18 @@ PIN_CORNER_GAP_UM = 5.0
 READ_DATA_PINS = "rd_out"
 
 
+SPARE_PREFIX = "spare_"
+
+# DEF orientations by their database names
+ORIENTS = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+
 class Failed(Exception):
     pass
+
+
+def is_spare(name):
+    return name.replace("\\", "").startswith(SPARE_PREFIX)
 
 
 # LEF: sizes of every master, pins of the blocks
@@ -259,17 +269,21 @@ def check_utilization(lane, floorplan_script):
     (growth,) = flow_setting(floorplan_script, r"^set growth ([0-9.]+)", "growth allowance")
     if abs(float(target) * 100 - UTILIZATION_PCT) > 1e-6:
         raise Failed(f"the flow plans {float(target) * 100:.1f}% against the specification's {UTILIZATION_PCT:.0f}%")
-    areas = {"cell": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0}
+    areas = {"cell": 0.0, "spare": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0}
     for name, component in lane.design["components"].items():
         width, height = lane.masters[component["master"]]["size"]
-        areas[lane.kind(name)] += width * height
+        # Spare cells take their sites, but no repair resizes or buffers
+        # them, so they count without the growth allowance.
+        kind = "spare" if is_spare(name) else lane.kind(name)
+        areas[kind] += width * height
     x1, y1, x2, y2 = lane.core()
     core = (x2 - x1) * (y2 - y1)
-    planned = 100 * (areas["cell"] * float(growth) + areas["tap"] + areas["macro"]) / core
-    placed = 100 * (areas["cell"] + areas["tap"] + areas["macro"]) / core
+    fixed = areas["spare"] + areas["tap"] + areas["macro"]
+    planned = 100 * (areas["cell"] * float(growth) + fixed) / core
+    placed = 100 * (areas["cell"] + fixed) / core
     text = (f"{planned:.1f}% with the flow's growth of {float(growth):.2f} ({placed:.1f}% as placed): "
-            f"cells {areas['cell']:.0f}, taps {areas['tap']:.0f}, macros {areas['macro']:.0f} um2 "
-            f"over a core of {x2 - x1:.3f} x {y2 - y1:.3f} um")
+            f"cells {areas['cell']:.0f}, spares {areas['spare']:.0f}, taps {areas['tap']:.0f}, "
+            f"macros {areas['macro']:.0f} um2 over a core of {x2 - x1:.3f} x {y2 - y1:.3f} um")
     if abs(planned - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
         raise Failed(text + f", outside {UTILIZATION_PCT:.0f} +-{UTILIZATION_TOLERANCE:.0f}%")
     return text
@@ -567,22 +581,60 @@ def check_layers(lane, route_scripts, limits):
     return f"signal and clock routing set to M{top} at most in {len(route_scripts)} scripts, pins and supply wiring at or below it"
 
 
+def read_spares(path):
+    spares = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5 or not is_spare(words[0]):
+            raise Failed(f"{path}:{number}: can't read '{line}'")
+        name, master, x, y, orient = words
+        if orient not in ORIENTS:
+            raise Failed(f"{path}:{number}: unknown orientation {orient}")
+        spares[name] = (master, float(x), float(y), ORIENTS[orient])
+    if not spares:
+        raise Failed(f"{path} lists no spare cells")
+    return spares
+
+
+def check_spares(lane, listing):
+    """Every listed spare cell fixed where the listing puts it, and no other."""
+    found = {name.replace("\\", ""): c for name, c in lane.design["components"].items() if is_spare(name)}
+    if listing is None:
+        if found:
+            raise Failed(f"the DEF holds {len(found)} spare cells, and no listing was found to hold them to")
+        return "no spare cells in the DEF, and no listing"
+    spares = read_spares(listing)
+    misses = [f"{name} is missing" for name in sorted(spares.keys() - found.keys())]
+    misses += [f"{name} is not in the listing" for name in sorted(found.keys() - spares.keys())]
+    for name in sorted(spares.keys() & found.keys()):
+        master, x, y, orient = spares[name]
+        component = found[name]
+        status, px, py, porient = component["place"]
+        if component["master"] != master:
+            misses.append(f"{name} is now {component['master']}, not {master}")
+        if abs(px / lane.dbu - x) > 0.0005 or abs(py / lane.dbu - y) > 0.0005 or porient != orient:
+            misses.append(f"{name} stands at ({px / lane.dbu:.3f}, {py / lane.dbu:.3f}) {porient}, "
+                          f"not ({x:.3f}, {y:.3f}) {orient}")
+        if status != "FIXED":
+            misses.append(f"{name} is {status}, not FIXED")
+    if misses:
+        raise Failed(summary(misses))
+    return f"{len(spares)} spare cells fixed at their listed sites with their masters"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--floorplan", required=True, help="the lane's floorplan script")
-    parser.add_argument("--route", nargs="+", required=True, help="the lane's route scripts")
-    parser.add_argument("--limits", required=True)
+    parser.add_argument("--floorplan", help="the lane's floorplan script")
+    parser.add_argument("--route", nargs="+", help="the lane's route scripts")
+    parser.add_argument("--limits")
+    parser.add_argument("--spares", help="the flow's listing of spare cells and their sites "
+                        "(default: spare_cells.txt beside the DEF, where there is one)")
+    parser.add_argument("--only", nargs="+", help="these checks alone, such as spares on any stage of either level")
     args = parser.parse_args()
-
-    try:
-        lane = Lane(read_def(args.def_file), read_lef(args.lef))
-        floorplan_script = Path(args.floorplan).read_text()
-    except (Failed, OSError, ValueError) as error:
-        print(f"FAIL  reading: {error}")
-        print("floorplan: not checked")
-        return 1
 
     checks = [
         ("utilization", lambda: check_utilization(lane, floorplan_script)),
@@ -592,7 +644,29 @@ def main():
         ("macros", lambda: check_macros(lane)),
         ("chains", lambda: check_chains(lane)),
         ("layers", lambda: check_layers(lane, args.route, args.limits)),
+        ("spares", lambda: check_spares(lane, args.spares)),
     ]
+    names = [name for name, _ in checks]
+    unknown = sorted(set(args.only or []) - set(names))
+    if unknown:
+        parser.error(f"no check {', '.join(unknown)}")
+    wanted = set(args.only or names)
+    if args.spares is None and (Path(args.def_file).parent / "spare_cells.txt").is_file():
+        args.spares = str(Path(args.def_file).parent / "spare_cells.txt")
+    for option, needed_by in (("floorplan", {"utilization", "aspect", "keep-outs"}),
+                              ("route", {"layers"}), ("limits", {"layers"})):
+        if wanted & needed_by and getattr(args, option) is None:
+            parser.error(f"--{option} is needed by {', '.join(sorted(wanted & needed_by))}")
+    checks = [(name, check) for name, check in checks if name in wanted]
+
+    try:
+        lane = Lane(read_def(args.def_file), read_lef(args.lef))
+        floorplan_script = Path(args.floorplan).read_text() if args.floorplan else ""
+    except (Failed, OSError, ValueError) as error:
+        print(f"FAIL  reading: {error}")
+        print("floorplan: not checked")
+        return 1
+
     failed = 0
     for name, check in checks:
         try:
