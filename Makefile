@@ -99,7 +99,7 @@ $(LANE)/2_2_grid.odb: $(LANE)/2_2_grid.stamp
 	@echo "power grid: ntt_lane"
 	@$(LANE_ENV) STAGE_DB=$(LANE)/2_1_floorplan.odb $(call layout,flow/lane_grid.tcl,$(LANE)/2_2_grid.log)
 
-$(LANE)/2_3_scan.stamp: $(LANE)/2_2_grid.odb $(LANE_SDC) flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(LANE)/2_3_scan.stamp: $(LANE)/2_2_grid.odb $(LANE_SDC) flow/scan_swap.tcl flow/spare_cells.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(LANE)/2_3_scan.odb: $(LANE)/2_3_scan.stamp
 	@echo "scan swap: ntt_lane"
@@ -202,7 +202,7 @@ $(ENGINE)/2_2_grid.odb: $(ENGINE)/2_2_grid.stamp
 	@echo "power grid: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/2_1_floorplan.odb $(call layout,flow/engine_grid.tcl,$(ENGINE)/2_2_grid.log)
 
-$(ENGINE)/2_3_scan.stamp: $(ENGINE)/2_2_grid.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/scan_swap.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/2_3_scan.stamp: $(ENGINE)/2_2_grid.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/scan_swap.tcl flow/spare_cells.tcl flow/scan_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(ENGINE)/2_3_scan.odb: $(ENGINE)/2_3_scan.stamp
 	@echo "scan swap: ntt_engine"
@@ -221,6 +221,57 @@ $(ENGINE)/3_2_place.odb: $(ENGINE)/3_2_place.stamp
 	@echo "repair and detailed placement: ntt_engine"
 	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/3_1_gplace.odb $(call layout,flow/place.tcl,$(ENGINE)/3_2_place.log)
 	@cat $(ENGINE)/3_2_place.wns.txt
+
+# spare cells unchanged at every stage after the scan swap
+SPARE_STAGES ?= 3_1_gplace 3_2_place 4_1_cts 5_1_grt 5_2_route 6_final
+SPARE_CHECK = python3 scripts/check_floorplan.py --only spares --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+define spare_stages
+	@test -f $(1)/spare_cells.txt || { echo "spares: no $(1)/spare_cells.txt"; exit 1; }
+	@for stage in $(SPARE_STAGES); do \
+	  test -f $(1)/$$stage.def || { echo "spares: no $(1)/$$stage.def"; exit 1; }; \
+	  echo "== $$stage"; $(SPARE_CHECK) $(2) --spares $(1)/spare_cells.txt --def $(1)/$$stage.def || exit 1; \
+	done
+endef
+
+lane-spares:
+	$(call spare_stages,$(LANE),)
+
+engine-spares:
+	$(call spare_stages,$(ENGINE),$(LANE)/ntt_lane.lef)
+
+spares: lane-spares engine-spares
+
+# A spare cell moved by one site and another resized must both be named.
+SPARES_BAD := $(BUILD)/spares_bad
+spares-bad:
+	@test -f $(LANE)/3_1_gplace.def || { echo "spares-bad: no $(LANE)/3_1_gplace.def"; exit 1; }
+	@mkdir -p $(SPARES_BAD)
+	@perl -pe 's/^( *- spare_0_nand2_0 \S+ \+ FIXED \( )(\d+)/$$1 . ($$2 + 54)/e; s/^( *- spare_1_buf )BUFx2_/$$1BUFx4_/' \
+	  $(LANE)/3_1_gplace.def > $(SPARES_BAD)/3_1_gplace.def
+	@if $(SPARE_CHECK) --spares $(LANE)/spare_cells.txt --def $(SPARES_BAD)/3_1_gplace.def > $(SPARES_BAD)/check.log; then \
+	  cat $(SPARES_BAD)/check.log; echo "spares-bad: a moved and a resized spare passed"; exit 1; fi
+	@cat $(SPARES_BAD)/check.log
+	@for fault in 'spare_0_nand2_0 stands at' 'spare_1_buf is now BUFx4'; do \
+	  grep -q "$$fault" $(SPARES_BAD)/check.log || { echo "spares-bad: the check missed '$$fault'"; exit 1; }; \
+	done
+	@echo "spares-bad: the moved and the resized spare were refused, as they must be"
+
+# The constraint check passes over unclocked spare flops alone: a scan flop
+# taken off its clock in a copy of the placed lane must be named.
+unclocked-bad:
+	@test -f $(LANE)/3_1_gplace.odb || { echo "unclocked-bad: no $(LANE)/3_1_gplace.odb"; exit 1; }
+	@mkdir -p $(SPARES_BAD)
+	@printf '%s\n' 'source flow/load.tcl' 'set block [ord::get_db_block]' \
+	  'set flop [$$block findInst {xo_valid_q$$_DFF_P_}]' '[$$flop findITerm CLK] disconnect' \
+	  'puts "doctored: [$$flop getName] off its clock"' 'check_constraints' > $(SPARES_BAD)/unclocked.tcl
+	@if ( $(LANE_ENV) STAGE_DB=$(LANE)/3_1_gplace.odb \
+	    $(call layout,$(SPARES_BAD)/unclocked.tcl,$(SPARES_BAD)/unclocked.log) ) > /dev/null; then \
+	  echo "unclocked-bad: a functional flop off its clock passed"; exit 1; fi
+	@grep -E '^(doctored|unclocked): |register clock pins are unclocked' $(SPARES_BAD)/unclocked.log
+	@grep -q '^unclocked: xo_valid_q' $(SPARES_BAD)/unclocked.log \
+	  || { echo "unclocked-bad: the check did not name xo_valid_q"; exit 1; }
+	@echo "unclocked-bad: the unclocked flop was refused, as it must be"
 
 # pictures
 VIEWER ?= openroad
@@ -279,9 +330,9 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
-  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes
+  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
-  stall-count-bad scan-stalls-bad
+  stall-count-bad scan-stalls-bad unclocked-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
 
 $(CHECK_RESULTS)/%.result: FORCE
@@ -296,6 +347,7 @@ $(CHECK_RESULTS)/%.result: FORCE
 # these wait for each other.
 $(CHECK_RESULTS)/outline.result: $(CHECK_RESULTS)/handoff.result
 $(CHECK_RESULTS)/pin-order.result: $(CHECK_RESULTS)/handoff.result
+$(CHECK_RESULTS)/instance-goals.result: $(CHECK_RESULTS)/instance-classes.result
 $(CHECK_RESULTS)/power.result: $(CHECK_RESULTS)/vt-share.result
 $(CHECK_RESULTS)/ir.result: $(CHECK_RESULTS)/power.result
 $(CHECK_RESULTS)/bist-netlist.result: $(CHECK_RESULTS)/scan-shift.result
@@ -340,5 +392,5 @@ vt-share-bad:
 	else echo "vt-share-bad: refused, as it must be"; fi
 
 FORCE:
-.PHONY: FORCE all signoff checks-bad vt-share vt-share-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE all signoff checks-bad vt-share vt-share-bad spares lane-spares engine-spares spares-bad unclocked-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:

@@ -26,7 +26,7 @@ include tools/equiv.mk
 # Steps take threads from the pool in the order listed, so the longest
 # chains go first.
 CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-early-lane ci-equiv \
-  ci-floorplan ci-port-registers ci-outline ci-xcheck ci-function-lane
+  ci-floorplan ci-port-registers ci-outline ci-spares ci-xcheck ci-function-lane
 
 # The engine's coverage and mutants gain only a sixth from 8 threads to 12,
 # because about half of their time (Yosys, the bench build, the proofs) runs
@@ -51,6 +51,8 @@ ci-port-registers.threads := 1
 ci-port-registers.needs := ci-flow-engine
 ci-outline.threads := 1
 ci-outline.needs := ci-flow-lane ci-flow-engine
+ci-spares.threads := 1
+ci-spares.needs := ci-flow-lane ci-flow-engine
 
 # thread pool
 # The machine has 15 cores. Three are kept for make, the sign-off command's
@@ -144,6 +146,10 @@ ci-function-engine:
 
 ci-function-lane:
 	$(call signoff_partial,signoff/ntt_lane.toml,$(CI)/lane_function,--only $(CI_FUNCTION_CHECKS))
+
+# spare cells of both placed levels on their listed masters and sites
+ci-spares:
+	@$(CI_MAKE) spares BUILD=$(CI_BUILD) SPARE_STAGES=3_1_gplace
 
 # no control output unknown after reset, in four states
 ci-xcheck:

@@ -85,13 +85,14 @@ foreach gate $gates {
 puts "clock tree: [llength $gates] macro clock gates taken off [$clock_net getName] and sized to [$gate_master getName]"
 
 # register tree
-# The constraints' 60 ps clock-path limit holds at every corner, so the
-# tree is built to it at the slow corner.
+# The constraints' 60 ps clock-path limit holds at every corner. The tree
+# is built to 54 ps at the slow corner, because the builder bounds the sink
+# pins only and a reroute can move a leaf by a few ps.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 60]
+  {*}[sink_slew_options 54]
 
 # macro branch
 # One buffer at the middle of the gates takes the clock port's net, ahead of
@@ -188,12 +189,18 @@ estimate_parasitics -placement
 write_clock_report $::env(RESULTS_DIR)/4_1_cts.tree.txt
 
 # setup, then hold at both corners
+# The margins are those of the last repair after routing (20 ps setup, 9 ps
+# hold), so that no later stage has to buy them back. Hold repair pads only
+# the ends that miss its margin, with the kit's two slowest delay cells.
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
   > $::env(RESULTS_DIR)/4_1_cts.hold_before.txt
-repair_timing -hold -hold_margin 10
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_hold 9
+set_dont_use $delay_cells
 detailed_placement
 improve_placement
 check_placement

@@ -11,10 +11,15 @@ detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routin
 
 # Hold at the fast corner lost about 10 ps from the global routes to the
 # extracted ones, mostly on scan inputs and scan paths, so it is repaired
-# again on the extracted wires.
+# again on the extracted wires. Sign-off read release 1.2's lane 3.1 ps
+# worse in hold and 7.1 ps better in setup than this extraction, so against
+# floors of +5 and +20 ps the margins are 9 ps hold and 20 ps setup.
 extract_parasitics -for_timing -ext_model_file $rules
 write_stage_reports 5_2_route_first
-repair_after_route 8 $rules M2 M6
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_after_route 9 $rules M2 M6 20 0
+set_dont_use $delay_cells
 
 detailed_route -check_only -output_drc $reports.drc.rpt
 set markers [count_markers $reports.drc.rpt]

@@ -118,7 +118,7 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 60]
+  {*}[sink_slew_options 54]
 estimate_parasitics -placement
 
 # A clock wire from a pin or a buffer through repeaters at the given
@@ -217,7 +217,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk_bank \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 60] \
+  {*}[sink_slew_options 54] \
   -no_insertion_delay
 
 # lane branch
@@ -247,7 +247,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk_lanes \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 \
-  {*}[sink_slew_options 60] \
+  {*}[sink_slew_options 54] \
   -no_insertion_delay
 estimate_parasitics -placement
 
@@ -427,9 +427,11 @@ estimate_parasitics -placement
 write_engine_clock_report $::env(RESULTS_DIR)/4_1_cts.tree.txt
 
 # setup, then hold at both corners
+# The margins are those of the last repair after routing (25 ps setup, 7 ps
+# hold).
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
   > $::env(RESULTS_DIR)/4_1_cts.hold_before.txt
 # Hold repair may use the kit's two slowest delay cells. HB4xp67 gives
@@ -437,7 +439,7 @@ report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -for
 # BUFx2, and the other repairs keep to buffers.
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_hold 10
+repair_hold 7
 set_dont_use $delay_cells
 detailed_placement
 improve_placement

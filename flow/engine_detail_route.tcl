@@ -9,16 +9,15 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Hold is repaired again on the extracted wires, which the lane showed to
-# be about 10 ps worse at the fast corner than the global routes. Setup gets
-# a 10 ps margin there too, because sign-off read the top about 5 ps worse
-# than this extraction, and the output interface's ready fanout ended at
-# +0.6 ps without it.
+# Hold and setup are repaired again on the extracted wires, to margins set
+# from the floors of +20 ps setup and +5 ps hold that sign-off must read.
+# Sign-off read release 1.2's top 3.5 ps worse in setup and 0.6 ps worse in
+# hold than this extraction, so the margins are 25 and 7 ps.
 extract_parasitics -for_timing -ext_model_file $rules
 write_stage_reports 5_2_route_first
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_after_route 8 $rules M2 M7 10 0
+repair_after_route 7 $rules M2 M7 25 0
 set_dont_use $delay_cells
 
 detailed_route -check_only -output_drc $reports.drc.rpt

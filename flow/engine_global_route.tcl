@@ -14,9 +14,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # keep 5%, since the top's cells fill only about 14% of the spine and the
 # rows past the banks, where the wires into the bank channels crowd M2 and
 # M4, hold no placed cells whose pins need tracks. At 10% the first route
-# overflowed there by 94 to 173 edges.
+# overflowed there by 94 to 173 edges. Release 2.0's placement, with fewer
+# buffers placed early, left M4 one track over at 11 to 19 gcell edges in
+# those rows, on the banks' read data leaving their channels, so M2 and M4
+# keep 3%. Detailed routing ends there without a marker.
 set_global_routing_layer_adjustment M2-M7 0.05
 set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M2 0.03
+set_global_routing_layer_adjustment M4 0.03
 
 # The scan inputs run 140 um down the channel between lanes 0 and 1, whose
 # two bands of rows serve the clocks, from the chip's BUFx2. Sign-off read 320.3 ps
@@ -26,6 +31,12 @@ create_ndr -name scan_port -width {M2:M7 *3} -spacing {M2:M7 *2}
 foreach port [get_ports scan_in*] {
   assign_ndr -ndr scan_port -net [get_full_name [get_nets -of_objects $port]]
 }
+
+# A clock wire that crosses a bank can only run on M6 there, which the
+# buses fill, and one leaf's wire went 120 um round the bank's end to an
+# 88 ps edge. Clock nets are routed first, within 1.5 times their bounding
+# box and 10 um.
+puts "clock nets kept short: [keep_clock_nets_short 1.5 10]"
 
 set reports $::env(RESULTS_DIR)/5_1_grt
 global_route -congestion_report_file $reports.congestion.rpt -verbose
@@ -62,10 +73,10 @@ foreach reset {rst_n rp_rst_n trst_n} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_hold 10
+repair_hold 7
 set_dont_use $delay_cells
 detailed_placement
 check_placement
@@ -74,7 +85,7 @@ global_route -end_incremental
 # a last setup repair on the new routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -46,16 +46,22 @@ $(FLAT_SESSIONS:%=$(FLAT)/%.txt): $(FLAT)/%.txt: $(FLAT)/%.stamp
 
 # Register to register paths, across the lane boundary, between lanes and
 # inside either level, and the paths from and to the ports are judged,
-# setup at the slow corner and hold at both. The unconstrained endpoints
+# setup at the slow corner and hold at both, against the floors of +20 ps
+# setup and +5 ps hold that release 2.0 keeps. The unconstrained endpoints
 # must be exactly those behind the cut scan inputs. A line that does not
 # read as corner, mode and figures fails like a miss.
-flat_judge = awk -v corner=$(call flat_corner,$(1)) -v mode=$(call flat_mode,$(1)) ' \
+FLAT_SETUP_FLOOR ?= 20
+FLAT_HOLD_FLOOR ?= 5
+flat_judge = awk -v corner=$(call flat_corner,$(1)) -v mode=$(call flat_mode,$(1)) \
+  -v setup_floor=$(FLAT_SETUP_FLOOR) -v hold_floor=$(FLAT_HOLD_FLOOR) ' \
   function number(text) { return text ~ /^[-+]?[0-9]+(\.[0-9]+)?$$/ } \
   function judge(label, name,   count, figures) { \
     count = split(value[label], figures, "/"); \
     if (count != (corner == "slow" ? 2 : 1) || !number(figures[1]) || !number(figures[count])) { unreadable = 1; return } \
-    if (corner == "slow" && figures[1] < 0) { print "flat timing: " name " setup misses at " corner " in " mode; failed = 1 } \
-    if (figures[count] < 0) { print "flat timing: " name " hold misses at " corner " in " mode; failed = 1 } \
+    if (corner == "slow" && figures[1] < setup_floor) { print "flat timing: " name " setup misses at " corner " in " mode \
+      ", " figures[1] " ps against the " setup_floor " ps floor"; failed = 1 } \
+    if (figures[count] < hold_floor) { print "flat timing: " name " hold misses at " corner " in " mode \
+      ", " figures[count] " ps against the " hold_floor " ps floor"; failed = 1 } \
   } \
   NR == 1 && $$1 == corner && $$2 == mode { for (field = 3; field < NF; field += 2) value[$$field] = $$(field + 1) } \
   END { \
@@ -95,7 +101,8 @@ endef
 # The same check on copies of the constraints, which it must refuse: with
 # the core clock cut to 700 ps, with the column output given the whole clk
 # period outside, which only the port paths see, and with the lanes' scan
-# inputs cut from every clock, which one session shows.
+# inputs cut from every clock, which one session shows. A hold floor of
+# 40 ps, which no register path reaches, must fail too.
 flat-timing-bad:
 	@mkdir -p $(FLAT)/bad
 	@sed 's/set clk_period 937.5$$/set clk_period 700/' $(FLAT_SDC) > $(FLAT)/bad/ntt_engine.sdc
@@ -103,7 +110,14 @@ flat-timing-bad:
 	@if $(MAKE) --no-print-directory flat-timing FLAT=$(FLAT)/bad FLAT_SDC=$(FLAT)/bad/ntt_engine.sdc; then \
 	  echo "flat-timing-bad: a 700 ps core clock passed"; exit 1; \
 	else echo "flat-timing-bad: the 700 ps core clock was refused, as it must be"; fi
-	$(call flat_refuse,ports,a column output with no time inside,port setup misses at slow in func$$,)
+	$(call flat_refuse,ports,a column output with no time inside,port setup misses at slow in func,)
 	$(call flat_refuse,untimed,a cut from every clock into the lanes' scan inputs,16 unconstrained endpoints at slow in func,FLAT_CORNERS=slow FLAT_MODES=func)
+	@mkdir -p $(FLAT)/bad-floor
+	@$(MAKE) --no-print-directory flat-timing FLAT=$(FLAT)/bad-floor FLAT_CORNERS=fast FLAT_MODES=func FLAT_HOLD_FLOOR=40 \
+	  > $(FLAT)/bad-floor/check.log 2>&1; status=$$?; cat $(FLAT)/bad-floor/check.log; \
+	if [ $$status -eq 0 ]; then echo "flat-timing-bad: a 40 ps hold floor passed"; exit 1; fi; \
+	grep -q '^flat timing: register hold misses at fast in func, .* against the 40 ps floor' $(FLAT)/bad-floor/check.log \
+	  || { echo "flat-timing-bad: a 40 ps hold floor was not refused for it"; exit 1; }; \
+	echo "flat-timing-bad: a 40 ps hold floor was refused, as it must be"
 
 .PHONY: flat-timing flat-timing-bad

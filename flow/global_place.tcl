@@ -14,9 +14,9 @@ if {[info exists ::env(PORT_REGISTERS_TCL)]} {
   source $::env(PORT_REGISTERS_TCL)
 }
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 source flow/scan_stitch.tcl
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $density
 
 # Once the chains are stitched, repair may no longer size or move them.
 if {[info exists ::port_registers]} {

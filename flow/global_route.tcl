@@ -22,8 +22,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_hold 9
+set_dont_use $delay_cells
 detailed_placement
 check_placement
 

@@ -86,3 +86,30 @@ instance-classes-bad:
 	  ^fault: 5_2_route: the class of 1 cells cannot be told.* patch_buffer)
 
 .PHONY: instance-classes instance-classes-lane instance-classes-engine instance-classes-eco instance-classes-bad
+
+# The top's routed instances against release 2.0's goal, 5% over the
+# 16,000 of its estimate, taps, end caps, fill and spare cells aside.
+INSTANCE_GOAL_ENGINE ?= 16800
+instance_goal = awk -v goal=$(2) -v level=$(1) ' \
+  /^instances without taps, end caps, fill and spare cells / { total = $$NF; gsub(",", "", total) } \
+  END { \
+    if (total !~ /^[0-9]+$$/) { print "instance goals: no total in " FILENAME; exit 1 } \
+    verdict = (total + 0 <= goal + 0) ? "met" : "missed"; \
+    print "instance goals: " level " routed " total " against " goal ", " verdict; exit verdict != "met" \
+  }' $(INSTANCES)/$(1).rst
+
+# It reads the count of make instance-classes, which must have run.
+instance-goals:
+	@test -f $(INSTANCES)/ntt_engine.rst || { echo "instance goals: no $(INSTANCES)/ntt_engine.rst, run make instance-classes"; exit 1; }
+	@$(call instance_goal,ntt_engine,$(INSTANCE_GOAL_ENGINE))
+
+instance-goals-bad:
+	@test -f $(INSTANCES)/ntt_engine.rst || { echo "instance-goals-bad: no $(INSTANCES)/ntt_engine.rst, run make instance-classes"; exit 1; }
+	@if $(call instance_goal,ntt_engine,100) > $(INSTANCES)/goals_bad.log; then \
+	  cat $(INSTANCES)/goals_bad.log; echo "instance-goals-bad: a goal of 100 instances passed"; exit 1; fi
+	@cat $(INSTANCES)/goals_bad.log
+	@grep -q '^instance goals: ntt_engine routed [0-9]* against 100, missed' $(INSTANCES)/goals_bad.log \
+	  || { echo "instance-goals-bad: a goal of 100 was not refused for it"; exit 1; }
+	@echo "instance-goals-bad: a goal of 100 instances was refused, as it must be"
+
+.PHONY: instance-goals instance-goals-bad

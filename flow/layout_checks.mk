@@ -61,12 +61,20 @@ slew_judge = awk -v level=$(call slew_level,$(1)) -v corner=$(call slew_corner,$
       " clock pins over the limit, worst " $$15 " ps at " $$19 " against " $$17 " ps"; exit 1 } \
   }' $(CLOCK_SLEW)/$(1).txt
 
+# Release 2.0 holds both trees to 54 ps at the slow corner, 90% of the
+# limit, because a reroute moved release 1.1's worst leaf by 4 ps.
+CLOCK_SLEW_TARGET_SS ?= 54
+slew_target = awk -v target=$(CLOCK_SLEW_TARGET_SS) -v name=$(1) \
+  '$$15 + 0 > target + 0 { print "clock slew: " name ": worst " $$15 " ps at " $$19 ", over the " target " ps target at SS"; exit 1 }' \
+  $(CLOCK_SLEW)/$(1).txt
+
 clock-slew: $(CLOCK_SLEW_SESSIONS:%=$(CLOCK_SLEW)/%.txt)
 	@$(foreach level,$(CLOCK_SLEW_LEVELS),cat $(filter $(CLOCK_SLEW)/$(level)/%,$^) > $(CLOCK_SLEW)/$(level).txt;)
 	@cat $(CLOCK_SLEW_LEVELS:%=$(CLOCK_SLEW)/%.txt)
 	@failed=; $(foreach session,$(CLOCK_SLEW_SESSIONS),$(call slew_judge,$(session)) || failed=1;) \
-	if [ -n "$$failed" ]; then echo "clock slew: FAIL, pins over the limit listed in $(CLOCK_SLEW)/*/*.rpt"; exit 1; fi; \
-	echo "clock slew: pass"
+	$(foreach session,$(filter %/SS_func %/SS_shift %/SS_mbist,$(CLOCK_SLEW_SESSIONS)),$(call slew_target,$(session)) || failed=1;) \
+	if [ -n "$$failed" ]; then echo "clock slew: FAIL, pins over the limit or target listed in $(CLOCK_SLEW)/*/*.rpt"; exit 1; fi; \
+	echo "clock slew: pass, every pin within the limits and within $(CLOCK_SLEW_TARGET_SS) ps at SS"
 
 # refuse CASE, WHAT, PATTERN, FILE, VARIABLES: the lane alone at TT in func
 # on a doctored input must fail, and FILE must hold PATTERN
@@ -92,6 +100,14 @@ clock-slew-bad:
 	  || { echo "clock-slew-bad: the constraints set no clock-path limit to lower"; exit 1; }
 	$(call slew_refuse,limit,a clock-path limit of 40 ps,^clock slew: ntt_lane at TT in func: .* against 40.0 ps,\
 	  $(CLOCK_SLEW)/bad/limit/check.log,CLOCK_SLEW_LANE_SDC=$(CLOCK_SLEW)/bad/limit/ntt_lane.sdc)
+	@mkdir -p $(CLOCK_SLEW)/bad/target
+	@$(LAYOUT_CHECKS_MAKE) clock-slew CLOCK_SLEW=$(CLOCK_SLEW)/bad/target CLOCK_SLEW_LEVELS=ntt_lane \
+	  CLOCK_SLEW_CORNERS=SS CLOCK_SLEW_MODES=func CLOCK_SLEW_TARGET_SS=20 > $(CLOCK_SLEW)/bad/target/check.log 2>&1; status=$$?; \
+	cat $(CLOCK_SLEW)/bad/target/check.log; \
+	if [ $$status -eq 0 ]; then echo "clock-slew-bad: a 20 ps target at SS passed"; exit 1; fi; \
+	grep -q '^clock slew: ntt_lane/SS_func: worst .* over the 20 ps target at SS' $(CLOCK_SLEW)/bad/target/check.log \
+	  || { echo "clock-slew-bad: a 20 ps target at SS was not refused for it"; exit 1; }; \
+	echo "clock-slew-bad: a 20 ps target at SS was refused, as it must be"
 
 # shapes of the final layouts and hand-off abstracts outside their outlines
 OUTLINE := $(LAYOUT_CHECKS)/outline

@@ -31,6 +31,12 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Placement estimates take the resistance of the routed mix of layers. The
+# platform's value is about M3's, but nets of 20 um and more route mostly on
+# M4 to M6, at 0.020 per um in release 1.2's routed lane and top, so the
+# platform's value buffered long nets for slew that routing never saw.
+set_wire_rc -signal -resistance 0.020 -capacitance 0.174
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The platform's clock wire estimate is about M2's; the tree runs on M5.

@@ -17,6 +17,8 @@ POWER_DUMP ?= tests/power_dump.sv
 POWER_WORKLOAD := +test=workload +seed=1
 POWER_VOLTS := 0.7
 POWER_IDLE_PCT := 15
+# Release 2.0 may not draw more at full load than release 1.2 did.
+POWER_FULL_MAX_MW ?= 86.5
 
 # The session's outputs and its windows can be moved, so that a bad input
 # reuses the simulation.
@@ -67,10 +69,10 @@ $(POWER_OUTPUTS) &: $(POWER_RUN)/power.stamp
 
 power: $(POWER_OUTPUTS)
 	@python3 scripts/power_report.py --power $(POWER_RUN)/power --windows $(POWER_WINDOWS_FILE) \
-	  --limit-pct $(POWER_IDLE_PCT) --out $(POWER_RUN)/power.rpt
+	  --limit-pct $(POWER_IDLE_PCT) --full-max-mw $(POWER_FULL_MAX_MW) --out $(POWER_RUN)/power.rpt
 
-# The same check with the peak window in place of the idle one, which it
-# must refuse.
+# The same check with the peak window in place of the idle one, and with a
+# 10 mW bound at full load, which it must refuse.
 power-bad: $(POWER)/windows.txt
 	@mkdir -p $(POWER)/bad
 	@awk '$$1 == "peak" { print; print "idle", $$2, $$3 }' $(POWER)/windows.txt > $(POWER)/bad/windows.txt
@@ -78,6 +80,13 @@ power-bad: $(POWER)/windows.txt
 	@if $(MAKE) --no-print-directory power POWER_RUN=$(POWER)/bad POWER_WINDOWS_FILE=$(POWER)/bad/windows.txt; then \
 	  echo "power-bad: an idle window at full load passed"; exit 1; \
 	else echo "power-bad: the idle window at full load was refused, as it must be"; fi
+	@test -f $(POWER)/power.cells.tsv || { echo "power-bad: no $(POWER)/power.cells.tsv, run make power first"; exit 1; }
+	@if python3 scripts/power_report.py --power $(POWER)/power --windows $(POWER)/windows.txt \
+	    --limit-pct $(POWER_IDLE_PCT) --full-max-mw 10 --out $(POWER)/bad/full.rpt > $(POWER)/bad/full.log 2>&1; then \
+	  cat $(POWER)/bad/full.log; echo "power-bad: a 10 mW bound at full load passed"; exit 1; fi
+	@grep -q '^full load: .* bound 10 mW: FAIL' $(POWER)/bad/full.log \
+	  || { cat $(POWER)/bad/full.log; echo "power-bad: a 10 mW bound at full load was not refused for it"; exit 1; }
+	@echo "power-bad: a 10 mW bound at full load was refused, as it must be"
 
 # IR drop: the top from the bumps at every offset of the sweep, each lane
 # from the top's straps over it, at the peak window's power times IR_SCALE

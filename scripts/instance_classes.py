@@ -285,6 +285,10 @@ def tie_stage(stage, previous, current, log, sizes, eco_prefix):
             causes.append(f"{counts['setup endpoints']} endpoints with setup violations")
         elif "no setup" in seen:
             causes.append("no setup violation, buffered for the setup margin")
+        elif log["setup rows"]:
+            # A repair with a margin prints its table but no violation count
+            # when every end already meets 0 ps.
+            causes.append("no end below 0 ps, buffered toward the setup margin")
         else:
             faults.append(f"{stage}: setup repair: the log gives no setup violation count")
         if log["setup rows"]:

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--full", default="peak", help="the full-load window")
     parser.add_argument("--idle", default="idle", help="the idle window")
     parser.add_argument("--limit-pct", type=float, required=True, help="idle power's limit, in percent of full load")
+    parser.add_argument("--full-max-mw", type=float, help="bound on the full-load window's standard-cell power, in mW")
     parser.add_argument("--out", required=True, help="the report")
     args = parser.parse_args()
 
@@ -106,6 +107,12 @@ def main():
     ratio = 100 * totals[args.idle] / totals[args.full]
     verdict = "pass" if ratio <= args.limit_pct else "FAIL"
     lines += ["", f"idle / full load: {ratio:.2f}%, limit {args.limit_pct:g}%: {verdict}"]
+    if args.full_max_mw is not None:
+        full_mw = totals[args.full] * 1e3
+        full_verdict = "pass" if full_mw <= args.full_max_mw else "FAIL"
+        lines.append(f"full load: {full_mw:.2f} mW, bound {args.full_max_mw:g} mW: {full_verdict}")
+        if full_verdict != "pass":
+            verdict = "FAIL"
     with open(args.out, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))

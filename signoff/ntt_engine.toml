@@ -164,3 +164,13 @@ to_ns = "peak_to_ns"
 [[rebuilt]]
 committed = "signoff/ntt_engine.bumps.toml"
 built = "build/engine/ntt_engine.bumps.toml"
+
+# Release 2.0 keeps the timing floors from which its repair margins are
+# derived, as the sign-off reads them.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -62,3 +62,13 @@ reason = "the four chains are swapped in and stitched in the layout, so synthesi
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# Release 2.0 keeps the timing floors from which its repair margins are
+# derived, as the sign-off reads them.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
