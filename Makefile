@@ -242,6 +242,11 @@ engine-spares:
 
 spares: lane-spares engine-spares
 
+# the clusters of both levels as a table for the integration notes
+spare-table: $(LANE)/spare_cells.txt $(ENGINE)/spare_cells.txt scripts/spare_table.py
+	python3 scripts/spare_table.py --level ntt_lane $(LANE)/spare_cells.txt --level ntt_engine $(ENGINE)/spare_cells.txt \
+	  --source " from each level's spare_cells.txt, by make spare-table" > doc/spare_cells.rst
+
 # A spare cell moved by one site and another resized must both be named.
 SPARES_BAD := $(BUILD)/spares_bad
 spares-bad:
@@ -392,5 +397,5 @@ vt-share-bad:
 	else echo "vt-share-bad: refused, as it must be"; fi
 
 FORCE:
-.PHONY: FORCE all signoff checks-bad vt-share vt-share-bad spares lane-spares engine-spares spares-bad unclocked-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
+.PHONY: FORCE all signoff checks-bad vt-share vt-share-bad spares spare-table lane-spares engine-spares spares-bad unclocked-bad lane-synth lane-floorplan lane-grid lane-scan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-views engine-synth engine-floorplan engine-grid engine-scan engine-gplace engine-place ci-flow ci
 .DELETE_ON_ERROR:

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the engine's requirements before design work,
 by working concrete cases through it step by step and recomputing its
-budgets. Findings R1 to R12 come from that review, and S1 to S3 from a second
+budgets. Findings R1 to R12 come from that review, and P1 to P3 from a second
 review of the plan after the fixes. T1 to T7 come from a review of the
 change to the lane's grid, the engine's clock structure, the column port
 registers and the channel's repeater rows, made on its first layout (run
@@ -12,7 +12,10 @@ changes for release 1.1 (the reorder-buffer bank pairs, the clock-edge
 limit at every corner, the outline rule and the top's instance count). E1
 to E4 come from a review of the release 1.2 stall counter and the way it is
 added by ECO, made against the released RTL, constraints and run records.
-Each finding is shown by a failing case,
+S1 to S5 come from a review of the plan for the release 2.0 respin, made
+against the released design by reading and arithmetic, and V1 to V10 from
+a second review of that plan, made against its flow changes and trial
+runs. Each finding is shown by a failing case,
 and each is fixed in the engine plan. A serious finding would give wrong
 results or miss a limit, and a moderate one would cost power, area or test
 coverage without being caught. The bench runs are named as in the testbench.
@@ -140,7 +143,7 @@ coverage without being caught. The bench runs are named as in the testbench.
      - The tap is at least 45 ps at FF, about 90 ps at SS.
      - Hold at FF on every macro input, and the hold buffer count of each
        run
-   * - S1
+   * - P1
      - serious
      - Beats of the next column wait in the input skid buffer after the load
        closed, so ``idle`` stays low and every twiddle reload and BIST is
@@ -152,7 +155,7 @@ coverage without being caught. The bench runs are named as in the testbench.
        crossing. Twiddle writes and BIST starts are checked in the core.
      - ``twiddles`` (``CTRL.enable`` cleared while the fabric streams) and
        ``back_to_back``
-   * - S2
+   * - P2
      - serious
      - A reset of one domain clears flops asynchronously that feed running
        logic in the other, for example ``rst_n`` clearing the register
@@ -163,7 +166,7 @@ coverage without being caught. The bench runs are named as in the testbench.
        own reset asserts asynchronously.
      - ``reset_core``, ``reset_port``, ``reset_all``, and the sign-off
        clock-domain crossing check
-   * - S3
+   * - P3
      - serious
      - IR drop is analysed at one bump phase, VDD 25 um in from the
        south-west corner, while the engine is offered for any phase of the
@@ -342,3 +345,130 @@ coverage without being caught. The bench runs are named as in the testbench.
        at every corner and repaired where slack moved, with the start's
        cells kept in size and place.
      - sign-off ``slack`` of the ECO and ``make eco-check-flat-timing``
+   * - S1
+     - serious
+     - A target of 114,400 instances as placed leaves 7,856 cells of growth
+       over the 106,544 synthesized. The lanes alone grow by about 1,800
+       each at placement, most of it for slew and capacitance, so the top
+       would keep 616 for its port buffers and planned repeaters.
+     - Release 1.2 is counted again by class at placement and routing. The
+       top's routed instances are held to 16,800, every repair cell must
+       answer a limit in its log, and the engine's total is reported
+       against 104,000.
+     - ``make instance-classes`` and ``make instance-goals``
+   * - S2
+     - serious
+     - A +40 ps setup floor sits far above what the flow repairs to (0, 10
+       and 5 ps), and the lane's hold, padded to 8 ps and read 3.1 ps worse
+       by the sign-off, would end below a +5 ps floor. The 54 ps tree
+       target bound the sink pins only.
+     - Floors of +20 ps setup and +5 ps hold as the sign-off reads them,
+       each stage's margin derived from the measured offsets, and the
+       final layouts held to 54 ps at SS.
+     - sign-off ``goals`` (slack floors) at both levels, ``make
+       flat-timing``, ``make clock-slew``
+   * - S3
+     - serious
+     - Spare flops with no clock stop the constraint check at global
+       placement, and the scan swap would chain them, so the shift would
+       stop at a spare. The kit has no multiplexer cell.
+     - Spares are inserted after the swap under the prefix ``spare_``,
+       which the swap, the stitch, the constraint check and the floorplan
+       check pass over with a reason. Flop clocks are tied low, and the
+       multiplexer is an AO22 with an inverter.
+     - CI's ``ci-floorplan`` and ``ci-spares``, ``make spares``, ``make
+       unclocked-bad``, ``make scan-shift``, the sign-off of both levels
+   * - S4
+     - moderate
+     - Taking the ECO out of the build removes the only proof of
+       ``STALLS`` saturation and the refusal checks of the scan-shift
+       ``STALLS`` read.
+     - The proof, its wrapping copy and both failing copies move to the
+       main line and run on its RTL.
+     - ``make stall-saturation``, ``stall-saturation-bad``,
+       ``scan-stalls-bad``, the scan shift at three seeds
+   * - S5
+     - moderate
+     - A GDS carries date stamps, so no two clones match byte for byte,
+       and two matching clones prove little against a divergence of one
+       clone in three.
+     - The GDS is compared record by record without dates, and the cause
+       is looked for by repeating stages from one checkpoint.
+     - run engine-repro-1; two clean clones of the release commit
+   * - V1
+     - serious
+     - The plan blamed placement's wire estimate on the platform's
+       resistance, but release 1.2's placement estimated from the
+       extraction rules, and the new ``set_wire_rc`` takes placement off
+       them.
+     - The cause is restated from the trials: with the rules, the top's
+       placement inserted 2,345 buffers for slew, and 1,672 at the routed
+       mix of 0.020 per um, which later stages then time on global routes.
+     - trials A and B of run engine-area-1; ``make instance-classes``
+   * - V2
+     - serious
+     - The column input gate moved one level up only when the buffer above
+       lay within 80 um, and did nothing otherwise. When it moved, the 256
+       input bits still took two delay cells each, and its wire read 62 ps
+       at SS on the tree stage's estimates.
+     - The move is dropped.
+     - trial L of run engine-area-1 (512 input hold cells with and
+       without it)
+   * - V3
+     - moderate
+     - The top synthesizes to 14,257 cells, which leaves about 2,500 for
+       the tree and all repair under 16,800, where release 1.2 used 5,300.
+     - The target stands and is reported as measured; its miss is listed
+       with its cause.
+     - ``make instance-goals``; the plan's area section
+   * - V4
+     - moderate
+     - Several targets named checks that do not test them: the sign-off
+       and flat timing fail only below 0 ps, ``make power`` judges only the
+       idle share, and no check bounds the instance count.
+     - Sign-off goals on setup and hold slack at both levels, floors in
+       ``make flat-timing``, a full-load bound in ``make power`` and
+       ``make instance-goals``, each with a refused bad input.
+     - ``flat-timing-bad``, ``power-bad``, ``instance-goals-bad``
+   * - V5
+     - moderate
+     - ``runs/signoff.csv`` holds release 1.2's slack, which release 2.0's
+       margins leave by more than the record's 2% of the period, so the
+       release run cannot pass.
+     - The record is taken from release 2.0's clean build, and the release
+       run follows on it.
+     - run release-5
+   * - V6
+     - moderate
+     - The chains are stitched again, so their lengths and order change,
+       and the integration notes' scan tables no longer hold.
+     - The notes' chain tables are written again from release 2.0's chain
+       files, and the change is stated.
+     - ``make scan-shift`` on the 2.0 netlists
+   * - V7
+     - minor
+     - The offsets quoted were release 1.1's engine. The ECO'd top read
+       4.2 ps worse in setup and 0.0 ps in hold, and the tree stage's own
+       slack fell below its margin after hold repair and legalization.
+     - The margins are derived from release 1.2's offsets (25 ps covers
+       20 + 4.2), and the plan no longer claims that the tree stage keeps
+       its margin.
+     - sign-off ``goals`` of the top
+   * - V8
+     - minor
+     - A leaf net with many sinks cannot meet a length of 1.5 times its
+       bounding box, so "each within 1.5 times" overstates the bound.
+     - The bound is described as a routing priority.
+     - ``make clock-slew`` (54 ps at SS)
+   * - V9
+     - minor
+     - The spare check passed a build that stopped early, since it skipped
+       a stage whose DEF was missing.
+     - A missing stage fails; CI names the one stage that it builds.
+     - ``make spares``
+   * - V10
+     - minor
+     - The lane's utilization rise from spares was quoted as 0.2 points
+       where their area gives 0.12.
+     - The plan quotes the floorplan check's own figures.
+     - ``ci-floorplan``

@@ -342,7 +342,7 @@ Start and idle
 - ``idle`` means no started column that has not fully left, an empty skid
   buffer, no open load and no BIST. ``seq`` forms it from core registers
   only, and the register port reads it through the same crossing as every
-  core register. This settles S1 of the design review.
+  core register. This settles P1 of the design review.
 - A ``TW_WRITE`` is stored and a BIST start is taken only while ``idle`` is 1.
   Both are checked in the core, in the cycle the core would act on them, and
   an open load counts as busy, so neither can meet a first beat.
@@ -434,7 +434,7 @@ ASAP7's scan flop has no asynchronous reset, so the synchronizer's output is
 applied synchronously everywhere else. In every other domain that it must
 clear, a reset enters through a two-flop reset synchronizer of that domain and
 is both asserted and released there, so the reset of one domain never clears
-a running domain's flops asynchronously. This settles S2 of the design
+a running domain's flops asynchronously. This settles P2 of the design
 review.
 
 Both halves of every crossing are cleared by the reset of either side, so a
@@ -761,7 +761,7 @@ x and y from the south-west corner, 16 analyses, each reading both nets. A
 50 um shift swaps VDD and VSS, so this covers the whole 100 um period of
 either net. M8 and M9 are sized so that the worst offset meets 1.8%, and
 the sign-off IR check is run at that offset. Offsets between the 25 um
-steps are not analysed. This settles S3 of the design review.
+steps are not analysed. This settles P3 of the design review.
 
 The BIST accesses all 32 macros every cycle, 96 mW by the 3 mW rule
 (*estimate*), more than the peak workload's 66 mW. The spine's eight macros
@@ -1182,3 +1182,202 @@ Figure            Bound   Derivation
 clock pins        60 ps   every clock pin at SS, FF and TT in every mode, as
                           release 1.1
 ================= ======= ===================================================
+
+Release 2.0: respin
+-------------------
+
+Release 2.0 is a respin of both levels. It carries release 1.2's stall
+counter in the RTL, gives back area that repair spent beyond what the
+limits need, places spare cells for metal-only changes, and builds both
+clock trees with margin under the 60 ps clock-path limit. Function, ports,
+pins and their order, both outlines, the lane orientations, the power grid
+and the bump map stay as in release 1.2, and the bench that verified
+release 1.2 is the bench of 2.0.
+
+RTL
+~~~
+
+The RTL freeze was lifted for the fold. The ECO's patch became the RTL as
+it was: ``ntt_regs_core`` (the counter, its clear and its read),
+``ntt_regs_port`` (0x0B as a core address, ``ID`` 32'h4E54_0101),
+``ntt_out_if`` (the stall flop at ``out_ready``) and ``ntt_engine`` (the
+wiring between them). No recovery change needed the RTL. The 2:1 read
+multiplexer at each facing pair of the reorder buffer was not made,
+because global route ends without overflow in the rows past the pairs and
+the recovery gave those rows fewer cells, so the usage report gives it no
+reason. The freeze is set again at the release commit.
+
+Where the area went
+~~~~~~~~~~~~~~~~~~~
+
+``make instance-classes`` counts each level by class at every stage and
+ties each stage's repair cells to its log. Release 1.2, counted again (the
+top as placed is release 1.1's, which the ECO started from):
+
+=========================== ============ ============ ============ ============
+Class                       Lane placed  Lane routed  Top placed   Top routed
+=========================== ============ ============ ============ ============
+logic, registers, macros,   22,975       22,913       13,853       14,026
+ports, lockups, ties
+clock tree                  0            139          0            268
+setup repair                2,011        2,108        3,592        3,864
+slew and wire repair        0            2            68           314
+hold repair                 1            1,051        0            874
+total                       24,987       26,213       17,513       19,346
+=========================== ============ ============ ============ ============
+
+Four causes stand behind most of the repair cells.
+
+- Timing-driven global placement kept the buffers that it inserted while
+  the cells were still heaped (overflow about 0.4): 3,697 in the top and
+  2,011 in a lane, named as setup repair. Later stages rebuffer the same
+  nets on a spread placement.
+- Placement estimated wires from the extraction rules, and the later
+  stages at the platform's 0.032 per um, about M3's resistance. Nets of
+  20 um and more route mostly on M4 to M6, at 0.020 per um in release 1.2's
+  routed lane and top (length-weighted over the layers that the routed DEF
+  gives), with the same capacitance. With global placement's own buffers
+  gone, the rules' estimate had the top's placement insert 2,345 buffers
+  for slew, and an estimate at 0.020 per um 1,672 (trials A and B of run
+  engine-area-1).
+- The lane's hold repair after the tree and at global route padded every
+  end that met its 10 ps margin narrowly, where the top's kept to the ends
+  that missed it.
+- Setup margins were set stage by stage without a common target, and the
+  setup repair at placement, on ideal clocks, aimed well past 0 ps: in one
+  trial it put 800 buffers into the top for one endpoint 12 ps short.
+- The lane drives its exchange outputs with INVx1 and BUFx2 cells, sized for
+  the 10 fF that its constraints put on every output, but in the top they
+  run up to about 130 um of spine (25 fF), so the top buffered 455 of the
+  1,024 nets for slew.
+
+Changes
+~~~~~~~
+
+=============================== =============================================
+Stage                           Change
+=============================== =============================================
+global placement, both levels   timing-driven, but keeps none of its own
+                                repairs (``-keep_resize_below_overflow 0``)
+wire estimates before routing   signal wires at 0.020 per um and 0.174 fF per
+                                um, the routed mix of release 1.2
+setup repair at placement       to 0 ps and no further
+                                (``-setup_margin -1``)
+lane exchange outputs           drivers sized up to INVx3 or BUFx4 and kept
+clock tree, both levels         built to 54 ps at SS
+repair margins                  set from the sign-off floors and the measured
+                                offsets below, the same at every stage
+hold repair, lane               only the ends that miss the margin, with the
+                                kit's two slowest delay cells, as in the top
+top's clock nets                routed first at global route
+top's M2 and M4 reserve         3%, see below
+=============================== =============================================
+
+A trial that took the column input gate one level up the tree, to save the
+two delay cells on each input bit, saved none (512 input hold cells with
+and without it) and gave the gate's wire a 62 ps edge at SS on the tree
+stage's estimates, so it was dropped.
+
+With fewer buffers placed early, the top's first global route left M4
+one track over at 11 to 19 gcell edges in the rows below the bank pairs
+nearest the crossbar, where the banks' read data leave their channels.
+More routing passes, hard blockages in those rows and a trial without
+spares all left it, so M2 and M4 keep 3% of their tracks instead of 5%.
+Detailed routing ends there without a marker.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes, in clusters of
+twelve: two NAND2, two NOR2, an XOR2, an INVx2, a BUFx2, a 2:1 multiplexer
+made of an AO22 and an inverter (the kit has no multiplexer cell), a
+DFFHQN flop and two TIELO cells, each tie holding at most ten inputs.
+Inputs are tied low, outputs are left open, and the flop's clock is tied
+low, so it is on no chain and in no tree. There is one cluster for about
+every 1,000 netlist cells, a little over 1% of the instances: 24 in a lane,
+in the datapath band between the macros and the north edge, and 17 in the
+top, in the free spans of the spine beside the crossbar and at the column
+input and output ends, 10 um from the die edge so that the port registers
+keep their places. ``doc/spare_cells.rst`` lists every cluster with its
+box. ``flow/spare_cells.tcl`` inserts them at the end of the
+scan swap under the prefix ``spare_``, snapped to sites clear of taps,
+halos and blockages, and fixes them before global placement. The scan
+swap and stitch, the constraint check on unclocked registers and the
+floorplan check pass over that prefix, each with its reason in the code,
+and ``make lane-spares engine-spares`` holds every spare to its listed
+master and site at each stage. They are counted apart from the design's
+instances. The lane's 288 spare cells take 29 um2, and the floorplan check
+read the placed lane at 55.0% with them against 54.8% without.
+
+Clock wires
+~~~~~~~~~~~
+
+A clock wire that crosses a bank of the reorder buffer horizontally can
+only take M6 there, which the buses fill. With the spares in place, one
+leaf's wire went 120 um round the end of a bank to an 88 ps edge. The top's
+clock nets are therefore routed first, each given a length bound of 1.5
+times its bounding box and 10 um. A leaf with many sinks can't meet that
+bound, so it works as a priority rather than a limit, and the worst edge at
+SS came back to 46.7 ps in that trial.
+
+Margins
+~~~~~~~
+
+The floors are +20 ps setup at SS and +5 ps hold at FF, at each level and
+in flat timing, as the sign-off reads them. Release 1.2's sign-off read
+the lane 7.1 ps better in setup and 3.1 ps worse in hold than the flow's
+own extraction, and the ECO'd top 4.2 ps worse in setup and equal in hold
+(release 1.1's top: 3.5 and 0.6 ps worse). The tree and global-route
+stages repair to the margin of the last repair, so that it is seldom left
+to the routed database, although hold repair and legalization can take
+the tree stage's setup back below it:
+
+===== ============= ============ ============================================
+Level Setup margin  Hold margin  Derivation
+===== ============= ============ ============================================
+lane  20 ps         9 ps         setup: floor, no credit for the favourable
+                                 offset; hold: 5 + 3.1, rounded up
+top   25 ps         7 ps         setup: 20 + 4.2, rounded up; hold: 5 + 0.6
+                                 (release 1.1), rounded up with 1.4 ps for
+                                 legalization
+===== ============= ============ ============================================
+
+Placement repairs setup to 0 ps on ideal clocks and no further, since the
+tree stage times the real arrivals.
+
+Targets
+~~~~~~~
+
+======================================= ============================= ============================
+Target                                  Value                         Check
+======================================= ============================= ============================
+top's routed instances, taps, end caps, 16,800 (5% over the 16,000    ``make instance-goals``
+fill and spares aside                   estimate)
+every repair cell answers a limit in    each stage's added cells      ``make instance-classes``
+its stage's log                         equal its log's count
+full-load standard-cell power           86.5 mW or less (release 1.2) ``make power``
+idle power                              15% of full load              ``make power``
+setup at SS, each level and flat        +20 ps                        sign-off goals,
+                                                                      ``make flat-timing``
+hold at FF, each level and flat         +5 ps                         sign-off goals,
+                                                                      ``make flat-timing``
+clock-path slew at SS, every pin        54 ps                         ``make clock-slew``
+spare cells                             about 1% of each level        ``make spares``
+======================================= ============================= ============================
+
+The engine's total is reported against the requirements' 104,000 as
+placed. The lanes alone synthesize to 4 x 23,091 and the top to 14,200, so
+that estimate can't be met by repair alone.
+
+Reproducibility
+~~~~~~~~~~~~~~~
+
+Logs kept as release-2's seemed to show release 1.1's engine routed
+differently from identical inputs. They came from another clean clone, of
+05e0311, with an older global-route script, and 50 repeats of the stage
+from release 1.2's checkpoint, with the clone's path, environment, dates
+and load varied, all gave the same database byte for byte (run
+engine-repro-1). Each stage's stamp holds the digest of its inputs, so two
+builds are compared stamp by stamp first. The release build is repeated in
+two clean clones, and their DEF, netlists, SPEF, views and GDS records are
+compared.
