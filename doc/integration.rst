@@ -180,36 +180,38 @@ Scan
 Each of the 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` is a
 segment of top flops followed by one lane chain. Chain 4l + c enters chain
 c of lane l through a lockup latch and ends at ``scan_out`` right after
-the lane. The top segments of chains 4, 5, 10 and 11 change from ``clk``
-to ``rp_clk`` on the way, with a second lockup latch there. The flops are
-counted from ``build/engine/scan_chains.txt`` and
-``build/lane/scan_chains.txt``, and the latches from the engine's
-netlist.
+the lane. The top segments of chains 4, 5, 9, 10 and 11 change from
+``clk`` to ``rp_clk`` on the way, with a second lockup latch there. The
+chains are stitched again in every build, so release 2.0's differ from
+release 1.2's in length and order, and patterns made for 1.2 do not apply.
+The flops are counted from ``build/engine/scan_chains.txt`` and
+``build/lane/scan_chains.txt`` of release 2.0's build, and the latches from
+the engine's netlist.
 
 ===== =========== ========= ========== ===== ==============
 Chain Lane, chain Top flops Lane flops Flops Lockup latches
 ===== =========== ========= ========== ===== ==============
-0     0, 0        250       1,092      1,342 1
-1     0, 1        250       1,092      1,342 1
-2     0, 2        250       1,092      1,342 1
-3     0, 3        250       1,091      1,341 1
-4     1, 0        250       1,092      1,342 2
-5     1, 1        250       1,092      1,342 2
-6     1, 2        250       1,092      1,342 1
-7     1, 3        250       1,091      1,341 1
-8     2, 0        250       1,092      1,342 1
-9     2, 1        250       1,092      1,342 1
-10    2, 2        250       1,092      1,342 2
-11    2, 3        250       1,091      1,341 2
-12    3, 0        250       1,092      1,342 1
-13    3, 1        250       1,092      1,342 1
-14    3, 2        250       1,092      1,342 1
-15    3, 3        248       1,091      1,339 1
+0     0, 0        254       1,092      1,346 1
+1     0, 1        254       1,092      1,346 1
+2     0, 2        254       1,092      1,346 1
+3     0, 3        254       1,091      1,345 1
+4     1, 0        254       1,092      1,346 2
+5     1, 1        254       1,092      1,346 2
+6     1, 2        254       1,092      1,346 1
+7     1, 3        254       1,091      1,345 1
+8     2, 0        254       1,092      1,346 1
+9     2, 1        254       1,092      1,346 2
+10    2, 2        254       1,092      1,346 2
+11    2, 3        254       1,091      1,345 2
+12    3, 0        254       1,092      1,346 1
+13    3, 1        254       1,092      1,346 1
+14    3, 2        254       1,092      1,346 1
+15    3, 3        239       1,091      1,330 1
 ===== =========== ========= ========== ===== ==============
 
-A load takes 1,342 shift cycles, 13.4 us at 100 MHz. ASAP7's scan flop has
-only QN, so a chain inverts at every flop, and chains 3, 7, 11 and 15,
-whose lengths are odd, invert from ``scan_in`` to ``scan_out``. The chains shift with
+A load takes 1,346 shift cycles, 13.5 us at 100 MHz. ASAP7's scan flop has
+only QN, so a chain inverts at every flop, and chains 3, 7 and 11, whose
+lengths are odd, invert from ``scan_in`` to ``scan_out``. The chains shift with
 ``scan_en`` and ``test_mode`` high, and capture with ``scan_en`` low at the
 same clocks. ``test_mode`` also holds every clock gate open. The TAP, the
 reset synchronizers and the macros are not on the chains. ``scan_en`` and
@@ -534,6 +536,34 @@ Chain Top flops    Flops Inversion from ``scan_in`` to ``scan_out``
 A load now takes 1,376 shift cycles, 13.8 us at 100 MHz. The chain table
 of the ECO'd engine is ``build/eco/stall_count/scan_chains.txt``, and at
 that commit ``make eco-check-scan-shift`` flushes every chain through it.
+
+Release 2.0
+-----------
+
+Release 2.0 is a respin of both levels with release 1.2's function and
+register map. The ports, the pins and their order, both outlines, the lane
+orientations, the power grid and the bump map are release 1.2's, so the
+engine drops into a chip top placed on release 1.2's abstracts. ``make
+pin-order`` holds both abstracts to the pin lists taken from release 1.2's
+(``tests/cases/ntt_lane.pins`` and ``ntt_engine.pins``, names, order,
+direction, use, layers and shapes). Every other view changes: the netlists,
+the SPEF, the Liberty views, the GDS, the scan chains above and the power
+figures.
+
+Both levels carry spare cells for metal-only changes. A cluster holds two
+NAND2x1, two NOR2x1, an XOR2x1, an INVx2, a BUFx2, a 2:1 multiplexer made
+of an AO22x1 and an INVx1, a DFFHQNx1 and two TIELOx1, all in RVT. Every
+input is tied low through the cluster's ties, every output is open, and the
+flop's clock is tied low, so it is on no scan chain and in no clock tree.
+The cells are named ``spare_N_KIND`` and fixed, and each level's build
+lists them with their sites in ``spare_cells.txt``. A lane has 24 clusters
+(288 cells) in two rows across its datapath band, and the top 17 clusters
+(204 cells) in three rows in the spine, beside the crossbar and at the
+column input and output ends. A change reconnects a spare's inputs from
+their tie and its output to the logic, in metal only. The span of each
+cluster's cell origins, in each level's own coordinates:
+
+.. include:: spare_cells.rst
 
 Known limitations
 -----------------

@@ -271,10 +271,12 @@ Target               What it checks
 ``flat-timing``      both final netlists and SPEF files in one session for each
                      corner and mode. Register to register paths across the
                      lane boundary and inside either level, and the port paths,
-                     must meet setup at SS and hold at SS and FF, and the
-                     untimed endpoints must be exactly those behind the cut
-                     lane scan inputs
-``power``            standard-cell power in the workload's peak and idle windows
+                     must keep +20 ps of setup at SS and +5 ps of hold at SS and
+                     FF, and the untimed endpoints must be exactly those behind
+                     the cut lane scan inputs. A hold floor of 40 ps must fail
+``power``            standard-cell power in the workload's peak and idle windows:
+                     idle at most 15% of full load, and full load at most
+                     release 1.2's 86.5 mW (a 10 mW bound must fail)
 ``ir``               static IR drop at 1.25 times the peak window's power over
                      the 16 bump offsets, at both levels
 ``port-registers``   every column port's register within 20 um of its pin on the
@@ -283,9 +285,10 @@ Target               What it checks
 ``clock-slew``       the slew at every pin of every clock network of both final
                      layouts, the engine flat with its lanes, at SS, FF and TT in
                      func, shift and mbist, against the constraints' clock-path
-                     transition limit (60 ps). The bad inputs are the lane's
-                     ``clk`` net with ten times its capacitance and a copy of the
-                     constraints with the limit at 40 ps
+                     transition limit (60 ps), and at SS against release 2.0's
+                     54 ps. The bad inputs are the lane's ``clk`` net with ten
+                     times its capacitance, a copy of the constraints with the
+                     limit at 40 ps, and a 20 ps target at SS
 ``outline``          every wire, via, pin and instance of both final DEF files
                      and every pin and obstruction of both hand-off abstracts
                      inside the die. The bad input moves the lane's ``clk`` pin
@@ -299,7 +302,27 @@ Target               What it checks
 ``mutant-proofs``    four surviving mutants proved equal to the RTL under their
                      stated constraints (section Mutants). The bad input is a
                      mutant that differs, which must be found different
+``pin-order``        both hand-off abstracts against the pin lists taken from
+                     release 1.2's: names, order, direction, use, layers and
+                     shapes. The bad input swaps ``in_valid`` and ``in_ready``
+                     and moves the ``clk`` shape 1 um
+``instance-classes`` each level's instances by class at every stage, each stage's
+                     added repair cells tied to the counts and causes in its log.
+                     The bad inputs raise one hold count in a log and rename a
+                     hold buffer to a name that no class knows
+``instance-goals``   the top's routed instances, taps, end caps, fill and spares
+                     aside, against release 2.0's goal of 16,800
+``spares``           every spare cell of both levels on its listed master and
+                     site at every stage. The bad input moves one spare by a site
+                     and resizes another, and ``unclocked-bad`` shows the
+                     constraint check naming a functional flop taken off its
+                     clock
+``stall-saturation`` the ``STALLS`` proof below; the bad input wraps the count
 ==================== =============================================================
+
+Both levels' sign-off configurations hold ``setup_slack_ns`` to at least
+0.020 and ``hold_slack_ns`` to at least 0.005 as goals, the floors of
+release 2.0.
 
 ``ci-outline`` runs the outline check on the lane and engine that CI places
 and on the lane abstract that CI writes. After global placement the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of both levels as an RST table, from the flow's listings."""
+"""Spare-cell clusters of both levels as an RST table: the span of each cluster's cell origins."""
 
 import argparse
 import re
@@ -35,7 +35,7 @@ def main():
     for name, path in args.level:
         for index, (cells, x_min, y_min, x_max, y_max) in sorted(clusters(path).items()):
             rows.append((name, f"spare_{index}", str(cells), f"{x_min:.3f}", f"{y_min:.3f}", f"{x_max:.3f}", f"{y_max:.3f}"))
-    head = ("Level", "Cluster", "Cells", "x min um", "y min um", "x max um", "y max um")
+    head = ("Level", "Cluster", "Cells", "from x um", "from y um", "to x um", "to y um")
     widths = [max(len(row[column]) for row in rows + [head]) for column in range(len(head))]
     rule = " ".join("=" * width for width in widths)
     print(f".. Written by scripts/spare_table.py{args.source}; do not edit.")
