@@ -151,10 +151,15 @@ if {[llength $network] == 0} {
   error "no pin carries a clock in $mode"
 }
 
-# Every register, latch and macro clock pin must be among them.
+# Every register, latch and macro clock pin must be among them. Spare
+# flops have their clock pins tied low, so they are on no clock network.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] register
+  set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $name]} {
+    continue
+  }
+  dict set sinks $name register
 }
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set cell [get_cells -of_objects $pin]
