@@ -181,6 +181,17 @@ about 250 cells to the top. ``make eco-check-ir`` on the ECO'd engine
 gives the same worst figures at 1.25 times peak as release 1.1: top 1.33%,
 lane 0.53%, worst sum 1.83% over the 16 bump offsets (run release-3).
 
+Release 2.0
+-----------
+
+Release 2.0 keeps the grid and the bump map and respins the cells of both
+levels. ``make ir`` on its layouts gives, at 1.25 times peak over the 16
+bump offsets, a worst top drop of 1.27% (limit 2.25%), a worst lane drop
+of 0.47% (limit 0.75%) and a worst sum of 1.70% (limit 3%), at the
+offset (75, 75) um (run release-5). The sign-off's own analysis at peak
+read the top at 1.01% on VDD and 0.85% on VSS and the lane at 0.23% and
+0.29%.
+
 What the figures leave out
 --------------------------
 

@@ -1369,6 +1369,32 @@ The engine's total is reported against the requirements' 104,000 as
 placed. The lanes alone synthesize to 4 x 23,091 and the top to 14,200, so
 that estimate can't be met by repair alone.
 
+Result
+~~~~~~
+
+The release build (run release-5) counts, spares aside:
+
+=========================== ======== ======== ======== ======== ======== ======== ======== ========
+Class                       Lane 1.2 Lane 2.0 Lane 1.2 Lane 2.0 Top 1.2  Top 2.0  Top 1.2  Top 2.0
+                            placed   placed   routed   routed   placed   placed   routed   routed
+=========================== ======== ======== ======== ======== ======== ======== ======== ========
+logic, registers, macros,   22,975   23,093   22,913   23,083   13,853   14,221   14,026   14,226
+ports, lockups, ties
+clock tree                  0        0        139      111      0        0        268      269
+setup repair                2,011    0        2,108    428      3,592    733      3,864    1,175
+slew and wire repair        0        675      2        652      68       1,151    314      1,295
+hold repair                 1        2        1,051    561      0        0        874      714
+total                       24,987   23,770   26,213   24,835   17,513   16,105   19,346   17,679
+=========================== ======== ======== ======== ======== ======== ======== ======== ========
+
+The engine as placed comes to 111,185 instances (117,461 in release 1.2)
+and as routed to 117,019 (124,198). The top misses its goal of 16,800 by
+879, and that stays listed with its cause: the top's own 14,226 leave
+2,574 for the tree and all repair, and the repair that remains answers a
+limit in its log, most of it slew on the spine's long nets, setup on
+``out_ready``'s fan-out and on the bank gates' enables behind the early
+bank tap, and two delay cells on each column input bit.
+
 Reproducibility
 ~~~~~~~~~~~~~~~
 
@@ -1378,6 +1404,7 @@ differently from identical inputs. They came from another clean clone, of
 from release 1.2's checkpoint, with the clone's path, environment, dates
 and load varied, all gave the same database byte for byte (run
 engine-repro-1). Each stage's stamp holds the digest of its inputs, so two
-builds are compared stamp by stamp first. The release build is repeated in
-two clean clones, and their DEF, netlists, SPEF, views and GDS records are
-compared.
+builds are compared stamp by stamp first. The release build was repeated
+in two clean clones, whose DEF, netlists, SPEF, Liberty views, abstracts
+and bump files came out byte for byte equal and whose GDS files matched
+record for record apart from the writer's dates (run release-5).

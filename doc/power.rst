@@ -160,6 +160,24 @@ Full load Idle     Idle share Limit Verdict
 86.459 mW 1.368 mW 1.58%      15%   pass
 ========= ======== ========== ===== =======
 
+Release 2.0
+-----------
+
+Release 2.0's layouts run the same workload with the same windows (``make
+power`` in run release-5, commit ``f8d8b59``). The clock tree, register
+and logic figures are those of its own netlists, with spare cells that
+never switch.
+
+========= ========== ========= ========= ======== ========== ===== =======
+Window    Clock tree Registers Logic     Total    Idle share Limit Verdict
+========= ========== ========= ========= ======== ========== ===== =======
+peak      11.486 mW  36.510 mW 37.808 mW 85.799 mW
+idle      0.765 mW   0.485 mW  0.046 mW  1.296 mW 1.51%      15%   pass
+========= ========== ========= ========= ======== ========== ===== =======
+
+Full load is 0.7 mW below release 1.2's 86.5 mW, the bound that ``make
+power`` holds it to.
+
 What the figures leave out
 --------------------------
 

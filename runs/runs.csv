@@ -44,3 +44,8 @@ release-3-eco,ntt_engine_stall_count,signoff --release,67.9,0.0,9.4,,0,110995,19
 release-4-lane,ntt_lane,signoff --release,69.6,0.0,5.3,,0,12622,26213,503e88c,
 release-4,all three,signoff --release,67.9,0.0,9.4,0,0,110995,19346,abc527c,
 engine-repro-1,ntt_engine,5_1_grt,58.4,0.0,10.1,0,,110960,19093,abc527c,
+engine-area-1-C,ntt_engine,6_final,49.3,0.0,7.1,0,0,,18413,uncommitted,not rerun
+engine-area-1-K,ntt_engine,6_final,56.3,0.0,7.3,0,0,,17365,uncommitted,not rerun
+engine-area-1-L,ntt_engine,5_1_grt,34.7,0.0,7.2,19,,,,uncommitted,not rerun
+engine-area-1-Q-lane,ntt_lane,6_final,66.0,0.0,9.1,0,0,12567,24835,uncommitted,release-5 (byte for byte)
+engine-area-1-Q,ntt_engine,6_final,49.8,0.0,7.1,0,0,110900,17679,uncommitted,release-5 (byte for byte)
