@@ -286,8 +286,8 @@ Target               What it checks
                      layouts, the engine flat with its lanes, at SS, FF and TT in
                      func, shift and mbist, against the constraints' clock-path
                      transition limit (60 ps), and at SS against release 2.0's
-                     54 ps. The bad inputs are the lane's ``clk`` net with ten
-                     times its capacitance, a copy of the constraints with the
+                     54 ps. The bad inputs are the lane's ``clk`` net with a
+                     thousand times its capacitance, a copy of the constraints with the
                      limit at 40 ps, and a 20 ps target at SS
 ``outline``          every wire, via, pin and instance of both final DEF files
                      and every pin and obstruction of both hand-off abstracts

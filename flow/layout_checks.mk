@@ -87,13 +87,14 @@ define slew_refuse
 	echo "clock-slew-bad: $(2) was refused, as it must be"
 endef
 
-# The lane's clk port net with ten times its capacitance must put
-# clk_macro_buf/A over the limit, and a copy of the constraints with the
-# limit lowered to 40 ps must fail against 40 ps.
+# The lane's clk port net with a thousand times its capacitance must put
+# the pin buffer behind it over the limit (the net is about 0.15 fF, so ten
+# times changes nothing), a copy of the constraints with the limit lowered
+# to 40 ps must fail against 40 ps, and a 20 ps target at SS must fail.
 clock-slew-bad:
 	@mkdir -p $(CLOCK_SLEW)/bad/spef $(CLOCK_SLEW)/bad/limit
 	@awk -f tests/cases/clock_slew_spef_bad.awk $(CLOCK_SLEW_LANE_SPEF) > $(CLOCK_SLEW)/bad/spef/ntt_lane.spef
-	$(call slew_refuse,spef,a clk net with ten times its capacitance,^over  clk_macro_buf/A ,\
+	$(call slew_refuse,spef,a clk net with a thousand times its capacitance,^over  clk_pin_buf[0-9]*/A ,\
 	  $(CLOCK_SLEW)/bad/spef/ntt_lane/TT_func.rpt,CLOCK_SLEW_LANE_SPEF=$(CLOCK_SLEW)/bad/spef/ntt_lane.spef)
 	@sed -f tests/cases/clock_slew_limit_bad.sed $(CLOCK_SLEW_LANE_SDC) > $(CLOCK_SLEW)/bad/limit/ntt_lane.sdc
 	@! cmp -s $(CLOCK_SLEW_LANE_SDC) $(CLOCK_SLEW)/bad/limit/ntt_lane.sdc \

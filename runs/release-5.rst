@@ -46,6 +46,20 @@ The engine::
           setup_slack_ns 0.052183 (at least 0.02), hold_slack_ns 0.006592 (at least 0.005)
   SIGNOFF PASS ntt_engine: 30 passed; not applicable: frozen, antenna, faults, record
 
+A first clean clone, of commit 0de31a9, had reached the lane's sign-off
+when its clock-slew check failed::
+
+  Error: clock_slew.tcl, 206 24 register and macro clock pins carry no clock in
+  shift, among them spare_0_flop/CLK spare_10_flop/CLK spare_11_flop/CLK ...
+
+The spare flops' clock pins are tied low by design, so the check now
+passes over them (commit f8d8b59), and that run was stopped. On its build
+the fixed check passed (worst 48.04 ps at SS), and the power, IR,
+pin-order, outline and netlist checks with delays were run before this
+run started. Its ``bist-sdf`` bench run and part of its hand-off failed
+there only because they were run side by side in one make, where two jobs
+wrote the same files; this run, which keeps them apart, passed both.
+
 Own checks
 ----------
 

@@ -49,5 +49,6 @@ engine-area-1-K,ntt_engine,6_final,56.3,0.0,7.3,0,0,,17365,uncommitted,not rerun
 engine-area-1-L,ntt_engine,5_1_grt,34.7,0.0,7.2,19,,,,uncommitted,not rerun
 engine-area-1-Q-lane,ntt_lane,6_final,66.0,0.0,9.1,0,0,12567,24835,uncommitted,release-5 (byte for byte)
 engine-area-1-Q,ntt_engine,6_final,49.8,0.0,7.1,0,0,110900,17679,uncommitted,release-5 (byte for byte)
+release-5-stopped,both,own checks (clock-slew failed),,,,0,,,,0de31a9,
 release-5-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,f8d8b59,
 release-5,ntt_engine,signoff --record,52.2,0.0,6.6,0,0,110900,17679,f8d8b59,

@@ -1,5 +1,5 @@
-# every capacitance of the lane's clk port net ten times over
-BEGIN { factor = 10 }
+# every capacitance of the lane's clk port net a thousand times over
+BEGIN { factor = 1000 }
 
 /^\*[0-9]+ clk$/ && !name_found { name = $1; name_found = 1 }
 
