@@ -184,7 +184,8 @@ scan-shift-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engi
 	    SDFSIM_SDF=$(SDFSIM)/bad/scan-shift-sdf-bad/sdf > $(SDFSIM)/bad/scan-shift-sdf-bad/make.log 2>&1; then \
 	  cat $(SDFSIM)/bad/scan-shift-sdf-bad/make.log; echo "scan-shift-sdf-bad: a flop clocked 300 ps late passed"; exit 1; fi; \
 	grep -E 'FAIL|violation' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log; \
-	if ! grep -qE '^CHAIN 0 seen 1341 .*FAIL' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log \
+	if ! awk '$$1 == "CHAIN" && $$2 == 0 && /FAIL$$/ && $$4 == $$7 - 1 { found = 1 } END { exit !found }' \
+	      $(SDFSIM)/bad/scan-shift-sdf-bad/make.log \
 	    || [ "$$(grep -c '^CHAIN .*FAIL' $(SDFSIM)/bad/scan-shift-sdf-bad/make.log)" != 1 ]; then \
 	  echo "scan-shift-sdf-bad: the run failed, but not as chain 0 one flop short"; exit 1; fi; \
 	echo "scan-shift-sdf-bad: the hold break on chain 0 was refused, as it must be"
