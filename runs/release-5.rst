@@ -14,7 +14,12 @@ as in the first, and each GDS record for record apart from the writer's
 library and structure dates (6,531,602 records in the lane, 14,840,739 in
 the engine). A clean-checkout CI run of f8d8b59 passed all 12 steps in 10.9 minutes on
 the otherwise idle machine. The release bars then ran on the first clone's
-build, with the figures it had recorded.
+build, with the figures it had recorded, one level after the other::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ntt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ntt_engine: 31 passed; not applicable: frozen, antenna, faults
 
 The lane::
 
@@ -90,6 +95,15 @@ stall flop at 1, none unknown, and each read ``STALLS`` as 0 and ``ID`` as
   SCAN STALLS after the shift: 12 of 32 count bits at 1, 0 unknown, stall flop 1
   SCAN STALLS reads 32'h00000000 and ID 32'h4e540101 after rst_n
   SCAN PASS
+
+Every ``-bad`` target of ``make checks-bad`` then ran on this build, one
+at a time rather than through ``make checks-bad`` itself, and each refused
+its broken input. Two needed a change first: ``clock-slew-bad`` ten
+times the lane's ``clk`` port net, now 0.15 fF behind a pin buffer, which
+changed the worst edge by 0.02 ps (a thousand times puts the pin buffer at
+358 ps, commit cf5434a), and ``scan-shift-sdf-bad`` named release 1.2's
+chain length of 1,341 (it now reads the chain's own length, commit
+f8542f0).
 
 Figures against release 1.2
 ---------------------------

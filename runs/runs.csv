@@ -52,3 +52,4 @@ engine-area-1-Q,ntt_engine,6_final,49.8,0.0,7.1,0,0,110900,17679,uncommitted,rel
 release-5-stopped,both,own checks (clock-slew failed),,,,0,,,,0de31a9,
 release-5-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,f8d8b59,
 release-5,ntt_engine,signoff --record,52.2,0.0,6.6,0,0,110900,17679,f8d8b59,
+release-5-bars,both,signoff --release,52.2,0.0,6.6,0,0,110900,17679,f8d8b59,
