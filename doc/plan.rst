@@ -1395,6 +1395,19 @@ limit in its log, most of it slew on the spine's long nets, setup on
 ``out_ready``'s fan-out and on the bank gates' enables behind the early
 bank tap, and two delay cells on each column input bit.
 
+A fourth attempt (run engine-area-2) took the column input gate's clock
+from a tap on the register delays, so that the column inputs met hold
+without delay cells, and took the top's global route to 16,837 instances.
+It did so by clocking the column input registers 126.5 ps ahead of the
+register mean at SS, where the sign-off holds port registers within 5% of
+the period (46.9 ps) of the mean that the port budgets count from; bounded
+to that, the tap left each bit two delay cells. The same run found that
+the layout tool pads nets that meet a slew limit narrowly with buffers
+when repair runs with a margin under its own allowance for routing (about
+15%), and that the top's first global route and the setup repair after it
+change by one overflowing edge and by 200 to 250 buffers with small
+changes of the tree. None of it is in release 2.0.
+
 Reproducibility
 ~~~~~~~~~~~~~~~
 

@@ -53,3 +53,12 @@ release-5-stopped,both,own checks (clock-slew failed),,,,0,,,,0de31a9,
 release-5-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,f8d8b59,
 release-5,ntt_engine,signoff --record,52.2,0.0,6.6,0,0,110900,17679,f8d8b59,
 release-5-bars,both,signoff --release,52.2,0.0,6.6,0,0,110900,17679,f8d8b59,
+engine-area-2-R1,ntt_engine,5_1_grt,35.6,0.0,7.2,1,,,16837,uncommitted,not rerun
+engine-area-2-R2,ntt_engine,5_1_grt,35.6,0.0,7.2,1,,,16915,uncommitted,not rerun
+engine-area-2-R3,ntt_engine,5_1_grt,37.9,0.0,7.5,0,,,17072,uncommitted,not rerun
+engine-area-2-R4,ntt_engine,5_1_grt,44.8,0.0,7.5,0,,,17593,uncommitted,not rerun
+engine-area-2-R5,ntt_engine,5_1_grt,27.4,0.0,7.2,1,,,16744,uncommitted,not rerun
+engine-area-2-R5b,ntt_engine,6_final,44.7,0.0,7.2,0,0,,17001,uncommitted,not rerun
+engine-area-2-R7,ntt_engine,5_1_grt,42.6,0.0,7.3,0,,,16969,uncommitted,not rerun
+engine-area-2-R8,ntt_engine,5_1_grt,42.6,0.0,7.3,0,,,17004,uncommitted,not rerun
+engine-area-2-R9,ntt_engine,5_1_grt,20.0,0.0,7.3,0,,,16980,uncommitted,not rerun
