@@ -565,11 +565,48 @@ cluster's cell origins, in each level's own coordinates:
 
 .. include:: spare_cells.rst
 
+Timing-view margins, measured on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's views carry the margins measured on release 1.1's layouts
+(Hand-off views, section Timing views): 2.2 ps on every input hold and
+removal check of the lane, 5.6, 5.7 and 6.1 ps at the engine at SS, FF and
+TT, and 2.0 ps on the engine's late clock-to-output arcs at SS. The
+hand-off comparison of run release-5 gives, for each level and corner over
+the three modes, the most by which an input hold reads better through the
+view than in the layout. With the margin taken back out, that is what
+release 2.0's wires need:
+
+========== ====== ======================= =========== ====== ===========
+Level      Corner Worst input hold, view  Without the Margin Margin less
+                  less layout, ps         margin, ps  ps     need, ps
+========== ====== ======================= =========== ====== ===========
+ntt_lane   SS     -0.2 (``xi_data[121]``) 2.0         2.2    +0.2
+ntt_lane   FF     0.0 (``xi_data[105]``)  2.2         2.2    0.0
+ntt_lane   TT     +0.1 (``xi_data[105]``) 2.3         2.2    -0.1
+ntt_engine SS     -1.6 (``scan_in[9]``)   4.0         5.6    +1.6
+ntt_engine FF     -1.6 (``scan_in[9]``)   4.1         5.7    +1.6
+ntt_engine TT     -1.5 (``scan_in[9]``)   4.6         6.1    +1.5
+========== ====== ======================= =========== ====== ===========
+
+The lane's margin at TT is 0.1 ps short of its wires, inside the
+comparison's tolerance of 1 ps; ``xi_data[105]`` reads 0.1 ps better
+through the TT view than in the layout. The engine's margins exceed what
+its wires need by 1.5 to 1.6 ps, so its inputs read that much worse
+through its views than they are. The engine's late clock-to-output arcs at
+SS read 0.1 ps worse than the layout with their 2.0 ps margin
+(``rp_rdata[6]``), so they need 1.9 ps, as on release 1.1. Every output
+reads at most 0.9 ps better through a view without a margin
+(``rp_rdata[6]`` at FF). The views were not written again with these
+figures: they are the views that run release-5 signed off.
+
 Known limitations
 -----------------
 
-- The Liberty views read some input holds up to 4.0 ps better than the
-  layout, and hold no power (Hand-off views, section Timing views).
+- Without their margins the Liberty views would read some input holds up
+  to 4.6 ps better than the layout (above). With them, one lane input
+  reads 0.1 ps better at TT. The views hold no power (Hand-off views,
+  section Timing views).
 - The kit's extraction rules hold one model, and a single SPEF serves the
   slow and the fast corner.
 - The SRAM macros have an abstract, typical-only model and draw 3 mW per
