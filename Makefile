@@ -335,7 +335,8 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
-  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares
+  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
+  regs-crossing
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
   stall-count-bad scan-stalls-bad unclocked-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)

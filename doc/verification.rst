@@ -221,18 +221,38 @@ clear, which a faulty macro shows, and passes only when ``dprove`` finds the
 copies different. The proofs say nothing of a start from a state other than
 zeros.
 
-What stays open
-~~~~~~~~~~~~~~~
+The held twiddle word
+~~~~~~~~~~~~~~~~~~~~~
 
 The held twiddle data recaptured every ``rp_clk`` cycle
-(``u_regs_port.launch`` stuck at 1 for ``hold_tw_data_q``) stays a
-survivor. The held word then follows ``TW_DATA*`` between requests, when
-the core does not sample it. The port starts no request while one is in
-flight, so ``TW_DATA*`` can change under a request only through a reset of
-the register port, and that reset also clears the core's half of the
-crossing. Whether the core can still take the word after the data
-registers have been cleared depends on the ratio of two asynchronous
-clocks, which neither the bench nor the proofs above cover.
+(``u_regs_port.launch`` stuck at 1 for ``hold_tw_data_q``) survives the
+bench and the proofs above. The held word then follows ``TW_DATA*``
+between requests, when the core does not sample it. The port starts no
+request while one is in flight, so ``TW_DATA*`` can change under a request
+only through a reset of the register port, which clears them at the next
+``rp_clk`` edge; the copy takes the cleared word one edge later. At the
+specified clocks the core commits a twiddle write about four of its cycles
+after the launch, inside one ``rp_clk`` cycle, so the copy commits the
+same word as the RTL, and the bench, which runs those clocks only, can't
+tell them apart.
+
+``make regs-crossing`` (``tests/regs_crossing_tb.sv``) runs the two halves
+of the crossing alone with their reset synchronizers, as the engine wires
+them, with ``rp_clk`` at 5 ns and ``clk`` at 0.9375, 1.5, 2.5, 3.7, 5.0,
+6.3, 9.0, 13.0 and 20.0 ns, at four phases each. In each of 1,728 trials it
+writes a new random twiddle word and index, sends ``TW_WRITE`` and asserts
+``rp_rst_n`` 0 to 47 steps of 0.35 of a core cycle (0.35 ns at the
+specified clock) after presenting the request. Every commit must carry the
+trial's word and index, and a trial whose reset comes more than one
+``rp_clk`` and eight core cycles after the request must commit. At each
+core clock 145 to 171 of the 192 trials committed, 21 to 24 of them after
+the reset had asserted. The RTL passes at seeds 1 to 3. The copy commits a
+cleared word in 63 trials at seed 1, from a core clock of 5 ns on, and
+``make regs-crossing-bad`` passes only when that copy is refused. The
+mutant is thus killed by an own test at core clocks of 5 ns and slower; at
+the specified clocks it is equal to the RTL by the argument above, which
+no proof covers. The sign-off command judges mutants by the locked bench
+alone and still lists it as a survivor.
 
 The faulty-macro cases also run on the netlists, in ``make bist-netlist-bad``.
 
@@ -318,6 +338,10 @@ Target               What it checks
                      constraint check naming a functional flop taken off its
                      clock
 ``stall-saturation`` the ``STALLS`` proof below; the bad input wraps the count
+``regs-crossing``    the register crossing under a register port reset, with
+                     ``clk`` from 0.9375 to 20 ns against ``rp_clk``'s 5 ns
+                     (section The held twiddle word). The bad input takes the
+                     held twiddle word again at every ``rp_clk`` edge
 ==================== =============================================================
 
 Both levels' sign-off configurations hold ``setup_slack_ns`` to at least

@@ -53,3 +53,53 @@ scan-stalls-bad:
 	@echo "scan-stalls-bad: STALLS left by the shift without rst_n was refused, as it must be"
 
 .PHONY: stall-count-bad scan-stalls-bad
+
+# The register crossing under a register port reset, on the port and core
+# halves alone, with clk from its specified period to 20 ns against rp_clk's
+# 5 ns (tests/regs_crossing_tb.sv), at seeds 1 to 3. regs-crossing-bad runs
+# it on a copy whose held twiddle word is taken again at every rp_clk edge,
+# not only at a launch, and passes only when a commit of the wrong word is
+# refused.
+REGS_CROSSING ?= $(BUILD)/regs_crossing
+REGS_CROSSING_SEEDS ?= 1 2 3
+REGS_CROSSING_RTL := rtl/ntt_pkg.sv rtl/ntt_sync.sv rtl/ntt_rst.sv rtl/ntt_regs_port.sv rtl/ntt_regs_core.sv
+
+# $(1) folder, $(2) sources
+define regs_crossing_run
+	@test -f $(STALL_BENCH_BAD_CELLS) || { echo "regs-crossing: $(STALL_BENCH_BAD_CELLS) missing"; exit 1; }
+	@mkdir -p $(1)
+	@timeout 600 verilator --binary --timing -j 2 -Wno-fatal --top-module regs_crossing_tb -Mdir $(1)/obj -o bench \
+	  -v $(STALL_BENCH_BAD_CELLS) $(2) tests/regs_crossing_tb.sv > $(1)/build.log 2>&1 \
+	  || { echo "regs-crossing: the bench was not built; see $(1)/build.log"; exit 1; }
+	@failed=; for seed in $(REGS_CROSSING_SEEDS); do \
+	  timeout 600 $(1)/obj/bench +seed=$$seed > $(1)/seed$$seed.log 2>&1; status=$$?; \
+	  grep '^REGS CROSSING' $(1)/seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^REGS CROSSING PASS' $(1)/seed$$seed.log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "regs-crossing: failed at seeds$$failed"; exit 1; fi
+endef
+
+regs-crossing:
+	@rm -rf $(REGS_CROSSING)/run
+	$(call regs_crossing_run,$(REGS_CROSSING)/run,$(REGS_CROSSING_RTL))
+	@echo "regs-crossing: pass"
+
+regs-crossing-bad:
+	@rm -rf $(REGS_CROSSING)/bad
+	@mkdir -p $(REGS_CROSSING)/bad
+	@sed -e 's/^      hold_tw_data_q <= {data_q\[3\], data_q\[2\], data_q\[1\], data_q\[0\]};$$//' \
+	  -e 's/^endmodule$$/  always_ff @(posedge clk) hold_tw_data_q <= {data_q[3], data_q[2], data_q[1], data_q[0]};\nendmodule/' \
+	  rtl/ntt_regs_port.sv > $(REGS_CROSSING)/bad/ntt_regs_port.sv
+	@test "$$(diff rtl/ntt_regs_port.sv $(REGS_CROSSING)/bad/ntt_regs_port.sv | grep -c '^[<>] .*hold_tw_data_q')" = 2 \
+	  || { echo "regs-crossing-bad: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory regs-crossing-bad-run > $(REGS_CROSSING)/bad/make.log 2>&1; then \
+	  cat $(REGS_CROSSING)/bad/make.log; echo "regs-crossing-bad: the word taken at every edge passed"; exit 1; fi
+	@grep -m 3 'FAIL clk' $(REGS_CROSSING)/bad/make.log
+	@grep -q 'FAIL clk .*twiddle word .* committed, the trial wrote' $(REGS_CROSSING)/bad/make.log \
+	  || { cat $(REGS_CROSSING)/bad/make.log; echo "regs-crossing-bad: the run failed, but not on a committed word"; exit 1; }
+	@echo "regs-crossing-bad: the held word taken at every rp_clk edge was refused, as it must be"
+
+regs-crossing-bad-run:
+	$(call regs_crossing_run,$(REGS_CROSSING)/bad,$(filter-out rtl/ntt_regs_port.sv,$(REGS_CROSSING_RTL)) $(REGS_CROSSING)/bad/ntt_regs_port.sv)
+
+.PHONY: regs-crossing regs-crossing-bad regs-crossing-bad-run
