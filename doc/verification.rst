@@ -244,8 +244,8 @@ writes a new random twiddle word and index, sends ``TW_WRITE`` and asserts
 ``rp_rst_n`` 0 to 47 steps of 0.35 of a core cycle (0.35 ns at the
 specified clock) after presenting the request. Every commit must carry the
 trial's word and index, and a trial whose reset comes more than one
-``rp_clk`` and eight core cycles after the request must commit. At each
-core clock 145 to 171 of the 192 trials committed, 21 to 24 of them after
+``rp_clk`` and eight core cycles after the request must commit. In run
+regs-crossing-1, at each core clock 145 to 171 of the 192 trials committed, 21 to 24 of them after
 the reset had asserted. The RTL passes at seeds 1 to 3. The copy commits a
 cleared word in 63 trials at seed 1, from a core clock of 5 ns on, and
 ``make regs-crossing-bad`` passes only when that copy is refused. The
