@@ -11,6 +11,8 @@ SDFSIM_TOOL ?= poppy
 SDFSIM_TIMEOUT ?= 5400
 SDFSIM_THREADS ?= 4
 SDFSIM_MAKE ?= $(MAKE) --no-print-directory
+# the bench's seed: its random start values and data
+SDFSIM_SEED ?= 1
 SDFSIM_CORNERS := slow fast
 
 # SDF of each level at each corner
@@ -74,7 +76,7 @@ sdfsim-models:
 # in_ready rounded to nothing and was counted as not applied, so the runs
 # use 10 fs.
 sdf_edge = $(if $(filter slow,$(1)),max,min)
-SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed 1 --timescale 1ns/10fs \
+SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed $(SDFSIM_SEED) --timescale 1ns/10fs \
   -neg_tchk -tchk_xgen -sdf_port_wires
 
 # -sdf options: $(1) corner, $(2) scope of the engine, empty for the lane alone
@@ -119,7 +121,8 @@ define sdfsim_run
 endef
 
 # scan shift at 100 MHz, the lane alone and the engine with its lanes, at
-# both corners
+# both corners, at the bench's seed SDFSIM_SEED (1 in make signoff; another
+# seed runs into a folder of its own, SDFSIM_RUNS)
 SDFSIM_SCAN_RUNS := $(foreach level,lane engine,$(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-$(level)-$(corner)))
 
 scan-shift-sdf: $(SDFSIM_SCAN_RUNS)
@@ -130,7 +133,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-lane-$(corner)): scan-shift-sd
 	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
 	  -o $(SDFSIM_RUNS)/scan_lane_$*/chains.txt > $(SDFSIM_RUNS)/scan_lane_$*/chains.log
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_lane_$*/files.f)
-	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt $(call sdf_options,$*,),SCAN PASS,1)
+	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,),SCAN PASS,1)
 
 $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-sdf-engine-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/scan_chains.txt $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_ENGINE)/scan_chains.txt)
@@ -139,7 +142,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-
 	  --engine $(SDFSIM_ENGINE)/scan_chains.txt --engine-netlist $(SDFSIM_ENGINE)/6_final.v \
 	  -o $(SDFSIM_RUNS)/scan_engine_$*/chains.txt > $(SDFSIM_RUNS)/scan_engine_$*/chains.log
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_engine_$*/files.f)
-	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5)
+	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5)
 
 # memory BIST through the TAP at core speed, at both corners, and the
 # bench's own BIST run at the fast corner. The bench reads the column
