@@ -430,7 +430,10 @@ simulator drops a clock pulse shorter than its delay. Where delayed signals
 are shared between checks with negative limits, the simulator takes about
 10,000 checks per level looser than their own limit, so hold margins of a
 few ps are left to ``flat-timing``. The TT corner and random start states
-are not run with delays.
+are not run with delays. ``make signoff`` runs the scan shift with delays
+at the bench's seed 1; ``SDFSIM_SEED`` runs another into a folder of its
+own, and seeds 2 and 3 passed at both corners and both levels on release
+2.0's build (run sdf-seeds-1).
 
 STALLS
 ------
