@@ -1420,4 +1420,7 @@ engine-repro-1). Each stage's stamp holds the digest of its inputs, so two
 builds are compared stamp by stamp first. The release build was repeated
 in two clean clones, whose DEF, netlists, SPEF, Liberty views, abstracts
 and bump files came out byte for byte equal and whose GDS files matched
-record for record apart from the writer's dates (run release-5).
+record for record apart from the writer's dates (run release-5), and then
+in a third, of the release commit itself with a whole ``make signoff``,
+with the same result (run release-5b). Stamps that hash the thread count
+or a GDS file differ where those do; the outputs don't.
