@@ -49,7 +49,8 @@ The engine::
   SIGNOFF FAIL ntt_engine (not signed off): 29 passed; failed: record; not applicable: lock, frozen, antenna, faults
 
 The engine's record check read the figures committed with f8d8b59, which
-are release 1.2's; run release-5 recorded release 2.0's in the next commit
+are from before release 2.0 (the engine's cell area of 2,874.2 um2 and
+5,282 excepted endpoints); run release-5 recorded release 2.0's in the next commit
 (5aab01e), and this clone's figures equal those (``cell_area_um2``
 2813.87, ``excepted_endpoints`` 5556, setup slack 0.052183 ns, hold slack
 0.006592 ns). The lock check had nothing to compare in a clone outside the
