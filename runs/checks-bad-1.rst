@@ -1,0 +1,47 @@
+All -bad targets in one make checks-bad run
+===========================================
+
+``make checks-bad`` at commit e6238bb, in the working checkout, on run
+release-5b's build of release 2.0 (the clean clone of f8d8b59, byte for
+byte run release-5's), with nothing else running. Its 26 targets ran one
+after the other in 31 minutes (``real 31m24.488s``) and the run ended with
+exit 0: each target refused its broken input. No stage of either layout was
+built again; only the targets' own folders changed. Each target's last
+line::
+
+  xcheck-bad: the unknown in_ready was reported, as it must be
+  latency-bad: the nine-cycle butterfly was refused, as it must be
+  vt-share-bad: refused, as it must be
+  scan-shift-bad: the broken chain was refused, as it must be
+  bist-netlist-bad: the faulty macros were flagged, as they must be
+  flat-timing-bad: a 40 ps hold floor was refused, as it must be
+  power-bad: a 10 mW bound at full load was refused, as it must be
+  ir-bad: one source a net was refused, as it must be
+  port-registers-bad: the moved register was refused, as it must be
+  clock-slew-bad: a 20 ps target at SS was refused, as it must be
+  outline-bad: both clk pins past the north edge were refused, as they must be
+  scan-shift-sdf-bad: the hold break on chain 0 was refused, as it must be
+  bist-sdf-bad: the late lane clock was refused, as it must be
+  mutant-proofs-bad: the lane's BIST check held clear was found different, as it must be
+  stall-saturation-bad: the wrapping count fails no_wrap, as it must
+  pin-order-bad: the swapped pins and the moved clk shape were refused, as they must be
+  instance-classes-bad: the def copy was refused, as it must be
+  instance-goals-bad: a goal of 100 instances was refused, as it must be
+  spares-bad: the moved and the resized spare were refused, as they must be
+  regs-crossing-bad: the held word taken at every rp_clk edge was refused, as it must be
+  macros-bad: the fault in macro 21 was refused, as it must be
+  route-overflow-bad: the route with overflow was refused, as it must be
+  handoff-bad: the abstract without in_valid, the view without its setup arc, the view with the
+  handoff-bad: hold of out_ready taken off, the parasitics with an unknown pin and the load sweep
+  handoff-bad: that disagrees with the model were refused, as they must be
+  stall-count-bad: the early count was refused on a STALLS read, as it must be
+  scan-stalls-bad: STALLS left by the shift without rst_n was refused, as it must be
+  unclocked-bad: the unclocked flop was refused, as it must be
+
+``clock-slew-bad`` also refused a clock net with a thousand times its
+capacitance and a 40 ps clock-path limit, ``power-bad`` an idle window at
+full load, and ``flat-timing-bad`` a 40 ps floor on the ports as well as
+on the registers. ``regs-crossing-bad`` was added after run release-5.
+
+Not run here: ``ci-bad`` and ``ci-equiv-bad``, which belong to the landing
+checks, not to ``make checks-bad``.
