@@ -65,3 +65,4 @@ engine-area-2-R9,ntt_engine,5_1_grt,20.0,0.0,7.3,0,,,16980,uncommitted,not rerun
 release-5b-lane,ntt_lane,signoff,79.6,0.0,8.7,0,0,12567,24835,f8d8b59,release-5 (byte for byte)
 release-5b,ntt_engine,signoff (record failed on figures from before 2.0),52.2,0.0,6.6,0,0,110900,17679,f8d8b59,release-5 (byte for byte)
 checks-bad-1,both,make checks-bad (26 targets refused their inputs),,,,,,,,e6238bb,
+ci-1a40b83,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.9 min),,,,,,,,1a40b83,
