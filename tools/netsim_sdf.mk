@@ -13,12 +13,15 @@ SDFSIM_THREADS ?= 4
 SDFSIM_MAKE ?= $(MAKE) --no-print-directory
 # the bench's seed: its random start values and data
 SDFSIM_SEED ?= 1
-SDFSIM_CORNERS := slow fast
+# corners of make signoff; typical runs by hand, with the SDF's late delays
+# (SDFSIM_TYPICAL_EDGE=max) or its early ones (min)
+SDFSIM_CORNERS ?= slow fast
+SDFSIM_TYPICAL_EDGE ?= max
 
 # SDF of each level at each corner
 # One file serves every mode, since the constraints' modes differ only in
 # constants and clock periods, which change no delay that the timer writes.
-sdf_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_SLOW_LIBS)
+sdf_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS))) $(MACRO_SLOW_LIBS)
 SDF_LANE_INPUTS = $(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/6_final.spef $(LANE_SDC) flow/sdf.tcl
 SDF_ENGINE_INPUTS = $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_ENGINE)/6_final.spef $(ENGINE_SDC) flow/sdf.tcl \
   $(SDFSIM_LANE)/ntt_lane.$(1).lib
@@ -75,7 +78,7 @@ sdfsim-models:
 # wire takes the netlist's precision, and at 1 ps the 0.29 ps wire into
 # in_ready rounded to nothing and was counted as not applied, so the runs
 # use 10 fs.
-sdf_edge = $(if $(filter slow,$(1)),max,min)
+sdf_edge = $(if $(filter slow,$(1)),max,$(if $(filter typical,$(1)),$(SDFSIM_TYPICAL_EDGE),min))
 SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed $(SDFSIM_SEED) --timescale 1ns/10fs \
   -neg_tchk -tchk_xgen -sdf_port_wires
 
