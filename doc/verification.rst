@@ -429,11 +429,14 @@ shift cycle that a lockup latch covers can't be tried, because the
 simulator drops a clock pulse shorter than its delay. Where delayed signals
 are shared between checks with negative limits, the simulator takes about
 10,000 checks per level looser than their own limit, so hold margins of a
-few ps are left to ``flat-timing``. The TT corner and random start states
-are not run with delays. ``make signoff`` runs the scan shift with delays
-at the bench's seed 1; ``SDFSIM_SEED`` runs another into a folder of its
-own, and seeds 2 and 3 passed at both corners and both levels on release
-2.0's build (run sdf-seeds-1).
+few ps are left to ``flat-timing``. ``make signoff`` runs SS and FF at the
+bench's seed 1. ``SDFSIM_SEED`` runs another seed and
+``SDFSIM_CORNERS=typical`` runs TT, with the SDF's late or early delays
+(``SDFSIM_TYPICAL_EDGE``), each into a folder of its own: on release 2.0's
+build, seeds 2 and 3 passed at SS and FF at both levels (run sdf-seeds-1),
+and the scan shift and the BIST through the TAP passed at TT with either
+(run sdf-typical-1). Random start states are not run with delays, and the
+bench's own ``bist`` run with delays runs at FF only.
 
 STALLS
 ------

@@ -66,3 +66,4 @@ release-5b-lane,ntt_lane,signoff,79.6,0.0,8.7,0,0,12567,24835,f8d8b59,release-5 
 release-5b,ntt_engine,signoff (record failed on figures from before 2.0),52.2,0.0,6.6,0,0,110900,17679,f8d8b59,release-5 (byte for byte)
 checks-bad-1,both,make checks-bad (26 targets refused their inputs),,,,,,,,e6238bb,
 ci-1a40b83,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.9 min),,,,,,,,1a40b83,
+sdf-typical-1,both,scan shift and BIST with routed delays at TT (max and min),,,,,,,,bfb7cc0,release-5b's build
