@@ -87,6 +87,37 @@ instance-classes-bad:
 
 .PHONY: instance-classes instance-classes-lane instance-classes-engine instance-classes-eco instance-classes-bad
 
+# Repair cells of both final netlists by the path that each serves, from
+# the register, macro, lane or port pins before it to those after it
+REPAIR_CONES = python3 scripts/repair_cones.py --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+repair_cone = echo "repair cones: $(1) from $(2)"; \
+  $(REPAIR_CONES) $(3) --netlist $(2)/6_final.v --title "$(1) ($(2))" > $(INSTANCES)/$(1).cones.rst; \
+  status=$$?; cat $(INSTANCES)/$(1).cones.rst; test $$status -eq 0
+
+repair-cones:
+	@mkdir -p $(INSTANCES)
+	@$(call repair_cone,ntt_lane,$(INSTANCES_LANE),--depth 2)
+	@$(call repair_cone,ntt_engine,$(INSTANCES_ENGINE),--lef $(INSTANCES_LANE)/ntt_lane.lef)
+
+# A copy of the lane's netlist with one repair buffer made a cell that no
+# LEF has must be refused by name.
+repair-cones-bad:
+	@test -f $(INSTANCES_LANE)/6_final.v || { echo "repair-cones-bad: no $(INSTANCES_LANE)/6_final.v"; exit 1; }
+	@mkdir -p $(INSTANCES_BAD)/cones
+	@awk '!done && $$2 ~ /^load_slew[0-9]+$$/ { sub(/^ *[A-Za-z0-9_]+/, " BUFx99_ASAP7_75t_R"); done = 1 } { print }' \
+	  $(INSTANCES_LANE)/6_final.v > $(INSTANCES_BAD)/cones/6_final.v
+	@test "$$(diff $(INSTANCES_LANE)/6_final.v $(INSTANCES_BAD)/cones/6_final.v | grep -c '^> .*BUFx99')" = 1 \
+	  || { echo "repair-cones-bad: the edit did not apply"; exit 1; }
+	@if $(REPAIR_CONES) --netlist $(INSTANCES_BAD)/cones/6_final.v --title bad > /dev/null 2> $(INSTANCES_BAD)/cones/check.log; then \
+	  echo "repair-cones-bad: a netlist with an unknown cell passed"; exit 1; fi
+	@cat $(INSTANCES_BAD)/cones/check.log
+	@grep -q 'load_slew[0-9]* is a BUFx99_ASAP7_75t_R, which no LEF given has' $(INSTANCES_BAD)/cones/check.log \
+	  || { echo "repair-cones-bad: the copy failed, but not on its unknown cell"; exit 1; }
+	@echo "repair-cones-bad: the unknown cell was refused, as it must be"
+
+.PHONY: repair-cones repair-cones-bad
+
 # The top's routed instances against release 2.0's goal, 5% over the
 # 16,000 of its estimate, taps, end caps, fill and spare cells aside.
 INSTANCE_GOAL_ENGINE ?= 16800
