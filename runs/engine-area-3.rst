@@ -1,0 +1,102 @@
+Where the repair cells of release 2.0 sit
+=========================================
+
+The counts of runs engine-area-1 and engine-area-2 give the repair cells by
+class. This run ties each of them to the path that it serves, to see which
+paths hold the top's 879 instances above its goal. ``make repair-cones``
+(``scripts/repair_cones.py``) reads each level's final netlist. For every
+setup, slew and hold repair cell it walks back through logic and other
+repair cells to the registers, macro pins, lane pins or ports that feed it,
+and forward to those that it feeds. The cell counts under the pair of
+groups that it meets most often. Run on release 2.0's final netlists (run
+release-5's build, commit f8d8b59) and on release 1.2's (run release-4's
+databases, the ECO'd top), at commit dd3268a. No layout was run.
+
+The top
+-------
+
+=================================== ============================== ============ ============
+From                                To                             Release 1.2  Release 2.0
+=================================== ============================== ============ ============
+port ``in_data``                    ``u_in_if.data_q``             585          512
+``u_in_if.data_q``                  ``u_xbar.xi_data``             516          206
+``u_in_if.valid_q``                 ``u_xbar.xi_data``             20           135
+lanes 1 and 3, ``xo_data``          ``u_xbar.xi_data``             600          351
+lanes 0 and 2, ``xo_data``          ``u_xbar.xi_data``             323          17
+``u_xbar.xi_data``                  lanes 1 and 3, ``xi_data``     377          203
+``u_xbar.xi_data``                  lanes 0 and 2, ``xi_data``     16           0
+``u_out_if.held_data_q``            ``u_out_if.queue_q``           395          167
+``u_out_if.count_q``                ``u_out_if.queue_q``           102          113
+bank ``rd_out``                     ``u_out_if.held_data_q``       38           107
+``u_xbar.rob_wdata``                bank ``wd_in``                 167          125
+``u_mbist`` registers               bank ``wd_in``                 94           119
+all pairs                                                          5,052        3,184
+=================================== ============================== ============ ============
+
+In release 2.0 the 1,175 setup, 1,295 slew and 714 hold cells fall into
+240 such pairs (release 1.2's 5,052 in 313). The twelve in the table hold
+2,055 of them. Between the
+releases most of the saving came off the crossbar's inputs and the output
+queue, where setup repair that placement had done on estimated wires went
+away (engine-area-1). The counts of the table's first rows, from
+``make repair-cones``::
+
+  From                 To                    Setup  Slew Hold   All
+  port in_data[]       u_in_if.data_q[]          0     0  512   512
+  u_in_if.data_q[]     u_xbar.xi_data[]         32   174    0   206
+  u_lane3/xo_data      u_xbar.xi_data[]        181    11    0   192
+  u_out_if.held_data_q u_out_if.queue_q[][]     13   154    0   167
+  u_lane1/xo_data      u_xbar.xi_data[]         93    66    0   159
+  u_in_if.valid_q      u_xbar.xi_data[]         22   113    0   135
+
+Three things stand out.
+
+- The 512 hold cells at the column inputs are the largest group, and run
+  engine-area-2 found them bounded by the port budgets and the port-skew
+  limit.
+- The load beats reach the crossbar from the west edge. Each of the 256
+  bits of ``u_in_if.data_q`` drives four lane multiplexers about 150 um
+  away, and ``u_in_if.valid_q`` selects all 1,024 of them. Together they
+  take 341 cells, mostly for slew.
+- The crossbar's ``xi_data`` registers of all four lanes stand between x =
+  128 and 180 um, the span of lanes 0 and 2's port groups (126 to 175 um),
+  while lanes 1 and 3's ports lie between 191 and 240 um. Their exchange
+  wires into ``xi_data`` and the wires from ``xi_data`` back to them take
+  554 cells, and those of lanes 0 and 2 take 17. Placement pulled the
+  registers west toward ``in_if``. Moving lanes 1 and 3's registers east
+  would shorten their wires to the lanes, but lengthen 512 beat bits by
+  about 60 um and move the exchange from lane 3 (or 1) onto lane 0 (or 2).
+  No trial measured the balance.
+
+The lane
+--------
+
+The lane has 1,641 repair cells (428 setup, 652 slew, 561 hold), against
+3,161 in release 1.2. The largest groups are the hold cells on the
+``xi_data`` inputs (468, against 816), the slew buffers on the write data
+into the stripe macros ``u_s0a`` and ``u_s1a`` (256, which were setup
+cells in release 1.2), and setup on the multiplier's product tree (148). No other
+pair of groups has more than 90.
+
+Result
+------
+
+The top's remaining repair answers its wires and the budgets: the column
+inputs' hold (512), the west-edge load beats (341) and the crossbar's
+east-lane wires (554) hold 1,407 of its 3,184 repair cells. The last group
+is the only one that a layout change without the RTL could still move, and
+by the estimate above it would gain less than the 879 instances that the
+goal needs. The goal stays missed.
+
+``make repair-cones-bad`` feeds the script a copy of the lane's netlist
+with one repair buffer turned into a cell that no LEF has, and passes only
+when the script refuses it by name::
+
+  repair-cones: build/instances/bad/cones/6_final.v: load_slew13186 is a
+  BUFx99_ASAP7_75t_R, which no LEF given has
+  repair-cones-bad: the unknown cell was refused, as it must be
+
+Not run: a trial with the east lanes' ``xi_data`` registers placed near
+their ports, and the same count at earlier stages. The attribution names
+one pair of groups for each cell, so a cell on a net that serves several
+paths counts under the one that it meets most often.
