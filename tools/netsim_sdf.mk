@@ -17,6 +17,9 @@ SDFSIM_SEED ?= 1
 # (SDFSIM_TYPICAL_EDGE=max) or its early ones (min)
 SDFSIM_CORNERS ?= slow fast
 SDFSIM_TYPICAL_EDGE ?= max
+# start state of every flop and latch: x (unknown, as make signoff runs)
+# or random:N (drawn from seed N), by hand into a folder of its own
+SDFSIM_START ?= x
 
 # SDF of each level at each corner
 # One file serves every mode, since the constraints' modes differ only in
@@ -80,7 +83,30 @@ sdfsim-models:
 # use 10 fs.
 sdf_edge = $(if $(filter slow,$(1)),max,$(if $(filter typical,$(1)),$(SDFSIM_TYPICAL_EDGE),min))
 SDFSIM_SIM = timeout $(SDFSIM_TIMEOUT) $(SDFSIM_TOOL) sim --threads $(SDFSIM_THREADS) --seed $(SDFSIM_SEED) --timescale 1ns/10fs \
-  -neg_tchk -tchk_xgen -sdf_port_wires
+  -neg_tchk -tchk_xgen -sdf_port_wires $(if $(filter random:%,$(SDFSIM_START)),-initreg $(SDFSIM_START))
+
+# first clock edge of each bench at the ports, ns
+SDFSIM_SCAN_EDGE_NS ?= 5
+SDFSIM_BIST_EDGE_NS ?= 20.28
+SDFSIM_BENCH_EDGE_NS ?= 0.28
+
+ifeq ($(filter x random:%,$(SDFSIM_START)),)
+$(error SDFSIM_START is x or random:N, not $(SDFSIM_START))
+endif
+
+# From a random start, the drawn values settle through the netlist's delays
+# at time 0 while the clock nets leave their unknown state, and the cell
+# models report checks there. Those are judged only from the first edge of
+# a clock port on (the bench's $(1) ns), before which no edge reached the
+# design. The times in the report are in the unit of its summary line.
+sdfsim_late_checks = unit=$$(sed -n 's/^\[tchk\] timing checks .*unit \([0-9]*\)\([fpn]\)s).*/\1 \2/p' $(2)/run.log); \
+  if [ -z "$$unit" ] || [ ! -f $(2)/checks.txt ]; then echo "no timing-check report"; else \
+  awk -F'\t' -v unit="$$unit" -v edge=$(1) ' \
+    BEGIN { split(unit, part, " "); scale = part[1] * (part[2] == "f" ? 1e-6 : part[2] == "p" ? 1e-3 : 1) } \
+    NR == 1 { next } \
+    { if ($$5 * scale >= edge || $$6 * scale >= edge) { late++; if (late <= 10) line[late] = $$4 " at " $$2 " at " $$5 * scale " ns" } else early++ } \
+    END { print early + 0 " before the first clock edge at " edge " ns, " late + 0 " after it"; \
+      for (i = 1; i <= late && i <= 10; i++) print "violation: " line[i] }' $(2)/checks.txt; fi
 
 # -sdf options: $(1) corner, $(2) scope of the engine, empty for the lane alone
 sdf_options = $(if $(2),-sdf $(call sdf_edge,$(1)):$(2)=$(SDFSIM_SDF)/engine.$(1).sdf \
@@ -94,7 +120,8 @@ sdfsim_files = { for model in $(NETSIM_KIT_CELLS) $(SDFSIM)/models/*_L.v $(SDFSI
 # A run passes on exit 0 and its pass line, with every SDF applied in full
 # (one summary line each, no parse error, unmatched cell or unresolved
 # wire) and no timing-check violation. $(1) name, $(2) folder, $(3) top,
-# $(4) options, $(5) pass line, $(6) number of SDF files
+# $(4) options, $(5) pass line, $(6) number of SDF files, $(7) the bench's
+# first clock edge, ns
 define sdfsim_run
 	@mkdir -p $(2)
 	@rm -f $(2)/run.log $(2)/checks.txt
@@ -114,7 +141,12 @@ define sdfsim_run
 	    | grep -c 'skipped constructs 0; parse errors 0'); \
 	  if [ "$$applied" != "$(6)" ] || grep -q 'entries were not applied' $(2)/run.log; then \
 	    echo "$(1): $$applied of $(6) SDF files applied in full"; grep '^\[sdf\]\|not applied' $(2)/run.log; failed=1; fi; \
-	  if ! grep -qE '^\[tchk\] timing checks .*: 0 violation\(s\)' $(2)/run.log; then \
+	  if [ '$(SDFSIM_START)' != x ]; then \
+	    late=$$($(call sdfsim_late_checks,$(7),$(2))); \
+	    echo "$(1): start $(SDFSIM_START), timing-check violations $$(echo "$$late" | head -1)"; \
+	    if ! echo "$$late" | head -1 | grep -q ', 0 after it$$'; then \
+	      echo "$$late" | sed -n 's/^violation: /$(1): violation: /p'; failed=1; fi; \
+	  elif ! grep -qE '^\[tchk\] timing checks .*: 0 violation\(s\)' $(2)/run.log; then \
 	    echo "$(1): timing-check violations, or no report of them"; failed=1; \
 	    awk -F'\t' -v name='$(1)' 'NR > 1 { count[$$4 " at " $$2]++ } \
 	      END { for (key in count) print name ": violation: " count[key] " x " key }' $(2)/checks.txt 2>/dev/null \
@@ -136,7 +168,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-lane-$(corner)): scan-shift-sd
 	@python3 scripts/scan_lengths.py --lane $(SDFSIM_LANE)/scan_chains.txt \
 	  -o $(SDFSIM_RUNS)/scan_lane_$*/chains.txt > $(SDFSIM_RUNS)/scan_lane_$*/chains.log
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_lane_$*/files.f)
-	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,),SCAN PASS,1)
+	$(call sdfsim_run,scan-shift-sdf lane $*,$(SDFSIM_RUNS)/scan_lane_$*,scan_shift_tb,+chains=$(SDFSIM_RUNS)/scan_lane_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,),SCAN PASS,1,$(SDFSIM_SCAN_EDGE_NS))
 
 $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-sdf-engine-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_LANE)/scan_chains.txt $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_ENGINE)/scan_chains.txt)
@@ -145,7 +177,7 @@ $(foreach corner,$(SDFSIM_CORNERS),scan-shift-sdf-engine-$(corner)): scan-shift-
 	  --engine $(SDFSIM_ENGINE)/scan_chains.txt --engine-netlist $(SDFSIM_ENGINE)/6_final.v \
 	  -o $(SDFSIM_RUNS)/scan_engine_$*/chains.txt > $(SDFSIM_RUNS)/scan_engine_$*/chains.log
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(NETSIM_SCAN_BENCH),$(SDFSIM_RUNS)/scan_engine_$*/files.f)
-	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5)
+	$(call sdfsim_run,scan-shift-sdf engine $*,$(SDFSIM_RUNS)/scan_engine_$*,scan_shift_tb,+define+SCAN_ENGINE +chains=$(SDFSIM_RUNS)/scan_engine_$*/chains.txt +seed=$(SDFSIM_SEED) $(call sdf_options,$*,scan_shift_tb.dut),SCAN PASS,5,$(SDFSIM_SCAN_EDGE_NS))
 
 # memory BIST through the TAP at core speed, at both corners, and the
 # bench's own BIST run at the fast corner. The bench reads the column
@@ -157,13 +189,13 @@ $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)): bist-sdf-%: sdfsim-model
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
 	@mkdir -p $(SDFSIM_RUNS)/bist_$*
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_BIST_BENCH),$(SDFSIM_RUNS)/bist_$*/files.f)
-	$(call sdfsim_run,bist-sdf $*,$(SDFSIM_RUNS)/bist_$*,bist_tap_tb,$(call sdf_options,$*,bist_tap_tb.dut),BIST PASS,5)
+	$(call sdfsim_run,bist-sdf $*,$(SDFSIM_RUNS)/bist_$*,bist_tap_tb,$(call sdf_options,$*,bist_tap_tb.dut),BIST PASS,5,$(SDFSIM_BIST_EDGE_NS))
 
 bist-sdf-bench-fast: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine.fast.sdf
 	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v)
 	@mkdir -p $(SDFSIM_RUNS)/bench_bist_fast
 	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(NETSIM_BENCH),$(SDFSIM_RUNS)/bench_bist_fast/files.f)
-	$(call sdfsim_run,bist-sdf bench fast,$(SDFSIM_RUNS)/bench_bist_fast,ntt_engine_tb,+test=bist $(call sdf_options,fast,ntt_engine_tb.dut),BENCH PASS,5)
+	$(call sdfsim_run,bist-sdf bench fast,$(SDFSIM_RUNS)/bench_bist_fast,ntt_engine_tb,+test=bist $(call sdf_options,fast,ntt_engine_tb.dut),BENCH PASS,5,$(SDFSIM_BENCH_EDGE_NS))
 
 # Bad inputs, each a copy of the SDF files with one delay made late
 #
@@ -219,5 +251,18 @@ bist-sdf-bad: sdfsim-models $(SDFSIM_SDF)/lane.slow.sdf $(SDFSIM_SDF)/engine.slo
 	  echo "bist-sdf-bad: the run failed, but named neither a violation in lane 0 nor lane 0's six macros"; exit 1; fi; \
 	echo "bist-sdf-bad: the late lane clock was refused, as it must be"
 
+# The BIST at the fast corner from random start 1, judged from 0 ns: the
+# checks that the start state leaves at time 0 must then fail the run.
+sdfsim-start-bad: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine.fast.sdf
+	@mkdir -p $(SDFSIM)/bad/sdfsim-start-bad
+	@if $(SDFSIM_MAKE) bist-sdf-fast SDFSIM_RUNS=$(SDFSIM)/bad/sdfsim-start-bad SDFSIM_START=random:1 \
+	    SDFSIM_BIST_EDGE_NS=0 > $(SDFSIM)/bad/sdfsim-start-bad/make.log 2>&1; then \
+	  cat $(SDFSIM)/bad/sdfsim-start-bad/make.log; echo "sdfsim-start-bad: checks at time 0 passed when judged from 0 ns"; exit 1; fi; \
+	grep -E 'start random|violation' $(SDFSIM)/bad/sdfsim-start-bad/make.log | head -4; \
+	if ! grep -q '^bist-sdf fast: start random:1, timing-check violations 0 before the first clock edge at 0 ns, [1-9][0-9]* after it$$' \
+	    $(SDFSIM)/bad/sdfsim-start-bad/make.log; then \
+	  echo "sdfsim-start-bad: the run failed, but not on its checks after 0 ns"; exit 1; fi; \
+	echo "sdfsim-start-bad: the checks after the first edge were refused, as they must be"
+
 .PHONY: sdf sdfsim-models scan-shift-sdf $(SDFSIM_SCAN_RUNS) bist-sdf $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) \
-  bist-sdf-bench-fast scan-shift-sdf-bad bist-sdf-bad
+  bist-sdf-bench-fast scan-shift-sdf-bad bist-sdf-bad sdfsim-start-bad
