@@ -338,7 +338,7 @@ OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power 
   outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
   regs-crossing
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
-  stall-count-bad scan-stalls-bad unclocked-bad repair-cones-bad
+  stall-count-bad scan-stalls-bad unclocked-bad repair-cones-bad sdfsim-start-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)
 
 $(CHECK_RESULTS)/%.result: FORCE

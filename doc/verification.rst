@@ -435,8 +435,29 @@ bench's seed 1. ``SDFSIM_SEED`` runs another seed and
 (``SDFSIM_TYPICAL_EDGE``), each into a folder of its own: on release 2.0's
 build, seeds 2 and 3 passed at SS and FF at both levels (run sdf-seeds-1),
 and the scan shift and the BIST through the TAP passed at TT with either
-(run sdf-typical-1). Random start states are not run with delays, and the
-bench's own ``bist`` run with delays runs at FF only.
+(run sdf-typical-1).
+
+The runs start with every flop and latch unknown. ``SDFSIM_START=random:N``
+starts them from values drawn from seed N instead. The drawn values then
+settle through the delays at time 0 while the clock nets leave their
+unknown state, and the cell models report setup and hold checks there,
+mostly at the macros (up to 551 in the engine's scan shift at FF, all
+before 0.4 ns). No clock port has had an edge by then, so these runs judge
+the checks only from each bench's first clock edge on (5 ns in the scan
+shift, 20.28 ns in the BIST through the TAP, 0.28 ns in the bench), and
+any check after it fails the run as before. ``make sdfsim-start-bad``
+judges the BIST at FF from 0 ns and passes only when those checks fail it.
+The bench's own ``bist`` run fails that rule. It starts ``clk`` at
+0.28 ns, and the first edge reaches the registers at 0.56 ns while the
+drawn state is still settling, so 24 of its 174 checks come after the
+edge, all by 0.563 ns with the resets held. The run itself passed
+(run sdf-random-1).
+
+The bench's other tests are not run with delays. They assume zero delay
+from the resets to the ports: the first of ``reset_all``'s port resets, for
+one, falls 1 ps before a falling edge of ``rp_clk`` at which the bench
+requires ``rp_ack`` low, and the netlist's gate from the port's reset
+synchronizer to ``rp_ack`` takes longer (run sdf-random-1).
 
 STALLS
 ------
