@@ -10,7 +10,8 @@ repair cells to the registers, macro pins, lane pins or ports that feed it,
 and forward to those that it feeds. The cell counts under the pair of
 groups that it meets most often. Run on release 2.0's final netlists (run
 release-5's build, commit f8d8b59) and on release 1.2's (run release-4's
-databases, the ECO'd top), at commit dd3268a. No layout was run.
+databases, the ECO'd top), at commit dd3268a, with one layout trial (X1)
+from global placement to global route.
 
 The top
 -------
@@ -64,9 +65,9 @@ Three things stand out.
   wires into ``xi_data`` and the wires from ``xi_data`` back to them take
   554 cells, and those of lanes 0 and 2 take 17. Placement pulled the
   registers west toward ``in_if``. Moving lanes 1 and 3's registers east
-  would shorten their wires to the lanes, but lengthen 512 beat bits by
-  about 60 um and move the exchange from lane 3 (or 1) onto lane 0 (or 2).
-  No trial measured the balance.
+  would shorten their wires to the lanes, but lengthen the load beats by
+  about 60 um and move part of the exchange onto lanes 0 and 2. Trial X1
+  below measured the balance.
 
 The lane
 --------
@@ -78,15 +79,44 @@ into the stripe macros ``u_s0a`` and ``u_s1a`` (256, which were setup
 cells in release 1.2), and setup on the multiplier's product tree (148). No other
 pair of groups has more than 90.
 
+Trial X1
+--------
+
+One trial tested the move. Each lane's 256 ``xi_data`` registers were
+fixed in the eight rows beside that lane's ``xi_data`` pins for global
+placement and released for the rest of the flow. The top ran from global
+placement to global route at 4 threads, in a working tree of its own,
+from a copy of run release-5b's databases.
+
+========================================== ============ ============
+Path, at global route                      Release 2.0  Trial X1
+========================================== ============ ============
+``xi_data`` to lanes 1 and 3               203          0
+``u_in_if.data_q`` to ``xi_data``          206          360
+lanes 1 and 3's ``xo_data`` to ``xi_data`` 351          270
+every path into ``xi_data``                856          894
+lanes' ``xo_data`` to ``rob_wdata``, hold  83           177
+top, spares aside                          17,674       17,433
+========================================== ============ ============
+
+Into ``xi_data``, out of it to the lanes and into ``rob_wdata``, the
+registers' paths came out 71 cells lower together. The top as a whole came
+out 241 lower, which is inside the 200 to 250 buffers by which run
+engine-area-2 saw the global route's repair change with small placement
+changes, while the tree stage came out 138 higher (17,262 against
+17,124). Global route left 14 gcell edges one track over, the tightest at
+(103.7, 198.4) um in the rows above pair (4, 0), where the load beats now
+spread east. The trial was not routed further.
+
 Result
 ------
 
 The top's remaining repair answers its wires and the budgets: the column
 inputs' hold (512), the west-edge load beats (341) and the crossbar's
 east-lane wires (554) hold 1,407 of its 3,184 repair cells. The last group
-is the only one that a layout change without the RTL could still move, and
-by the estimate above it would gain less than the 879 instances that the
-goal needs. The goal stays missed.
+is the only one that a layout change without the RTL could still move,
+and trial X1 moved it for 71 cells with an overflowing global route. The
+goal stays missed.
 
 ``make repair-cones-bad`` feeds the script a copy of the lane's netlist
 with one repair buffer turned into a cell that no LEF has, and passes only
@@ -96,7 +126,7 @@ when the script refuses it by name::
   BUFx99_ASAP7_75t_R, which no LEF given has
   repair-cones-bad: the unknown cell was refused, as it must be
 
-Not run: a trial with the east lanes' ``xi_data`` registers placed near
-their ports, and the same count at earlier stages. The attribution names
+Not run: the sign-off, detailed routing or flat timing of trial X1, and
+the same count at earlier stages. The attribution names
 one pair of groups for each cell, so a cell on a net that serves several
 paths counts under the one that it meets most often.

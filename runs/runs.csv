@@ -70,3 +70,4 @@ sdf-typical-1,both,scan shift and BIST with routed delays at TT (max and min),,,
 ci-3b25f6a,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.5 min),,,,,,,,3b25f6a,
 engine-area-3,both,repair cells of the final netlists by path (make repair-cones; no layout run),,,,,,,,dd3268a,
 sdf-random-1,both,scan shift and BIST with routed delays from random start states 1 and 2 at SS and FF,,,,,,,,120d567,release-5b's build
+engine-area-3-x1,ntt_engine,5_1_grt (xi_data registers beside the lane pins),61.0,0.0,7.1,14,,,17433,uncommitted,not rerun
