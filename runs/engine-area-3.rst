@@ -10,8 +10,8 @@ repair cells to the registers, macro pins, lane pins or ports that feed it,
 and forward to those that it feeds. The cell counts under the pair of
 groups that it meets most often. Run on release 2.0's final netlists (run
 release-5's build, commit f8d8b59) and on release 1.2's (run release-4's
-databases, the ECO'd top), at commit dd3268a, with one layout trial (X1)
-from global placement to global route.
+databases, the ECO'd top), at commit dd3268a, with three layout trials
+(X1 to X3) as far as global route.
 
 The top
 -------
@@ -108,6 +108,40 @@ changes, while the tree stage came out 138 higher (17,262 against
 (103.7, 198.4) um in the rows above pair (4, 0), where the load beats now
 spread east. The trial was not routed further.
 
+Trials X2 and X3: registers that repair may size
+-------------------------------------------------
+
+The layout's list of cells that must not be used bars ``SDF*``, which
+keeps synthesis from mapping registers to scan flops before the scan swap.
+The layout reads the same list, so repair can't size a register either,
+and every register output that drives a long wire or a tight path gets a
+buffer. Only the scan swap's four SDFHx2 cells differ from SDFHx1 in
+release 2.0. Trials X2 (the top) and X3 (the lane) let the layout size
+scan flops, from the floorplan to global route at 4 threads, each level
+with the other level's release 2.0 databases.
+
+=============================== ============ ============ ============ ============
+At global route                 Top 2.0      Trial X2     Lane 2.0     Trial X3
+=============================== ============ ============ ============ ============
+registers sized up              4            158          4            500
+clock tree                      269          283          111          126
+setup repair                    1,175        862          428          204
+slew and wire repair            1,295        1,289        652          666
+hold repair                     709          971          542          555
+all, spares aside               17,674       17,570       24,816       24,625
+setup at SS, ps                 53.9         48.2         44.2         55.7
+hold at FF, ps                  7.7          7.1          7.7          9.0
+=============================== ============ ============ ============ ============
+
+Setup repair fell by 313 cells at the top and 224 in the lane. At the top
+the hold repair rose by 262, almost all on the lanes' ``xo_data`` into
+the crossbar's ``rob_wdata`` registers, whose capture clock the tree
+stage delivered about 220 ps later at FF than in release 2.0 (hold
+required time 553.5 ps against 333.9 ps at ``u_xbar.rob_wdata[740]``).
+The cause of that tree change was not found, and only 3 of the 1,024
+``rob_wdata`` registers were sized. The lane's 191 fewer cells would take
+764 off the engine's total.
+
 Result
 ------
 
@@ -115,8 +149,13 @@ The top's remaining repair answers its wires and the budgets: the column
 inputs' hold (512), the west-edge load beats (341) and the crossbar's
 east-lane wires (554) hold 1,407 of its 3,184 repair cells. The last group
 is the only one that a layout change without the RTL could still move,
-and trial X1 moved it for 71 cells with an overflowing global route. The
-goal stays missed.
+and trial X1 moved it for 71 cells with an overflowing global route.
+Letting repair size the registers (trial X2) saved 313 setup cells at the
+top but cost 262 hold cells through a tree change that is not understood.
+Together the trials fall far short of the 879 that the goal needs, and
+none was taken into release 2.0. The goal stays missed. For a later
+respin, sized registers in the lane (trial X3, 191 fewer per lane) are the
+largest saving found in the engine's total.
 
 ``make repair-cones-bad`` feeds the script a copy of the lane's netlist
 with one repair buffer turned into a cell that no LEF has, and passes only
@@ -126,7 +165,7 @@ when the script refuses it by name::
   BUFx99_ASAP7_75t_R, which no LEF given has
   repair-cones-bad: the unknown cell was refused, as it must be
 
-Not run: the sign-off, detailed routing or flat timing of trial X1, and
-the same count at earlier stages. The attribution names
+Not run: the sign-off, detailed routing or flat timing of trials X1 to
+X3, the top on trial X3's lane, and the same count at earlier stages. The attribution names
 one pair of groups for each cell, so a cell on a net that serves several
 paths counts under the one that it meets most often.

@@ -71,3 +71,5 @@ ci-3b25f6a,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.5 min),
 engine-area-3,both,repair cells of the final netlists by path (make repair-cones; no layout run),,,,,,,,dd3268a,
 sdf-random-1,both,scan shift and BIST with routed delays from random start states 1 and 2 at SS and FF,,,,,,,,120d567,release-5b's build
 engine-area-3-x1,ntt_engine,5_1_grt (xi_data registers beside the lane pins),61.0,0.0,7.1,14,,,17433,uncommitted,not rerun
+engine-area-3-x2,ntt_engine,5_1_grt (registers sized by repair),48.2,0.0,7.1,0,,,17570,uncommitted,not rerun
+engine-area-3-x3,ntt_lane,5_1_grt (registers sized by repair),55.7,0.0,9.0,0,,,24625,uncommitted,not rerun
