@@ -135,12 +135,17 @@ hold at FF, ps                  7.7          7.1          7.7          9.0
 
 Setup repair fell by 313 cells at the top and 224 in the lane. At the top
 the hold repair rose by 262, almost all on the lanes' ``xo_data`` into
-the crossbar's ``rob_wdata`` registers, whose capture clock the tree
-stage delivered about 220 ps later at FF than in release 2.0 (hold
-required time 553.5 ps against 333.9 ps at ``u_xbar.rob_wdata[740]``).
-The cause of that tree change was not found, and only 3 of the 1,024
-``rob_wdata`` registers were sized. The lane's 191 fewer cells would take
-764 off the engine's total.
+the crossbar's ``rob_wdata`` registers (82 hold cells at global route in
+release 2.0, 344 in X2). The tree stage's report shows why. It put the
+lanes' registers 5.3 ps behind the top's register mean at FF, against
+7.6 ps in release 2.0, so every path from a lane output into the top lost
+about 2.3 ps of hold, and those 1,024 paths meet hold narrowly::
+
+  fast     lane u_lane0/clk  pin 164.4 ps, lane registers +7.6 ps from the top's mean   (2.0)
+  fast     lane u_lane0/clk  pin 165.8 ps, lane registers +5.3 ps from the top's mean   (X2)
+
+Why the sized registers moved the tree by that much was not traced. The
+lane's 191 fewer cells would take 764 off the engine's total.
 
 Result
 ------
@@ -151,7 +156,8 @@ east-lane wires (554) hold 1,407 of its 3,184 repair cells. The last group
 is the only one that a layout change without the RTL could still move,
 and trial X1 moved it for 71 cells with an overflowing global route.
 Letting repair size the registers (trial X2) saved 313 setup cells at the
-top but cost 262 hold cells through a tree change that is not understood.
+top but cost 262 hold cells, since the tree then gave the lanes' outputs
+2.3 ps less hold.
 Together the trials fall far short of the 879 that the goal needs, and
 none was taken into release 2.0. The goal stays missed. For a later
 respin, sized registers in the lane (trial X3, 191 fewer per lane) are the
