@@ -319,6 +319,7 @@ include tools/netsim.mk
 include tools/netsim_sdf.mk
 include tools/mutants.mk
 include formal/formal.mk
+include formal/regs_crossing/regs_crossing.mk
 include ci.mk
 include tests/checks.mk
 include flow/usage.mk
@@ -336,7 +337,7 @@ CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
   outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
-  regs-crossing
+  regs-crossing regs-crossing-proof
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
   stall-count-bad scan-stalls-bad unclocked-bad repair-cones-bad sdfsim-start-bad
 SIGNOFF_CHECKS := handoff $(OWN_CHECKS)

@@ -249,10 +249,27 @@ regs-crossing-1, at each core clock 145 to 171 of the 192 trials committed, 21 t
 the reset had asserted. The RTL passes at seeds 1 to 3. The copy commits a
 cleared word in 63 trials at seed 1, from a core clock of 5 ns on, and
 ``make regs-crossing-bad`` passes only when that copy is refused. The
-mutant is thus killed by an own test at core clocks of 5 ns and slower; at
-the specified clocks it is equal to the RTL by the argument above, which
-no proof covers. The sign-off command judges mutants by the locked bench
-alone and still lists it as a survivor.
+mutant is thus killed by an own test at core clocks of 5 ns and slower.
+
+``make regs-crossing-proof`` proves it equal to the RTL at the specified
+clocks, with SBY (``formal/regs_crossing``). Both copies of the two halves,
+each with its reset synchronizers, run from zeros on one global clock of
+0.15625 ns ticks. ``clk`` has a period of 6 ticks (0.9375 ns) at a free
+phase, and each high and low phase of ``rp_clk`` lasts 16 ticks or more,
+so every ``rp_clk`` period from 5 ns up, changing from cycle to cycle, and
+every phase against ``clk`` are reached to the tick. The resets, the port
+inputs and the core's engine inputs are free in every tick, with no host
+protocol and no minimum reset length assumed. The port's outputs and the
+core's acknowledge, read data, control and twiddle outputs of the two
+copies must be equal in every tick, and the held word whenever
+``tw_commit`` is high. k-induction at a depth of 30 ticks proves all 14
+assertions in under a minute (run regs-crossing-2). The proof does not
+cover another ``clk`` period, offsets finer than a tick, a metastable
+synchronizer flop, or unreset registers starting at other values than
+zero. ``make regs-crossing-proof-bad`` runs the same proof with ``clk`` at
+32 ticks (5 ns) and passes only when it ends in a counterexample on the
+held word. The sign-off command judges mutants by the locked bench alone
+and still lists this one as a survivor.
 
 The faulty-macro cases also run on the netlists, in ``make bist-netlist-bad``.
 
@@ -271,78 +288,80 @@ Targets that the sign-off command doesn't measure
 Each of these is a make target, and each has a ``-bad`` target that runs it
 on a broken input and passes only when the check refuses it.
 
-==================== =============================================================
-Target               What it checks
-==================== =============================================================
-``latency``          one lane through an in-lane round, cycles from the first
-                     read of a stripe macro to the first write of the results
-                     into the other pair (at most 8)
-``vt-share``         SLVT instances of both final netlists, the lane counted
-                     four times (at most 28%)
-``scan-shift``       a random pattern through every chain of the final netlists
-                     in shift mode, the lane alone (4 chains) and the engine with
-                     its lanes (16 chains). Each chain's delay and polarity must
-                     match the stitch listing's flops and lockup latches, with
-                     no unknown at ``scan_out``
-``bist-netlist``     the bench's ``bist`` and ``tap`` runs on the engine's final
-                     netlist with the four lanes' final netlists. The bad input
-                     is a macro model that can't hold an all-ones word, which
-                     the BIST must flag in every macro
-``flat-timing``      both final netlists and SPEF files in one session for each
-                     corner and mode. Register to register paths across the
-                     lane boundary and inside either level, and the port paths,
-                     must keep +20 ps of setup at SS and +5 ps of hold at SS and
-                     FF, and the untimed endpoints must be exactly those behind
-                     the cut lane scan inputs. A hold floor of 40 ps must fail
-``power``            standard-cell power in the workload's peak and idle windows:
-                     idle at most 15% of full load, and full load at most
-                     release 1.2's 86.5 mW (a 10 mW bound must fail)
-``ir``               static IR drop at 1.25 times the peak window's power over
-                     the 16 bump offsets, at both levels
-``port-registers``   every column port's register within 20 um of its pin on the
-                     final engine. The bad input moves one data register 30 um
-                     in
-``clock-slew``       the slew at every pin of every clock network of both final
-                     layouts, the engine flat with its lanes, at SS, FF and TT in
-                     func, shift and mbist, against the constraints' clock-path
-                     transition limit (60 ps), and at SS against release 2.0's
-                     54 ps. The bad inputs are the lane's ``clk`` net with a
-                     thousand times its capacitance, a copy of the constraints with the
-                     limit at 40 ps, and a 20 ps target at SS
-``outline``          every wire, via, pin and instance of both final DEF files
-                     and every pin and obstruction of both hand-off abstracts
-                     inside the die. The bad input moves the lane's ``clk`` pin
-                     past the north edge in both
-``scan-shift-sdf``   ``scan-shift`` with the delays of the routed layouts at SS
-                     and at FF. The bad input gives one flop's clock pin 300 ps
-                     at FF, which must leave chain 0 one flop short
-``bist-sdf``         the BIST through the TAP at SS and FF and the bench's
-                     ``bist`` run at FF, with routed delays. The bad input makes
-                     lane 0's clock gate 400 ps late at SS
-``mutant-proofs``    four surviving mutants proved equal to the RTL under their
-                     stated constraints (section Mutants). The bad input is a
-                     mutant that differs, which must be found different
-``pin-order``        both hand-off abstracts against the pin lists taken from
-                     release 1.2's: names, order, direction, use, layers and
-                     shapes. The bad input swaps ``in_valid`` and ``in_ready``
-                     and moves the ``clk`` shape 1 um
-``instance-classes`` each level's instances by class at every stage, each stage's
-                     added repair cells tied to the counts and causes in its log.
-                     The bad inputs raise one hold count in a log and rename a
-                     hold buffer to a name that no class knows
-``instance-goals``   the top's routed instances, taps, end caps, fill and spares
-                     aside, against release 2.0's goal of 16,800
-``spares``           every spare cell of both levels on its listed master and
-                     site at every stage. The bad input moves one spare by a site
-                     and resizes another, and ``unclocked-bad`` shows the
-                     constraint check naming a functional flop taken off its
-                     clock
-``stall-saturation`` the ``STALLS`` proof below; the bad input wraps the count
-``regs-crossing``    the register crossing under a register port reset, with
-                     ``clk`` from 0.9375 to 20 ns against ``rp_clk``'s 5 ns
-                     (section The held twiddle word). The bad input takes the
-                     held twiddle word again at every ``rp_clk`` edge
-==================== =============================================================
+======================== =============================================================
+Target                   What it checks
+======================== =============================================================
+``latency``              one lane through an in-lane round, cycles from the first
+                         read of a stripe macro to the first write of the results
+                         into the other pair (at most 8)
+``vt-share``             SLVT instances of both final netlists, the lane counted
+                         four times (at most 28%)
+``scan-shift``           a random pattern through every chain of the final netlists
+                         in shift mode, the lane alone (4 chains) and the engine with
+                         its lanes (16 chains). Each chain's delay and polarity must
+                         match the stitch listing's flops and lockup latches, with
+                         no unknown at ``scan_out``
+``bist-netlist``         the bench's ``bist`` and ``tap`` runs on the engine's final
+                         netlist with the four lanes' final netlists. The bad input
+                         is a macro model that can't hold an all-ones word, which
+                         the BIST must flag in every macro
+``flat-timing``          both final netlists and SPEF files in one session for each
+                         corner and mode. Register to register paths across the
+                         lane boundary and inside either level, and the port paths,
+                         must keep +20 ps of setup at SS and +5 ps of hold at SS and
+                         FF, and the untimed endpoints must be exactly those behind
+                         the cut lane scan inputs. A hold floor of 40 ps must fail
+``power``                standard-cell power in the workload's peak and idle windows:
+                         idle at most 15% of full load, and full load at most
+                         release 1.2's 86.5 mW (a 10 mW bound must fail)
+``ir``                   static IR drop at 1.25 times the peak window's power over
+                         the 16 bump offsets, at both levels
+``port-registers``       every column port's register within 20 um of its pin on the
+                         final engine. The bad input moves one data register 30 um
+                         in
+``clock-slew``           the slew at every pin of every clock network of both final
+                         layouts, the engine flat with its lanes, at SS, FF and TT in
+                         func, shift and mbist, against the constraints' clock-path
+                         transition limit (60 ps), and at SS against release 2.0's
+                         54 ps. The bad inputs are the lane's ``clk`` net with a
+                         thousand times its capacitance, a copy of the constraints with the
+                         limit at 40 ps, and a 20 ps target at SS
+``outline``              every wire, via, pin and instance of both final DEF files
+                         and every pin and obstruction of both hand-off abstracts
+                         inside the die. The bad input moves the lane's ``clk`` pin
+                         past the north edge in both
+``scan-shift-sdf``       ``scan-shift`` with the delays of the routed layouts at SS
+                         and at FF. The bad input gives one flop's clock pin 300 ps
+                         at FF, which must leave chain 0 one flop short
+``bist-sdf``             the BIST through the TAP at SS and FF and the bench's
+                         ``bist`` run at FF, with routed delays. The bad input makes
+                         lane 0's clock gate 400 ps late at SS
+``mutant-proofs``        four surviving mutants proved equal to the RTL under their
+                         stated constraints (section Mutants). The bad input is a
+                         mutant that differs, which must be found different
+``pin-order``            both hand-off abstracts against the pin lists taken from
+                         release 1.2's: names, order, direction, use, layers and
+                         shapes. The bad input swaps ``in_valid`` and ``in_ready``
+                         and moves the ``clk`` shape 1 um
+``instance-classes``     each level's instances by class at every stage, each stage's
+                         added repair cells tied to the counts and causes in its log.
+                         The bad inputs raise one hold count in a log and rename a
+                         hold buffer to a name that no class knows
+``instance-goals``       the top's routed instances, taps, end caps, fill and spares
+                         aside, against release 2.0's goal of 16,800
+``spares``               every spare cell of both levels on its listed master and
+                         site at every stage. The bad input moves one spare by a site
+                         and resizes another, and ``unclocked-bad`` shows the
+                         constraint check naming a functional flop taken off its
+                         clock
+``stall-saturation``     the ``STALLS`` proof below; the bad input wraps the count
+``regs-crossing``        the register crossing under a register port reset, with
+                         ``clk`` from 0.9375 to 20 ns against ``rp_clk``'s 5 ns
+                         (section The held twiddle word). The bad input takes the
+                         held twiddle word again at every ``rp_clk`` edge
+``regs-crossing-proof``  the proof of section The held twiddle word. The bad input
+                         runs it with ``clk`` at 5 ns
+======================== =============================================================
 
 Both levels' sign-off configurations hold ``setup_slack_ns`` to at least
 0.020 and ``hold_slack_ns`` to at least 0.005 as goals, the floors of

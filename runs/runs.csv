@@ -73,3 +73,4 @@ sdf-random-1,both,scan shift and BIST with routed delays from random start state
 engine-area-3-x1,ntt_engine,5_1_grt (xi_data registers beside the lane pins),61.0,0.0,7.1,14,,,17433,uncommitted,not rerun
 engine-area-3-x2,ntt_engine,5_1_grt (registers sized by repair),48.2,0.0,7.1,0,,,17570,uncommitted,not rerun
 engine-area-3-x3,ntt_lane,5_1_grt (registers sized by repair),55.7,0.0,9.0,0,,,24625,uncommitted,not rerun
+regs-crossing-2,ntt_engine,proof of the held twiddle word at the specified clocks (make regs-crossing-proof and -bad),,,,,,,,ecaf732,
