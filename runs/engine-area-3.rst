@@ -10,8 +10,8 @@ repair cells to the registers, macro pins, lane pins or ports that feed it,
 and forward to those that it feeds. The cell counts under the pair of
 groups that it meets most often. Run on release 2.0's final netlists (run
 release-5's build, commit f8d8b59) and on release 1.2's (run release-4's
-databases, the ECO'd top), at commit dd3268a, with three layout trials
-(X1 to X3) as far as global route.
+databases, the ECO'd top), at commit dd3268a, with four layout trials
+(X1 to X4), the top in each as far as global route.
 
 The top
 -------
@@ -147,6 +147,16 @@ about 2.3 ps of hold, and those 1,024 paths meet hold narrowly::
 Why the sized registers moved the tree by that much was not traced. The
 lane's 191 fewer cells would take 764 off the engine's total.
 
+Trial X4 sized the registers at both levels, the lane through its views
+and the top to global route on that lane. The lane routed at 24,629
+instances (206 fewer than release 2.0) with +76.2 ps of setup at SS and
++9.3 ps of hold at FF on the flow's own extraction. The top came to 17,544
+at global route: 444 fewer setup cells and 200 more hold cells than
+release 2.0, with 110 more slew cells. Its tree put the lanes' registers
+1.5 ps ahead of the top's register mean at FF, 9.1 ps earlier than in
+release 2.0, and no overflow was left. With four such lanes the engine
+would come to about 954 instances fewer than release 2.0's 117,019.
+
 Result
 ------
 
@@ -171,7 +181,7 @@ when the script refuses it by name::
   BUFx99_ASAP7_75t_R, which no LEF given has
   repair-cones-bad: the unknown cell was refused, as it must be
 
-Not run: the sign-off, detailed routing or flat timing of trials X1 to
-X3, the top on trial X3's lane, and the same count at earlier stages. The attribution names
+Not run: the sign-off and flat timing of trials X1 to X4, detailed routing
+of the top in any of them, and the same count at earlier stages. The attribution names
 one pair of groups for each cell, so a cell on a net that serves several
 paths counts under the one that it meets most often.
