@@ -1391,9 +1391,12 @@ The engine as placed comes to 111,185 instances (117,461 in release 1.2)
 and as routed to 117,019 (124,198). The top misses its goal of 16,800 by
 879, and that stays listed with its cause: the top's own 14,226 leave
 2,574 for the tree and all repair, and the repair that remains answers a
-limit in its log, most of it slew on the spine's long nets, setup on
-``out_ready``'s fan-out and on the bank gates' enables behind the early
-bank tap, and two delay cells on each column input bit.
+limit in its log. Counted by the paths that the cells serve (``make
+repair-cones``, run engine-area-3), 512 are the two delay cells on each
+column input bit, 341 sit on the load beats from ``in_if`` at the west
+edge to the crossbar's 1,024 lane multiplexers, and 554 on the exchange
+wires of lanes 1 and 3, whose ``xi_data`` registers placement put beside
+the ports of lanes 0 and 2.
 
 A fourth attempt (run engine-area-2) took the column input gate's clock
 from a tap on the register delays, so that the column inputs met hold
@@ -1407,6 +1410,19 @@ when repair runs with a margin under its own allowance for routing (about
 15%), and that the top's first global route and the setup repair after it
 change by one overflowing edge and by 200 to 250 buffers with small
 changes of the tree. None of it is in release 2.0.
+
+A fifth run (engine-area-3) tried two more causes to global route. Fixing
+each lane's ``xi_data`` registers beside its pins saved 71 cells on their
+paths and left global route overflowing. The layout's list of unusable
+cells bars the scan flops, so repair buffers register outputs that it
+could size instead. Allowing it took 191 to 206 cells off each lane and
+313 to 444 setup cells off the top, but the top's tree then gave the lane
+outputs 2.3 to 9.1 ps less hold, and its 1,024 lane-output paths into
+``rob_wdata`` took 200 to 262 more hold cells. Sized registers are the
+largest saving found for the engine's total. For the top, the savings
+found so far add up to about 500 even if that hold cost could be avoided
+(sized registers about 330 net, the slew margin 93, the moved registers
+71), which is an estimate short of the 879 that the goal needs.
 
 Reproducibility
 ~~~~~~~~~~~~~~~
