@@ -1,4 +1,4 @@
-# Scan shift and memory BIST on the final netlists with routed delays, by poppy
+# Scan shift, memory BIST and rst_n in mid-column on the final netlists with routed delays, by poppy
 
 SDFSIM := $(BUILD)/sdfsim
 SDFSIM_RUNS ?= $(SDFSIM)
@@ -266,3 +266,44 @@ sdfsim-start-bad: sdfsim-models $(SDFSIM_SDF)/lane.fast.sdf $(SDFSIM_SDF)/engine
 
 .PHONY: sdf sdfsim-models scan-shift-sdf $(SDFSIM_SCAN_RUNS) bist-sdf $(foreach corner,$(SDFSIM_CORNERS),bist-sdf-$(corner)) \
   bist-sdf-bench-fast scan-shift-sdf-bad bist-sdf-bad sdfsim-start-bad
+
+# rst_n in mid-column against the twiddle tables, at both corners. The
+# bench loads every twiddle entry, runs one whole column, and then resets
+# the engine in each trial's column at a random core cycle and phase.
+SDFSIM_RESET_BENCH ?= tests/reset_twiddle_tb.sv
+SDFSIM_RESET_EDGE_NS ?= 20.28
+SDFSIM_RESET_TRIALS ?= 8
+SDFSIM_RESET_OPTIONS ?=
+SDFSIM_RESET_RUNS := $(foreach corner,$(SDFSIM_CORNERS),reset-twiddle-sdf-$(corner))
+
+reset-twiddle-sdf: $(SDFSIM_RESET_RUNS)
+
+$(SDFSIM_RESET_RUNS): reset-twiddle-sdf-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_RESET_BENCH))
+	@mkdir -p $(SDFSIM_RUNS)/reset_twiddle_$*
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_RESET_BENCH),$(SDFSIM_RUNS)/reset_twiddle_$*/files.f)
+	$(call sdfsim_run,reset-twiddle-sdf $*,$(SDFSIM_RUNS)/reset_twiddle_$*,reset_twiddle_tb,+seed=$(SDFSIM_SEED) +trials=$(SDFSIM_RESET_TRIALS) $(SDFSIM_RESET_OPTIONS) $(call sdf_options,$*,reset_twiddle_tb.dut),RESET TWIDDLE PASS,5,$(SDFSIM_RESET_EDGE_NS))
+	@grep -E '^(LOAD|COLUMN|TRIAL)' $(SDFSIM_RUNS)/reset_twiddle_$*/run.log
+
+# The same with one bit of a twiddle word inverted right after the first
+# trial's snapshot, as LANE:BANK:WORD:BIT (bank 0 is T0). The run must fail
+# on that lane, macro and word.
+SDFSIM_RESET_FLIP ?= 2:1:77:93
+reset_flip_field = $(word $(1),$(subst :, ,$(SDFSIM_RESET_FLIP)))
+SDFSIM_RESET_FLIP_NAME = lane $(call reset_flip_field,1) T$(call reset_flip_field,2) word $(call reset_flip_field,3)
+SDFSIM_RESET_BAD_RUNS := $(foreach corner,$(SDFSIM_CORNERS),reset-twiddle-sdf-bad-$(corner))
+
+reset-twiddle-sdf-bad: $(SDFSIM_RESET_BAD_RUNS)
+
+$(SDFSIM_RESET_BAD_RUNS): reset-twiddle-sdf-bad-%:
+	@mkdir -p $(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad
+	@if $(SDFSIM_MAKE) reset-twiddle-sdf-$* SDFSIM_RUNS=$(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad \
+	    SDFSIM_RESET_OPTIONS=+flip=$(SDFSIM_RESET_FLIP) > $(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad/make.$*.log 2>&1; then \
+	  cat $(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad/make.$*.log; echo "reset-twiddle-sdf-bad $*: a flipped twiddle bit passed"; exit 1; fi; \
+	grep -E '^(FLIP|CHANGED|RESET TWIDDLE FAIL)' $(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad/reset_twiddle_$*/run.log; \
+	if ! grep -q '^RESET TWIDDLE FAIL trial 1: $(SDFSIM_RESET_FLIP_NAME) changed across rst_n, 1 word in all' \
+	    $(SDFSIM_RUNS)/bad/reset-twiddle-sdf-bad/reset_twiddle_$*/run.log; then \
+	  echo "reset-twiddle-sdf-bad $*: the run failed, but not on $(SDFSIM_RESET_FLIP_NAME) alone"; exit 1; fi; \
+	echo "reset-twiddle-sdf-bad $*: the flipped bit in $(SDFSIM_RESET_FLIP_NAME) was refused, as it must be"
+
+.PHONY: reset-twiddle-sdf $(SDFSIM_RESET_RUNS) reset-twiddle-sdf-bad $(SDFSIM_RESET_BAD_RUNS)
