@@ -478,6 +478,37 @@ one, falls 1 ps before a falling edge of ``rp_clk`` at which the bench
 requires ``rp_ack`` low, and the netlist's gate from the port's reset
 synchronizer to ``rp_ack`` takes longer (run sdf-random-1).
 
+``make reset-twiddle-sdf`` (``tests/reset_twiddle_tb.sv``) asserts
+``rst_n`` in the middle of a column on the final netlists with the routed
+delays at SS and FF, and judges each run as the runs above. The bench
+writes all 2,049 twiddle entries with random words through the register
+port, checks each at its row of T0 or T1 and the round-10 register in all
+four lanes, and runs one whole column to find the span from its first beat
+to its last output (4,967 cycles). In each of eight trials it starts a
+column, copies every word of the eight twiddle macros and the four
+round-10 registers at a random core cycle in one eighth of that span,
+asserts ``rst_n`` at a random phase of that cycle and holds it for 16
+``clk``, 4 ``rp_clk`` and 4 ``tck`` edges and 1 to 5 ns more. Once
+``STATUS`` reads idle, every bit must equal the copy, ``STATUS.tw_valid``
+and ``CTRL`` must read 0, and ``in_ready`` and ``out_valid`` must have
+stayed low from one core cycle after the reset edge. ``make
+reset-twiddle-sdf-bad`` inverts one bit of lane 2's T1 word 77 after the
+first copy and passes only when the run fails on that word.
+
+Both corners fail it (run reset-twiddle-1). Every twiddle word survived
+every trial, but setup and hold checks fire at the first clock edge after
+the reset edge, 0.16 to 0.6 ns after it: at the macros' clock gates and
+inputs (T0 among them), at reorder-buffer banks and at a few flops that
+reset synchronously. The lane gates its macros' read and write enables
+with its ``rst_n`` input, so that the banks go idle at once, and a reset
+that asserts asynchronously reaches those gates at any time in a cycle.
+The macro model only reports its checks, so the run does not show that a
+real T0 survives them. By the RTL it does: T0 and T1 are written only by
+``TW_WRITE``, which is dropped during a column, and by the BIST, so their
+write enable is 0 through a column and a missed check at their enable or
+clock gate can only start or cut short a read. The target is not part of
+``make signoff``, since its two corners take about 30 minutes each.
+
 STALLS
 ------
 
