@@ -78,3 +78,4 @@ engine-area-3-x4-lane,ntt_lane,6_final (registers sized by repair),76.2,0.0,9.3,
 engine-area-3-x4,ntt_engine,5_1_grt (registers sized by repair at both levels),43.0,0.0,7.4,0,,,17544,uncommitted,not rerun
 reset-twiddle-1,both,rst_n in mid-column with routed delays at SS and FF (make reset-twiddle-sdf fails on timing checks at the reset edge; twiddles kept),,,,,,,,260d0aa,release-5b's build
 ci-a27e643,both,.ci/run on a clean checkout (13 of 13 steps passed in 11.4 min),,,,,,,,a27e643,
+checks-bad-2,both,make checks-bad (29 targets refused their inputs),,,,,,,,24f7a53,
