@@ -336,6 +336,11 @@ Target                   What it checks
 ``bist-sdf``             the BIST through the TAP at SS and FF and the bench's
                          ``bist`` run at FF, with routed delays. The bad input makes
                          lane 0's clock gate 400 ps late at SS
+``column-sdf``           whole columns of both fixed cases through the ports at SS
+                         and FF with routed delays, back-pressure and overlapping
+                         columns, every output word compared. The bad inputs flip
+                         one expected bit and cut the long ``out_ready`` stretch
+                         short of round 0
 ``mutant-proofs``        four surviving mutants proved equal to the RTL under their
                          stated constraints (section Mutants). The bad input is a
                          mutant that differs, which must be found different
@@ -508,6 +513,47 @@ real T0 survives them. By the RTL it does: T0 and T1 are written only by
 write enable is 0 through a column and a missed check at their enable or
 clock gate can only start or cut short a read. The target is not part of
 ``make signoff``, since its two corners take about 30 minutes each.
+
+Columns with delays
+-------------------
+
+``make column-sdf`` (``tests/column_sdf_tb.sv``) runs whole columns of both
+fixed cases through the engine's ports on the final netlists with the
+routed delays at SS and FF, and each run is judged as the runs above. The
+bench reads the ports 0.15 ns after each rising edge of ``clk``, before that
+edge reaches the registers, so unlike the bench's own ``bist`` run it can
+check the column outputs at SS. After one reset it loads the coset case's
+twiddles through the register port and streams the 1,024 input beats with
+random idle cycles. Every output beat is compared with the case's values
+while ``out_ready`` is low on a quarter of the cycles and for one stretch
+of 600 cycles in each column. The bench then clears ``CTRL``, waits for
+``STATUS.idle``, reloads the twiddles and runs the subspace case three times
+without clearing ``CTRL`` in between. The first beat of the second and
+third subspace columns is offered as soon as the column before is in, so
+each of these loads runs beside the unload of the column before.
+
+In the first subspace column the ``out_ready`` stretch lasts 4,000 cycles
+from a random beat between 100 and 399. That is longer than the column
+interval, and it ends after the next column could reach round 0 (2,654
+cycles after its last beat), so round 0 must wait for the unload. While
+the stretch lasts with the next column in, ``STATUS`` must read ``loading``
+and ``idle`` as 0 and ``COLUMNS`` as 1. A reorder buffer that has been read
+out leaves at most four beats in the output skid buffer, so the next
+column's first ``out_valid`` and the load of the column after it must come
+at least 256 cycles (round 0's reads) after beat 1,019 of the stalled
+column has left. Each time the engine is idle again, ``COLUMNS`` must equal
+the columns delivered and ``STALLS`` the stalled cycles seen at the port.
+
+``make column-sdf-bad`` runs twice at FF. It passes only when a run with
+one bit of the coset case's expected beat 300 inverted fails on that beat,
+and a run with the long stretch cut to 2,000 cycles fails because round 0
+was not held back. Both corners passed at the bench's seed 1, in about 18
+minutes each (run column-sdf-1). At SS the stretch ended 226 cycles after
+the next column could have reached round 0, and that column's first
+``out_valid`` came 271 cycles after beat 1,019 of the stalled column had
+left, and the load of the column after it opened 261 cycles after. Other
+seeds and TT were not run. The bound of 256 cycles, met there by 5 cycles,
+has no bad input of its own, since that would take a faulty design.
 
 STALLS
 ------
