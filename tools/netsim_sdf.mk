@@ -307,3 +307,60 @@ $(SDFSIM_RESET_BAD_RUNS): reset-twiddle-sdf-bad-%:
 	echo "reset-twiddle-sdf-bad $*: the flipped bit in $(SDFSIM_RESET_FLIP_NAME) was refused, as it must be"
 
 .PHONY: reset-twiddle-sdf $(SDFSIM_RESET_RUNS) reset-twiddle-sdf-bad $(SDFSIM_RESET_BAD_RUNS)
+
+# Whole columns of both fixed cases at both corners, after one reset: coset
+# alone, then with the subspace twiddles three subspace columns back to
+# back, each load beside the unload of the column before. The bench gives
+# random input gaps, random out_ready low cycles and one long stretch of it
+# in each column. The stretch in the first subspace column (4,000 cycles)
+# covers the point where the next column could start round 0, which must
+# then wait for the unload. Every output word, STALLS and COLUMNS are
+# compared.
+SDFSIM_COLUMN_BENCH ?= tests/column_sdf_tb.sv
+SDFSIM_COLUMN_CASES ?= tests/cases
+SDFSIM_COLUMN_EDGE_NS ?= 20.28
+SDFSIM_COLUMN_OPTIONS ?=
+SDFSIM_COLUMN_FILES = $(foreach case,coset subspace,$(foreach kind,twiddle input output,$(SDFSIM_COLUMN_CASES)/$(case)_$(kind).hex))
+SDFSIM_COLUMN_RUNS := $(foreach corner,$(SDFSIM_CORNERS),column-sdf-$(corner))
+
+column-sdf: $(SDFSIM_COLUMN_RUNS)
+
+$(SDFSIM_COLUMN_RUNS): column-sdf-%: sdfsim-models $(SDFSIM_SDF)/lane.%.sdf $(SDFSIM_SDF)/engine.%.sdf
+	@$(call netsim_inputs,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_COLUMN_BENCH) $(SDFSIM_COLUMN_FILES))
+	@mkdir -p $(SDFSIM_RUNS)/column_$*
+	@$(call sdfsim_files,$(SDFSIM_LANE)/6_final.v $(SDFSIM_ENGINE)/6_final.v $(SDFSIM_COLUMN_BENCH),$(SDFSIM_RUNS)/column_$*/files.f)
+	$(call sdfsim_run,column-sdf $*,$(SDFSIM_RUNS)/column_$*,column_sdf_tb,+seed=$(SDFSIM_SEED) +cases=$(SDFSIM_COLUMN_CASES) $(SDFSIM_COLUMN_OPTIONS) $(call sdf_options,$*,column_sdf_tb.dut),COLUMN SDF PASS,5,$(SDFSIM_COLUMN_EDGE_NS))
+	@grep -E '^(LOAD|CASE|STRETCH|ROUND0)' $(SDFSIM_RUNS)/column_$*/run.log
+
+# Two bad runs at the fast corner. The first inverts one bit of one
+# expected output word, as CASE:BEAT:BIT (bits 0 to 127 hold element 2m of
+# beat m), and must fail on that beat. The second cuts the long stretch to
+# 2,000 cycles, which ends before the third column reaches round 0, and must
+# fail as not holding round 0 back.
+SDFSIM_COLUMN_FLIP ?= coset:300:77
+column_flip_field = $(word $(1),$(subst :, ,$(SDFSIM_COLUMN_FLIP)))
+SDFSIM_COLUMN_FLIP_NAME = $(call column_flip_field,1) beat $(call column_flip_field,2)
+SDFSIM_COLUMN_SHORT_WAIT ?= 2000
+SDFSIM_COLUMN_BAD = $(SDFSIM_RUNS)/bad/column-sdf-bad
+
+column-sdf-bad:
+	@mkdir -p $(SDFSIM_COLUMN_BAD)/flip $(SDFSIM_COLUMN_BAD)/wait
+	@if $(SDFSIM_MAKE) column-sdf-fast SDFSIM_CORNERS=fast SDFSIM_RUNS=$(SDFSIM_COLUMN_BAD)/flip \
+	    SDFSIM_COLUMN_OPTIONS=+flip=$(SDFSIM_COLUMN_FLIP) > $(SDFSIM_COLUMN_BAD)/flip/make.log 2>&1; then \
+	  cat $(SDFSIM_COLUMN_BAD)/flip/make.log; echo "column-sdf-bad: a flipped output bit passed"; exit 1; fi; \
+	grep -E '^(FLIP|LOAD|CASE|COLUMN SDF FAIL)' $(SDFSIM_COLUMN_BAD)/flip/column_fast/run.log; \
+	grep -E '^column-sdf fast: ' $(SDFSIM_COLUMN_BAD)/flip/make.log; \
+	if ! grep -q '^COLUMN SDF FAIL $(SDFSIM_COLUMN_FLIP_NAME) ' $(SDFSIM_COLUMN_BAD)/flip/column_fast/run.log; then \
+	  echo "column-sdf-bad: the run failed, but not on $(SDFSIM_COLUMN_FLIP_NAME)"; exit 1; fi; \
+	echo "column-sdf-bad: the flipped bit in $(SDFSIM_COLUMN_FLIP_NAME) was refused, as it must be"
+	@if $(SDFSIM_MAKE) column-sdf-fast SDFSIM_CORNERS=fast SDFSIM_RUNS=$(SDFSIM_COLUMN_BAD)/wait \
+	    SDFSIM_COLUMN_OPTIONS=+wait_cycles=$(SDFSIM_COLUMN_SHORT_WAIT) > $(SDFSIM_COLUMN_BAD)/wait/make.log 2>&1; then \
+	  cat $(SDFSIM_COLUMN_BAD)/wait/make.log; echo "column-sdf-bad: a stretch of $(SDFSIM_COLUMN_SHORT_WAIT) cycles passed"; exit 1; fi; \
+	grep -E '^(LOAD|CASE|COLUMN SDF FAIL)' $(SDFSIM_COLUMN_BAD)/wait/column_fast/run.log; \
+	grep -E '^column-sdf fast: ' $(SDFSIM_COLUMN_BAD)/wait/make.log; \
+	if ! grep -q '^COLUMN SDF FAIL round 0 of subspace, column 3 was not held back: .* before subspace, column 3 could reach round 0' \
+	    $(SDFSIM_COLUMN_BAD)/wait/column_fast/run.log; then \
+	  echo "column-sdf-bad: the run failed, but not on the short stretch"; exit 1; fi; \
+	echo "column-sdf-bad: the stretch of $(SDFSIM_COLUMN_SHORT_WAIT) cycles was refused, as it must be"
+
+.PHONY: column-sdf $(SDFSIM_COLUMN_RUNS) column-sdf-bad
