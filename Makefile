@@ -336,7 +336,7 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
 OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
-  outline scan-shift-sdf bist-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
+  outline scan-shift-sdf bist-sdf column-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
   regs-crossing regs-crossing-proof
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \
   stall-count-bad scan-stalls-bad unclocked-bad repair-cones-bad sdfsim-start-bad
@@ -360,6 +360,7 @@ $(CHECK_RESULTS)/ir.result: $(CHECK_RESULTS)/power.result
 $(CHECK_RESULTS)/bist-netlist.result: $(CHECK_RESULTS)/scan-shift.result
 $(CHECK_RESULTS)/scan-shift-sdf.result: $(CHECK_RESULTS)/bist-netlist.result
 $(CHECK_RESULTS)/bist-sdf.result: $(CHECK_RESULTS)/scan-shift-sdf.result
+$(CHECK_RESULTS)/column-sdf.result: $(CHECK_RESULTS)/bist-sdf.result
 
 signoff: lane-final lane-views engine-final engine-bumps engine-bump-handoff engine-bump-sweep
 	@rm -rf $(CHECK_RESULTS)

@@ -79,3 +79,5 @@ engine-area-3-x4,ntt_engine,5_1_grt (registers sized by repair at both levels),4
 reset-twiddle-1,both,rst_n in mid-column with routed delays at SS and FF (make reset-twiddle-sdf fails on timing checks at the reset edge; twiddles kept),,,,,,,,260d0aa,release-5b's build
 ci-a27e643,both,.ci/run on a clean checkout (13 of 13 steps passed in 11.4 min),,,,,,,,a27e643,
 checks-bad-2,both,make checks-bad (29 targets refused their inputs),,,,,,,,24f7a53,
+engine-synth-1,ntt_engine,synthesis of the top with the area goal and at high effort (14416 and 14274 cells against 14269),,,,,,13128,14416,926cfd7,
+column-sdf-1,both,whole columns of both fixed cases with routed delays at SS and FF (make column-sdf passed; make column-sdf-bad refused both inputs),,,,,,,,1e1a5d2,release-5b's build
