@@ -49,5 +49,4 @@ each edge ran on the RTL (17 s) and on the final netlists without delays
 (972 s) with the same lines. Not run: other seeds, TT, and a bad input for
 the 256-cycle bound on round 0, which the design met by 5 cycles at the
 next load and would take a faulty design to fail. The target joins ``make
-signoff`` after ``bist-sdf``, but no whole ``make signoff`` with it has
-run yet.
+signoff`` after ``bist-sdf``, and passed there in run release-5d.

@@ -82,3 +82,5 @@ checks-bad-2,both,make checks-bad (29 targets refused their inputs),,,,,,,,24f7a
 engine-synth-1,ntt_engine,synthesis of the top with the area goal and at high effort (14416 and 14274 cells against 14269),,,,,,13128,14416,926cfd7,
 column-sdf-1,both,whole columns of both fixed cases with routed delays at SS and FF (make column-sdf passed; make column-sdf-bad refused both inputs),,,,,,,,1e1a5d2,release-5b's build
 release-5c,both,make signoff THREADS=8 from an empty clone (both SIGNOFF PASS with lock and record; own checks all but instance-goals; --release passed at both levels),,,,,,,,926cfd7,release-5b's build byte for byte
+release-5d,both,make signoff THREADS=8 from an empty clone with column-sdf (both SIGNOFF PASS with lock and record; own checks all but instance-goals),,,,,,,,ed94ba4,release-5b's build byte for byte
+ci-ed94ba4,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.2 min),,,,,,,,ed94ba4,
