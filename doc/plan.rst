@@ -1422,7 +1422,9 @@ outputs 2.3 to 9.1 ps less hold, and its 1,024 lane-output paths into
 largest saving found for the engine's total. For the top, the savings
 found so far add up to about 500 even if that hold cost could be avoided
 (sized registers about 330 net, the slew margin 93, the moved registers
-71), which is an estimate short of the 879 that the goal needs.
+71), which is an estimate short of the 879 that the goal needs. Nor does
+synthesis give a smaller start: built for area or at high effort, the top
+came to 14,416 and 14,274 cells against 14,269 (run engine-synth-1).
 
 Reproducibility
 ~~~~~~~~~~~~~~~
@@ -1438,5 +1440,7 @@ in two clean clones, whose DEF, netlists, SPEF, Liberty views, abstracts
 and bump files came out byte for byte equal and whose GDS files matched
 record for record apart from the writer's dates (run release-5), and then
 in a third, of the release commit itself with a whole ``make signoff``,
-with the same result (run release-5b). Stamps that hash the thread count
+with the same result (run release-5b), and twice more in clones of later
+commits with the same layout inputs (runs release-5c and release-5d).
+Stamps that hash the thread count
 or a GDS file differ where those do; the outputs don't.
