@@ -551,8 +551,10 @@ was not held back. Both corners passed at the bench's seed 1, in about 18
 minutes each (run column-sdf-1). At SS the stretch ended 226 cycles after
 the next column could have reached round 0, and that column's first
 ``out_valid`` came 271 cycles after beat 1,019 of the stalled column had
-left, and the load of the column after it opened 261 cycles after. Other
-seeds and TT were not run. The bound of 256 cycles, met there by 5 cycles,
+left, and the load of the column after it opened 261 cycles after. By
+hand, seed 2 at SS and FF and seed 1 at TT with either edge of its SDF
+passed with the same two spans (run column-sdf-2). The bound of 256
+cycles, met there by 5 cycles,
 has no bad input of its own, since that would take a faulty design.
 
 STALLS

@@ -84,3 +84,4 @@ column-sdf-1,both,whole columns of both fixed cases with routed delays at SS and
 release-5c,both,make signoff THREADS=8 from an empty clone (both SIGNOFF PASS with lock and record; own checks all but instance-goals; --release passed at both levels),,,,,,,,926cfd7,release-5b's build byte for byte
 release-5d,both,make signoff THREADS=8 from an empty clone with column-sdf (both SIGNOFF PASS with lock and record; own checks all but instance-goals),,,,,,,,ed94ba4,release-5b's build byte for byte
 ci-ed94ba4,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.2 min),,,,,,,,ed94ba4,
+column-sdf-2,both,make column-sdf at seed 2 (SS and FF) and at TT with either SDF edge (all passed),,,,,,,,6ab80a9,release-5b's build
