@@ -314,6 +314,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/layout_checks.mk
 include tools/xcheck.mk
+include tools/tap_reset.mk
 include tools/latency.mk
 include tools/netsim.mk
 include tools/netsim_sdf.mk
@@ -335,7 +336,7 @@ SIGNOFF_CORES ?= 10
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 CHECK_RESULTS := $(BUILD)/signoff/checks
-OWN_CHECKS := xcheck latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
+OWN_CHECKS := xcheck tap-reset latency vt-share scan-shift bist-netlist flat-timing power ir port-registers clock-slew \
   outline scan-shift-sdf bist-sdf column-sdf mutant-proofs stall-saturation pin-order instance-classes instance-goals spares \
   regs-crossing regs-crossing-proof
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) macros-bad route-overflow-bad handoff-bad \

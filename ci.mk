@@ -26,7 +26,7 @@ include tools/equiv.mk
 # Steps take threads from the pool in the order listed, so the longest
 # chains go first.
 CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-early-lane ci-equiv \
-  ci-floorplan ci-port-registers ci-outline ci-spares ci-xcheck ci-regs-crossing ci-function-lane
+  ci-floorplan ci-port-registers ci-outline ci-spares ci-xcheck ci-tap-reset ci-regs-crossing ci-function-lane
 
 # The engine's coverage and mutants gain only a sixth from 8 threads to 12,
 # because about half of their time (Yosys, the bench build, the proofs) runs
@@ -34,6 +34,7 @@ CI_STEPS := ci-function-engine ci-flow-lane ci-flow-engine ci-early-engine ci-ea
 ci-function-engine.threads := 8
 ci-function-lane.threads := 4
 ci-xcheck.threads := 1
+ci-tap-reset.threads := 2
 ci-regs-crossing.threads := 1
 
 ci-flow-lane.threads := 4
@@ -155,6 +156,11 @@ ci-spares:
 # no control output unknown after reset, in four states
 ci-xcheck:
 	@$(CI_MAKE) xcheck BUILD=$(CI_BUILD)
+
+# trst_n released at every phase of tck, and the TAP that misses the first
+# rising edge refused
+ci-tap-reset:
+	@$(CI_MAKE) tap-reset tap-reset-bad BUILD=$(CI_BUILD) TAP_RESET_THREADS=$(CI_THREADS)
 
 # the register crossing under a port reset at slow core clocks, and its
 # faulty copy refused

@@ -128,6 +128,14 @@ set_input_delay {*}$tck_mean -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tck_mean -max 8000 [get_ports tdo]
 set_output_delay {*}$tck_mean -min 0 [get_ports tdo]
 
+# The TAP's rising-edge registers take trst_n at their reset pins, so that
+# the TAP follows TMS from the first rising edge after the release. The host
+# must release it at least 2 ns before that edge, and at any time after the
+# edge before. Removal counts from the edge itself, not from the mean
+# arrival, because a host may release trst_n right after an edge.
+set_input_delay -clock tck -max 18000 [get_ports trst_n]
+set_input_delay -clock tck -min 0 [get_ports trst_n]
+
 # scan
 # Chains must start and end on clk registers, since the scan ports are timed
 # on clk. The chip's scan routing gets 40% of the clk period on each side
@@ -175,13 +183,24 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # resets
-# Every reset asserts asynchronously and is released through a synchronizer
-# in each clock it clears, so its paths to registers are bounded like a
-# crossing, by one clk period. In shift the synchronizers are bypassed and
-# the tester holds the resets while it shifts, so the bound is the 10 ns
-# shift period there. Their paths on to rp_ack, in_ready and out_valid only
-# hold them low during a reset that lasts several cycles, and are left
-# untimed.
-set reset_pins [get_ports {rst_n rp_rst_n trst_n}]
+# rst_n and rp_rst_n assert asynchronously and are released through a
+# synchronizer in each clock they clear, so their paths to registers are
+# bounded like a crossing, by one clk period. In shift the synchronizers are
+# bypassed and the tester holds the resets while it shifts, so the bound is
+# the 10 ns shift period there. Their paths on to rp_ack, in_ready and
+# out_valid only hold them low during a reset that lasts several cycles, and
+# are left untimed.
+set reset_pins [get_ports {rst_n rp_rst_n}]
 set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
+
+# trst_n reaches every other register through a synchronizer, the TAP's
+# falling-edge registers through a falling-edge stage and the core through
+# its own, or through their bypass in shift. These paths get the same bound,
+# counted from the latest release that the input delay allows. The falling-
+# edge registers load their reset values at the falling edges around a
+# release, which make tap-reset checks at 40 release phases of tck.
+set trst_synchronized [concat [all_registers -clock clk] \
+    [get_cells {u_tap_rst.stages_q* u_tap.ir_q* u_tap.tdo_q* u_tap.req_q*}]]
+set_max_delay -ignore_clock_latency [expr {18000 + $clk_period}] -from [get_ports trst_n] -to $trst_synchronized
+set_false_path -hold -from [get_ports trst_n] -to $trst_synchronized

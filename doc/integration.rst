@@ -129,9 +129,11 @@ Resets
 ------
 
 ``rst_n``, ``rp_rst_n`` and ``trst_n`` are asserted asynchronously, may be
-released at any time and in any order, and have the minimum lengths of the
-interface specification, section Resets, counted in edges of clocks that
-must be running. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
+released in any order, and have the minimum lengths of the interface
+specification, section Resets, counted in edges of clocks that must be
+running. ``rst_n`` and ``rp_rst_n`` may be released at any time. ``trst_n``
+is timed against ``tck`` like ``tms``, and its release must keep the
+recovery time that the same section gives. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
 to run while it is asserted, and the other two need ``clk`` as well as
 their own clock. With ``test_mode`` high the reset synchronizers are
 bypassed and the resets act straight from the pins.

@@ -222,9 +222,10 @@ Scan shift                                      ``STALLS`` is undefined until th
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer
-in its own domain. The minimum length is counted in rising edges of each
-clock that the reset must clear, while it is asserted.
+Each reset asserts asynchronously. ``rst_n`` and ``rp_rst_n`` are released
+through a synchronizer in each domain that they clear, and ``trst_n`` as
+given at the end of this section. The minimum length is counted in rising
+edges of each clock that the reset must clear, while it is asserted.
 
 ============ ======================== ====================================================
 Reset        Minimum length           What it does alone
@@ -253,8 +254,13 @@ has reached the core, and ``rp_ack`` stays low while ``rp_rst_n`` is and for
 two ``rp_clk`` edges after it rises, while its release passes the
 synchronizer. A request presented in the first cycle after ``rp_rst_n``
 rises is therefore sampled on the third edge and acknowledged in the cycle
-after, like any other. The TAP leaves Test-Logic-Reset on the first rising
-edge of ``tck`` after ``trst_n`` rises, as IEEE 1149.1 requires.
+after, like any other.
+
+The TAP leaves Test-Logic-Reset on the first rising edge of ``tck`` after
+``trst_n`` rises, as IEEE 1149.1 requires. ``trst_n`` releases the TAP's
+state machine without a synchronizer, so it must rise at least 2 ns before
+that edge, and may rise at any time after the edge before it. A release in
+the last 2 ns before an edge leaves the TAP in an undefined state.
 
 TAP
 ---

@@ -291,6 +291,14 @@ on a broken input and passes only when the check refuses it.
 ======================== =============================================================
 Target                   What it checks
 ======================== =============================================================
+``tap-reset``            ``trst_n`` of the specification's minimum length from mid-scan,
+                         released at 40 phases over the ``tck`` period (0.25 to
+                         19.75 ns after a rising edge, half of them with ``tck``
+                         low), TMS 0 on the first rising edge after, then an
+                         instruction scan that must capture 4'b0101 and an
+                         ``IDCODE`` read, on the engine's RTL. The bad input gives
+                         the TAP's rising-edge registers the falling-edge reset
+                         stage, and every release with ``tck`` low must fail
 ``latency``              one lane through an in-lane round, cycles from the first
                          read of a stripe macro to the first write of the results
                          into the other pair (at most 8)

@@ -176,10 +176,12 @@ module ntt_engine
     .rst_out_n(core_rst_port_n)
   );
 
-  // The TAP follows TMS from the first rising edge after trst_n ends, as a
-  // host expects, so its reset is released on a falling edge. Half a TCK
-  // period leaves the single stage far more settling time than two core
-  // cycles give the others.
+  // The TAP's rising-edge registers take trst_n at their reset pins, so that
+  // the TAP follows TMS from the first rising edge after the release, and
+  // trst_n is timed against tck like tms. Only the falling-edge registers
+  // (IR, tdo, BIST request) go through this stage. They load their reset
+  // values in Test-Logic-Reset and Run-Test/Idle anyway, so a release one
+  // falling edge late changes nothing.
   ntt_rst #(
     .STAGES(1),
     .FALLING(1'b1)
@@ -530,7 +532,8 @@ module ntt_engine
   // test
   ntt_tap u_tap (
     .tck(tck),
-    .trst_n(tap_rst_n),
+    .trst_n(trst_n),
+    .trst_falling_n(tap_rst_n),
     .core_rst_n(core_rst_tap_n),
     .tms(tms),
     .tdi(tdi),

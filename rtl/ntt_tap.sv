@@ -6,7 +6,10 @@
 // set, because the flags are held from then until the next start.
 module ntt_tap (
   input  logic        tck,
+  // trst_n straight from the pin for the rising-edge registers, and released
+  // on a falling edge for the falling-edge ones
   input  logic        trst_n,
+  input  logic        trst_falling_n,
   // rst_n of the core, brought into this clock
   input  logic        core_rst_n,
 
@@ -103,8 +106,8 @@ module ntt_tap (
     end
   end
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge trst_falling_n) begin
+    if (!trst_falling_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
       ir_q <= IR_IDCODE;
@@ -147,8 +150,8 @@ module ntt_tap (
   end
 
   // test data out, on the falling edge
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge trst_falling_n) begin
+    if (!trst_falling_n) begin
       tdo_q <= 1'b0;
     end else if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];
@@ -174,8 +177,8 @@ module ntt_tap (
   );
 
   // the request rises on the falling edge in Update-DR
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge trst_falling_n) begin
+    if (!trst_falling_n) begin
       req_q <= 1'b0;
     end else if (!core_rst_n) begin
       req_q <= 1'b0;

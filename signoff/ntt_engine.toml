@@ -102,9 +102,16 @@ reason = "lockup latches where a chain changes clock or passes between a lane an
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
+to = ["u_tap.state_q*", "u_tap.ir_shift_q*", "u_tap.dr_q*"]
+modes = ["func", "mbist"]
+reason = "the TAP's rising-edge registers take trst_n at their reset pins, so that the TAP follows TMS from the first rising edge of tck after the release; the SDC times trst_n against tck (released at least 2 ns before that edge), so recovery and removal are checked at these registers in every mode, and make tap-reset releases trst_n at 40 phases over the tck period"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
 to = ["u_tap_rst.*"]
 modes = ["func", "mbist"]
-reason = "the TAP's own reset is released by a single stage on the falling edge of tck, so that the TAP follows TMS from the next rising edge as IEEE 1149.1 hosts expect; the stage has half a TCK period (10 ns) to settle, and the reset_tap and reset_all bench runs assert and release trst_n in mid-traffic"
+reason = "a single stage on the falling edge of tck releases the TAP's falling-edge registers (IR, tdo, BIST request); at the falling edges around a release the TAP is in Test-Logic-Reset or Run-Test/Idle, where these registers load their reset values, so a release one falling edge late changes nothing, and the stage has half a TCK period (10 ns) to settle"
 
 [[crossing]]
 scheme = "reset"
