@@ -16,12 +16,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M4, hold no placed cells whose pins need tracks. At 10% the first route
 # overflowed there by 94 to 173 edges. Release 2.0's placement, with fewer
 # buffers placed early, left M4 one track over at 11 to 19 gcell edges in
-# those rows, on the banks' read data leaving their channels, so M2 and M4
-# keep 3%. Detailed routing ends there without a marker.
+# those rows, on the banks' read data leaving their channels. A gcell edge
+# holds only 11 M4 or 14 M2 tracks, so any reserve takes a whole track
+# there, and a placement that moved only the TAP's reset left 13 such edges
+# one track over, each with free tracks. M2 and M4 therefore keep none.
 set_global_routing_layer_adjustment M2-M7 0.05
 set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M2 0.03
-set_global_routing_layer_adjustment M4 0.03
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M4 0.0
 
 # The scan inputs run 140 um down the channel between lanes 0 and 1, whose
 # two bands of rows serve the clocks, from the chip's BUFx2. Sign-off read 320.3 ps
