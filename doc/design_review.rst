@@ -47,7 +47,7 @@ coverage without being caught. The bench runs are named as in the testbench.
        land while round 10 reads rows 0 to 3, and round 0's last writes meet
        the first unload reads.
      - ``seq`` starts a phase when the last write of the one before has
-       landed, with the depths of ``ntt_pkg``. A column's phases sum to 3,952
+       landed, with the depths of ``ntt_pkg``. A column's phases sum to 3,940
        cycles, and columns follow every 3,934.
      - ``back_to_back`` and ``workload``, with the same assertion
    * - R3

@@ -231,8 +231,7 @@ follows:
    ``STATUS.idle`` reads 1. A start that finds the engine busy is refused
    and sets ``ERROR.bist_refused`` and ``MBSTAT.refused``.
 2. Load ``MBIST`` (4'b1000), shift a 1 into its one-bit data register and
-   pass Update-DR. The request reaches the core within about eight core
-   cycles.
+   pass Update-DR.
 3. Wait about 2,570 core cycles, 2.4 us or about 121 ``tck`` cycles.
    ``STATUS.bist_busy`` reads 1 meanwhile, and ``in_ready`` and
    ``out_valid`` stay low.

@@ -102,7 +102,8 @@ buffer), so back-pressure slows the engine only once the hash engine takes
 fewer than 1,024 beats in about 3,660 cycles.
 
 With ``out_ready`` held high, ``in_valid`` held high and the twiddles
-loaded, the engine takes a column every 3,934 cycles.
+loaded, the engine takes a column every 3,934 cycles, and it delivers a
+column's first beat 3,944 cycles after the column's first beat was taken.
 
 Register port
 -------------
@@ -115,15 +116,18 @@ may drop ``rp_req`` or present the next request in the cycle after the
 acknowledge. Every request gets exactly one acknowledge.
 
 Registers are 32 bits wide. Bits that are not named read 0 and ignore
-writes. A request to an address that is not listed is acknowledged with
+writes. A write to an RO register is acknowledged without ``rp_err`` and has
+no effect. A request to an address that is not listed is acknowledged with
 ``rp_err`` high, has no effect and reads 0.
 
 ``ID``, ``TW_INDEX`` and ``TW_DATA0`` to ``TW_DATA3`` live in the register
 port's own domain, and a request to them is acknowledged in the cycle after
 it is first sampled. The others live in the core domain, and the request
-crosses to ``clk`` and back, which takes about eight ``rp_clk`` cycles. While
-the core is in reset, as the register port sees it, such a request is
-acknowledged with ``rp_err`` high, has no effect and reads 0.
+crosses to ``clk`` and back. At the specified clocks ``rp_ack`` is high at
+the fourth or fifth ``rp_clk`` edge after the edge that samples the request,
+and core-bound requests back to back are taken one every 6 ``rp_clk``
+cycles. While the core is in reset, as the register port sees it, such a
+request is acknowledged with ``rp_err`` high, has no effect and reads 0.
 
 ====== ============= ======= =============================================
 Addr   Name          Access  Fields
@@ -203,6 +207,8 @@ BIST start while idle                           runs, ``in_ready`` and ``out_val
 BIST start and ``TW_WRITE`` in one core cycle   the BIST runs, the write is dropped and
                                                 ``ERROR.tw_busy`` set
 BIST start and a ``CTRL`` write in one cycle    the BIST's clear of ``tw_valid`` wins
+BIST start while ``rst_n`` is asserted, or      dropped, nothing runs and nothing is flagged
+before its release has reached the TAP
 Register request while ``rst_n`` is asserted    acknowledged with ``rp_err``, no effect
 Register request in the cycle ``rst_n`` ends    acknowledged with ``rp_err`` until the core's
                                                 release reaches the register port, then normal
@@ -234,10 +240,12 @@ Reset        Minimum length           What it does alone
              and 4 ``tck`` edges      the register and BIST crossings, and ``CTRL``,
                                       ``ERROR``, ``COLUMNS`` and ``STALLS``. A column in flight is
                                       lost and ``out_valid`` drops. Twiddle entries
-                                      survive, but ``tw_valid`` is cleared. A running
-                                      BIST stops, and ``STATUS.bist_busy`` and
-                                      ``MBSTAT.busy`` read 0 once the release has
-                                      reached the core.
+                                      and the round-10 register survive, but
+                                      ``tw_valid`` is cleared. A running BIST stops,
+                                      ``STATUS.bist_busy`` and ``MBSTAT.busy`` read 0
+                                      once the release has reached the core, and
+                                      ``MBSTAT`` ``done``, ``fail``, ``refused`` and
+                                      the flags are cleared.
 ``rp_rst_n`` 4 ``rp_clk`` and 4       Clears the register port, ``TW_INDEX``,
              ``clk`` edges            ``TW_DATA*`` and both halves of its crossing. A
                                       request in flight gets no acknowledge, and a write
@@ -274,7 +282,8 @@ is 0 elsewhere.
 Code        Name      DR length    Function
 =========== ========= ============ ============================================
 4'b0001     IDCODE    32           32'h14E5_4001
-4'b1000     MBIST     1            Update-DR with 1 requests a BIST start
+4'b1000     MBIST     1            captures 0, Update-DR with 1 requests a
+                                   BIST start
 4'b1001     MBSTAT    36           status, loaded in Capture-DR
 4'b1111     BYPASS    1            bypass
 others                1            bypass
@@ -284,11 +293,13 @@ others                1            bypass
 and [35:4] one sticky fail flag for each macro. Macro k of lane l is bit
 4 + 6l + k, with k = 0 to 5 for S0A, S1A, S0B, S1B, T0 and T1. Reorder
 buffer bank b is bit 28 + b. A new BIST start clears ``done``, ``fail``,
-``refused`` and the flags. ``done`` stays set until the next start.
+``refused`` and the flags. ``done`` stays set until the next start or
+``rst_n``.
 
 The BIST runs March C- on every macro at once, on solid data backgrounds,
 and takes about 2,570 core cycles (256 rows of ten operations and an
 eight-cycle drain). A BIST that completes leaves 0, its last background, in
-every word of the twiddle tables. The round-10 register is not a memory, so
-the host writes it again with the tables. A start request reaches the core within
-about eight core cycles of Update-DR.
+every word of the twiddle tables. A BIST leaves the round-10 register as
+it was, and the host writes it again with the tables. A start request rises
+on the falling edge of ``tck`` in Update-DR, and the core takes it on the
+third rising edge of ``clk`` after that edge.

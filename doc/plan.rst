@@ -298,34 +298,34 @@ counts from its first read to the cycle after its last write.
 =================== ====== ===================================================
 Phase               Cycles Derivation
 =================== ====== ===================================================
-load                1,028  1,024 beats, the last write lands 4 cycles after
-                           the last beat is taken
+load                1,026  1,024 beats, round 10 starts 3 cycles after the
+                           last beat is taken, once its write has landed
 round 10            269    ``CROSS_ROUND`` = 256 + 12 + 1
 round 9             269    ``CROSS_ROUND``
-rounds 8 to 0       2,376  9 x ``LANE_ROUND``, ``LANE_ROUND`` = 256 + 6 + 2
-round-0 landing     10     round 0's last results pass ``xo`` and the
-                           crossbar into the reorder buffer
-total               3,952  against the specification's limit of 4,400
+rounds 8 to 1       2,112  8 x ``LANE_ROUND``, ``LANE_ROUND`` = 256 + 6 + 2
+round 0             264    ``LANE_ROUND``, ending with its last write into
+                           the reorder buffer
+total               3,940  against the specification's limit of 4,400
 =================== ====== ===================================================
 
-The sum, 3,952 cycles, is a column's latency from its first beat to its
-last write into the reorder buffer. The next column's load writes only pair
-A, which round 0 reads but never writes, so the load opens as soon as the
-lanes have sent round 0's last read, and round 0's last 8 cycles and its
-landing overlap the next load. With ``in_valid`` and ``out_ready`` held high
-the engine therefore takes a column every 1,028 + 538 + 8 x 264 + 256 =
-3,934 cycles, give or take the cycle or two that the registered ``in_ready``
-adds, and the workload run measures the figure. The margin to the
-specification's limit of 4,400 is 466 cycles (11%). A fourth multiplier stage
-adds 2 + 8 = 10 cycles to the interval.
+The sum, 3,940 cycles, is a column's latency from its first beat to its last
+write into the reorder buffer. The next column's load writes only pair A,
+which round 0 reads but never writes, so the load opens as soon as the lanes
+have sent round 0's last read, 258 cycles after round 0 starts, and round
+0's last 6 cycles overlap the next load. With ``in_valid`` and ``out_ready``
+held high the engine therefore takes a column every 1,026 + 538 + 8 x 264 +
+258 = 3,934 cycles, and the workload run measures the figure. The margin to
+the specification's limit of 4,400 is 466 cycles (11%). A fourth multiplier
+stage adds 2 + 8 = 10 cycles to the interval.
 
-The unload of a column starts when its round-0 landing is complete, about 18
-cycles after the next load has opened, and runs during the load and
-transform of the next column. Round 0 of the next column starts
-1,028 + 538 + 8 x 264 = 3,678 cycles after its load opened and waits until
-that unload has finished, so the reorder buffer is never written and read at
-once. Back-pressure therefore costs nothing until the hash engine takes fewer
-than 1,024 beats in about 3,660 cycles.
+The unload of a column starts in the cycle after its last write into the
+reorder buffer, 7 cycles after the next load has opened, and its first beat
+is delivered 3 cycles later. It runs during the load and transform of the
+next column. Round 0 of the next column starts 1,026 + 538 + 8 x 264 = 3,676
+cycles after its load opened and waits until that unload has finished, so
+the reorder buffer is never written and read at once. Back-pressure
+therefore costs nothing until the hash engine takes fewer than 1,024 beats
+in about 3,660 cycles.
 
 Start and idle
 ~~~~~~~~~~~~~~
@@ -352,8 +352,8 @@ Peak workload
 
 The peak workload is all four lanes in in-lane rounds on random elements
 while the previous column drains at full rate. Rounds 7 to 4 of the new
-column run from cycle 1,830 to cycle 2,885 after its load opens, and the
-previous column's unload could start about 18 cycles after that opening. The
+column run from cycle 1,828 to cycle 2,884 after its load opens, and the
+previous column's unload could start 7 cycles after that opening. The
 workload run therefore holds ``out_ready`` low for about 1,800 cycles after
 the unload could start and then high for 1,024 beats, and it uses a random coset offset,
 because with s = 0 every first-block twiddle is zero, and lane 0 would then
@@ -390,10 +390,11 @@ register request       rp_clk to clk   request flag       ``rp_we``, ``rp_addr``
                                                           ``rp_wdata``, ``TW_INDEX``,
                                                           ``TW_DATA*``
 register response      clk to rp_clk   acknowledge flag   read data, error, stored
-core ready             clk to rp_clk   level              none
+core reset             ``rst_n`` to    reset synchronizer none
+                       rp_clk
 BIST start             tck to clk      request flag       none
 BIST start response    clk to tck      acknowledge flag   none
-BIST status            clk to tck      done, fail, busy,  the 32 macro flags
+BIST status            clk to tck      done, busy,        the 32 macro flags
                                        refused
 ====================== =============== ================== =========================
 
@@ -403,17 +404,20 @@ flag. The core sees the flag after two flops, applies the write or reads the
 register, loads the response and raises the acknowledge, which the register
 port sees after two flops. It then drives ``rp_ack`` for one cycle and drops
 the request, and the next core-bound request waits until the acknowledge has
-dropped as well, about eight ``rp_clk`` cycles in all. A field bus never
+dropped as well. The interface specification, section Register port, gives
+the latency and rate that result. A field bus never
 passes a synchronizer. It is held for the whole handshake and sampled only
 after the flag has arrived. The response to ``TW_WRITE`` carries a stored bit,
 and the register port advances ``TW_INDEX`` only when it is set.
 
-The core sets a ready flag on the first edge after its reset release, and the
-register port sees it through two flops. While it is low, core-bound
-requests are answered with ``rp_err``.
+The register port brings ``rst_n`` into ``rp_clk`` through a reset
+synchronizer of its own. While that is asserted, core-bound requests are
+answered with ``rp_err`` and the register port's half of the crossing is
+held clear.
 
 The BIST start crosses as a request flag, set on Update-DR, with an
-acknowledge coming back. The four status bits pass synchronizers. The 32
+acknowledge coming back. The TAP synchronizes ``done``, ``busy`` and
+``refused`` and forms ``fail`` from the flags. The 32
 macro flags do not, because ``mbist`` takes them only when its last compare
 has finished and holds them from ``done`` until the next start, so the TAP
 reads them only once its synchronized ``done`` is set.
