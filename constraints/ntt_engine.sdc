@@ -195,12 +195,13 @@ set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to [all_regis
 set_false_path -hold -from $reset_pins
 
 # trst_n reaches every other register through a synchronizer, the TAP's
-# falling-edge registers through a falling-edge stage and the core through
-# its own, or through their bypass in shift. These paths get the same bound,
-# counted from the latest release that the input delay allows. The falling-
-# edge registers load their reset values at the falling edges around a
-# release, which make tap-reset checks at 40 release phases of tck.
-set trst_synchronized [concat [all_registers -clock clk] \
-    [get_cells {u_tap_rst.stages_q* u_tap.ir_q* u_tap.tdo_q* u_tap.req_q*}]]
+# falling-edge registers through a falling-edge stage and the core's half of
+# the BIST crossing through its own, or through their bypass in shift. These
+# paths get the same bound, counted from the latest release that the input
+# delay allows. The falling-edge registers load or keep their reset values
+# at the falling edges around a release, which make tap-reset checks at 40
+# release phases of tck.
+set trst_synchronized [get_cells {u_tap_rst.stages_q* u_tap.ir_q* u_tap.tdo_q* u_tap.req_q*
+    u_tap_rst_core.stages_q* u_mbist.u_start_sync.* u_mbist.armed_q* u_mbist.ack_q*}]
 set_max_delay -ignore_clock_latency [expr {18000 + $clk_period}] -from [get_ports trst_n] -to $trst_synchronized
 set_false_path -hold -from [get_ports trst_n] -to $trst_synchronized

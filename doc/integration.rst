@@ -132,7 +132,7 @@ Resets
 released in any order, and have the minimum lengths of the interface
 specification, section Resets, counted in edges of clocks that must be
 running. ``rst_n`` and ``rp_rst_n`` may be released at any time. ``trst_n``
-is timed against ``tck`` like ``tms``, and its release must keep the
+is timed against the ``tck`` edge at the pin, and its release must keep the
 recovery time that the same section gives. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
 to run while it is asserted, and the other two need ``clk`` as well as
 their own clock. With ``test_mode`` high the reset synchronizers are

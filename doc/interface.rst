@@ -229,8 +229,9 @@ Resets
 ------
 
 Each reset asserts asynchronously. ``rst_n`` and ``rp_rst_n`` are released
-through a synchronizer in each domain that they clear, and ``trst_n`` as
-given at the end of this section. The minimum length is counted in rising
+through a synchronizer in each domain that they clear. ``trst_n`` is
+released through a synchronizer in ``clk``, and in ``tck`` as given at the
+end of this section. The minimum length is counted in rising
 edges of each clock that the reset must clear, while it is asserted.
 
 ============ ======================== ====================================================
@@ -264,8 +265,8 @@ synchronizer. A request presented in the first cycle after ``rp_rst_n``
 rises is therefore sampled on the third edge and acknowledged in the cycle
 after, like any other.
 
-The TAP leaves Test-Logic-Reset on the first rising edge of ``tck`` after
-``trst_n`` rises, as IEEE 1149.1 requires. ``trst_n`` releases the TAP's
+The TAP follows TMS from the first rising edge of ``tck`` after ``trst_n``
+rises, as IEEE 1149.1 requires. ``trst_n`` releases the TAP's
 state machine without a synchronizer, so it must rise at least 2 ns before
 that edge, and may rise at any time after the edge before it. A release in
 the last 2 ns before an edge leaves the TAP in an undefined state.

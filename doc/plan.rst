@@ -445,13 +445,15 @@ review.
 follow TMS from the first rising edge of ``tck`` after the release, which a
 synchronizer would miss, so the TAP's state machine, instruction shift
 register and data registers take ``trst_n`` at their reset pins. The pin is
-then timed against ``tck`` like ``tms``, with an input delay of 18 ns, which
-leaves 2 ns for the wire and the recovery time, and hold buffers cover
-removal for a release right after an edge. The TAP's falling-edge registers
-(the instruction register, ``tdo`` and the BIST start request) are released
-by one stage on the falling edge. At the falling edges around a release the
-TAP is in Test-Logic-Reset or Run-Test/Idle, where they load their reset
-values anyway, so releasing them one falling edge late changes nothing.
+then timed against the ``tck`` edge at the pin, as the port budgets below
+give, and hold buffers cover removal for a release right after an edge. The
+TAP's falling-edge registers (the instruction register, ``tdo`` and the BIST
+start request) are released by one stage on the falling edge. At the
+falling edges around a release the TAP is in Test-Logic-Reset or
+Run-Test/Idle, where they load or keep their reset values anyway, so
+releasing them one falling edge late changes nothing. The core's half of
+the BIST crossing takes ``trst_n`` through a two-flop synchronizer in
+``clk``.
 
 Both halves of every crossing are cleared by the reset of either side, so a
 one-sided reset can neither replay nor lose a transfer. Registers that the
@@ -832,8 +834,8 @@ port register to ``out_*``       output delay 470 ps on clk   440 ps for the clo
                                                               clock-to-output and wire
 ``rp_*``                         2.0 ns on rp_clk             about 2.97 ns each way
 ``tms``, ``tdi``                 8 ns on tck                  about 12 ns
-``trst_n`` to the TAP            18 ns on tck                 about 2 ns for the wire and the recovery
-                                                              time
+``trst_n`` to the TAP            18 ns on tck, from the edge  about 2 ns for the wire and the recovery
+                                 at the pin, 0 ns minimum     time, removal from the edge
 ``tdo``                          8 ns on tck, falling edge    about 2 ns from the falling edge
 lane ports                       registers on both sides      a whole cycle, about 830 ps less the skew
                                                               between the top's and the lane's leaves

@@ -254,15 +254,19 @@ estimate_parasitics -placement
 # register delay
 # The lanes' registers sit about 270 ps behind their clock pins, so the
 # top's registers are early. Buffers after the split, on the register
-# branches alone, delay them until no lane lies more than 12 ps behind the
-# top's mean at the slow corner. The first drives the branches' 90 um of
-# wire, so it is a BUFx12f.
-proc latest_lane {scene} {
-  set offset -1e9
+# branches alone, delay them, and the last one added is the last that keeps
+# every lane at or behind the top's mean at the slow corner. No lane may end
+# ahead of it, because the 1,024 paths from the lanes' outputs into the
+# crossbar meet hold narrowly. A tree that put the lanes 2.4 ps ahead at FF,
+# where release 2.0 had them 7.6 ps behind, took about 620 more hold cells
+# there. The first buffer drives the branches' 90 um of wire, so it is a
+# BUFx12f, and each further one moves the lanes by about 24 ps.
+proc lane_offsets {scene} {
+  set offsets {}
   dict for {pin values} [dict get [engine_clock_figures $scene] lanes] {
-    set offset [expr {max($offset, [lindex $values 1])}]
+    lappend offsets [lindex $values 1]
   }
-  return $offset
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 proc least_bank_tap {scene} {
@@ -273,13 +277,17 @@ proc least_bank_tap {scene} {
   return $tap
 }
 
-set lane_band 12.0
 set register_delays 0
+set step 0.0
+set earliest_before ""
 for {set stage 1} {$stage <= 16} {incr stage} {
-  set lane_offset [latest_lane slow]
-  puts [format "clock tree: %d register delay buffers, latest lane %+.1f ps at the slow corner" \
-    $register_delays $lane_offset]
-  if {$lane_offset <= $lane_band} {
+  lassign [lane_offsets slow] earliest latest
+  if {$earliest_before ne ""} {
+    set step [expr {$earliest_before - $earliest}]
+  }
+  puts [format "clock tree: %d register delay buffers, lanes %+.1f to %+.1f ps from the top's mean at the slow corner" \
+    $register_delays $earliest $latest]
+  if {$earliest - $step < 0.0} {
     break
   }
   set cell [expr {$register_delays == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
@@ -287,27 +295,25 @@ for {set stage 1} {$stage <= 16} {incr stage} {
     -buffer_name clk_register_delay -net_name clk_register_delay]
   set register_loads [list "[get_full_name $delay_buffer]/A"]
   incr register_delays
+  set earliest_before $earliest
   detailed_placement
   estimate_parasitics -placement
 }
 
-# Delay buffers ahead of a lane's gate bring a lane that is now early to
-# within 12 ps of the top's mean.
+# A delay buffer ahead of a lane's gate brings a lane that the prediction
+# left ahead of the top's mean back behind it.
 foreach gate $lane_gates {
   set lane_pin [dict get $lane_pins $gate]
   for {set stage 1} {$stage <= 8} {incr stage} {
     set offset [lindex [dict get [dict get [engine_clock_figures slow] lanes] $lane_pin] 1]
     puts [format "clock tree: %s registers %+.1f ps from the top's mean" $lane_pin $offset]
-    if {$offset >= -$lane_band} {
+    if {$offset >= 0.0} {
       break
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name $gate CLK]] \
       -buffer_name clk_lane_delay -net_name clk_lane_delay
     detailed_placement
     estimate_parasitics -placement
-  }
-  if {$offset > $lane_band} {
-    puts [format "clock tree: %s registers stay %.1f ps behind the top's mean" $lane_pin $offset]
   }
 }
 

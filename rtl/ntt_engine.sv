@@ -178,10 +178,10 @@ module ntt_engine
 
   // The TAP's rising-edge registers take trst_n at their reset pins, so that
   // the TAP follows TMS from the first rising edge after the release, and
-  // trst_n is timed against tck like tms. Only the falling-edge registers
-  // (IR, tdo, BIST request) go through this stage. They load their reset
-  // values in Test-Logic-Reset and Run-Test/Idle anyway, so a release one
-  // falling edge late changes nothing.
+  // trst_n is timed against the tck edge at the pin. Only the falling-edge
+  // registers (IR, tdo, BIST request) go through this stage. In
+  // Test-Logic-Reset and Run-Test/Idle they load or keep their reset values
+  // anyway, so a release one falling edge late changes nothing.
   ntt_rst #(
     .STAGES(1),
     .FALLING(1'b1)

@@ -1,8 +1,7 @@
 // Reset synchronizer, asynchronous assertion and synchronous release
 module ntt_rst #(
   parameter int STAGES = 2,
-  // release on the falling edge, for a clock whose logic must see the release
-  // by the next rising edge
+  // release on the falling edge, for registers clocked on it
   parameter bit FALLING = 1'b0
 ) (
   input  logic clk,

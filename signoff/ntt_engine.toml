@@ -111,13 +111,20 @@ scheme = "other"
 from = ["trst_n"]
 to = ["u_tap_rst.*"]
 modes = ["func", "mbist"]
-reason = "a single stage on the falling edge of tck releases the TAP's falling-edge registers (IR, tdo, BIST request); at the falling edges around a release the TAP is in Test-Logic-Reset or Run-Test/Idle, where these registers load their reset values, so a release one falling edge late changes nothing, and the stage has half a TCK period (10 ns) to settle"
+reason = "a single stage on the falling edge of tck releases the TAP's falling-edge registers (IR, tdo, BIST request); at the falling edges around a release the TAP is in Test-Logic-Reset or Run-Test/Idle, where these registers load or keep their reset values, so a release one falling edge late changes nothing, and the stage has a whole TCK period (20 ns) to settle before those registers next take it"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rp_rst_n", "trst_n"]
+from = ["rst_n", "rp_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset asserts asynchronously and is released through a synchronizer in every clock that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_rst_core.*"]
+modes = ["func", "mbist"]
+reason = "trst_n reaches the core's half of the BIST crossing through a two-flop synchronizer in clk"
 
 [[crossing]]
 scheme = "synchroniser"
