@@ -920,8 +920,10 @@ registers, and the timer's pessimism removal gives its derated part back.
 ================= ========================================== ====================
 Branch            From the split                             Balanced by
 ================= ========================================== ====================
-top registers     the register tree, then delay buffers      lanes within 12 ps
-                  on its branches alone                      of the top's mean, SS
+top registers     the register tree, then delay buffers      lanes at the top's
+                  on its branches alone                      mean or up to one
+                                                             buffer (about 24 ps)
+                                                             behind it, SS
 lanes             a buffer among the four lane gates, a      delay buffers ahead
                   small tree, each gate beside its lane's    of a gate if a lane
                   ``clk`` pin                                is early
@@ -931,6 +933,11 @@ banks             the ``rob`` gate, a buffer, a small tree   least tap 55 to
 ``rob`` registers the ``rob`` gate's own branch              within 10 ps of the
                                                              top's mean, SS
 ================= ========================================== ====================
+
+The lanes are never left ahead of the top's mean, because the 1,024 paths
+from their outputs into the crossbar's registers meet hold narrowly. A tree
+that put them 2.4 ps ahead at FF took about 620 more hold cells there than
+one that put them 7.6 ps behind.
 
 A lane's registers sit about 270 ps behind its ``clk`` pin at SS, so about
 400 ps of each lane's clock path lies after the split however the split is
