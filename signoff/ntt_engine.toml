@@ -64,6 +64,14 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff = 10
 
+# The TAP's reset is timed against tck, since its rising-edge registers
+# take it directly, and gets at least the 8 ns outside that the TAP's other
+# inputs have.
+[[timing.port]]
+name = "trst_n"
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 8.0]
+
 # Scan ports are timed against clk in every mode, with 40% of its period
 # outside the engine (4 ns of the 10 ns shift cycle).
 [[timing.port]]
