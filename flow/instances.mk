@@ -53,8 +53,10 @@ instance-classes-eco:
 	@$(count_eco)
 
 # A copy of the lane's stages with one hold count of the 4_1_cts log
-# raised by one, and one with a hold buffer of the 5_2_route DEF renamed to
-# a name that no class knows, must each fail on that stage and class.
+# raised by one, one with the setup buffers of that log raised past what
+# its removals and rebuilt cones can take back, and one with a hold buffer
+# of the 5_2_route DEF renamed to a name that no class knows, must each
+# fail on that stage and class.
 INSTANCES_BAD := $(INSTANCES)/bad
 
 # refuse CASE, STAGE, FILE, EDIT, PATTERN
@@ -82,6 +84,8 @@ endef
 instance-classes-bad:
 	$(call instance_refuse,log,4_1_cts,log,awk -f tests/cases/instance_classes_log_bad.awk,\
 	  ^fault: 4_1_cts: hold repair: .* the log inserts)
+	$(call instance_refuse,cones,4_1_cts,log,awk -f tests/cases/instance_classes_cones_bad.awk,\
+	  ^fault: 4_1_cts: setup repair: .* rebuilds cones of)
 	$(call instance_refuse,def,5_2_route,def,sed -f tests/cases/instance_classes_def_bad.sed,\
 	  ^fault: 5_2_route: the class of 1 cells cannot be told.* patch_buffer)
 

@@ -259,8 +259,12 @@ def tie_stage(stage, previous, current, log, sizes, eco_prefix):
     # removes is in the log's count and not in the DEF. The DEF may fall
     # short of the log only by buffers that the log removes in the command
     # of the insert or after it, and the buffers removed cover each such
-    # shortfall once.
+    # shortfall once. A cone that setup repair rebuilds may also take in a
+    # buffer inserted before it, which the log does not count as removed, so
+    # a rebuild after the insert covers at most as many buffers as the
+    # rebuilt cones have cells in the DEF.
     shortfall = 0
+    cone_cells = count("setup repair", "remap") if counts["cones"] else 0
 
     def against_log(label, cells, inserted, what, key):
         nonlocal shortfall
@@ -268,9 +272,11 @@ def tie_stage(stage, previous, current, log, sizes, eco_prefix):
             faults.append(f"{stage}: {label}: {cells} cells added, the log inserts {inserted} {what}")
         missing = max(inserted - cells, 0)
         later = sum(removed for command, removed in log["removals"] if command >= log["first"].get(key, 0))
-        if missing > later:
+        rebuilt_later = cone_cells if log["first"].get("cones", -1) >= log["first"].get(key, 0) else 0
+        if missing > later + rebuilt_later:
             faults.append(f"{stage}: {label}: {cells} cells added, the log inserts {inserted} {what} "
-                          f"and removes {later} buffers after them")
+                          f"and removes {later} buffers after them"
+                          + (f", and rebuilds cones of {rebuilt_later} cells" if rebuilt_later else ""))
         shortfall += missing
 
     # setup repair
@@ -363,9 +369,14 @@ def tie_stage(stage, previous, current, log, sizes, eco_prefix):
     rows.append((stage, "hold repair", cells, f"{counts['hold buffers']:,} buffers" if "hold buffers" in seen else "",
                  "; ".join(causes)))
 
-    if shortfall > counts["removed buffers"]:
+    if shortfall > counts["removed buffers"] + cone_cells:
         faults.append(f"{stage}: the log inserts {shortfall} more repair cells than the DEF adds, "
                       f"and removes {counts['removed buffers']}")
+    elif shortfall > counts["removed buffers"]:
+        notes.append(f"{stage}: {shortfall} repair buffers that the log inserts are not in the DEF, "
+                     f"{counts['removed buffers']} removed by the log and "
+                     f"{shortfall - counts['removed buffers']} taken into the {counts['cones']} cones that "
+                     f"setup repair rebuilt after them ({cone_cells} cells)")
     elif shortfall:
         notes.append(f"{stage}: {shortfall} repair buffers that the log inserts were removed again "
                      f"in the stage ({counts['removed buffers']} removed in all)")
