@@ -15,7 +15,9 @@ added by ECO, made against the released RTL, constraints and run records.
 S1 to S5 come from a review of the plan for the release 2.0 respin, made
 against the released design by reading and arithmetic, and V1 to V10 from
 a second review of that plan, made against its flow changes and trial
-runs. Each finding is shown by a failing case,
+runs. W1 to W6 come from a review of the change that lets the TAP follow
+TMS from the first rising edge after ``trst_n`` (release 2.1), made against
+its RTL, constraints and crossing entries by reading and arithmetic. Each finding is shown by a failing case,
 and each is fixed in the engine plan. A serious finding would give wrong
 results or miss a limit, and a moderate one would cost power, area or test
 coverage without being caught. The bench runs are named as in the testbench.
@@ -472,3 +474,50 @@ coverage without being caught. The bench runs are named as in the testbench.
        where their area gives 0.12.
      - The plan quotes the floorplan check's own figures.
      - ``ci-floorplan``
+   * - W1
+     - minor
+     - The reset-scheme crossing entry still named ``trst_n`` with no
+       target and claimed a synchronizer in every clock, while ``trst_n``
+       reaches the TAP's state register directly.
+     - That entry names ``rst_n`` and ``rp_rst_n``, and ``trst_n`` has a
+       reset entry for the core's synchronizer alone.
+     - sign-off ``crossings`` (run release-6)
+   * - W2
+     - minor
+     - The hold exception from ``trst_n`` covered every ``clk`` register,
+       so a later direct path from ``trst_n`` into a core register would
+       lose its removal check unseen.
+     - The bound and the hold exception name the 15 synchronizer and
+       crossing cells that ``trst_n`` reaches.
+     - sign-off ``constrained`` and ``exceptions``
+   * - W3
+     - minor
+     - "Timed like ``tms``" is untrue: ``tms`` counts from the registers'
+       mean clock arrival, ``trst_n`` from the edge at the pin. A host
+       budgeted like ``tms`` would spend the tree's 160 to 227 ps of the
+       2 ns.
+     - The documents say that ``trst_n`` is timed against the ``tck`` edge
+       at the pin.
+     - sign-off ``slack`` (recovery and removal)
+   * - W4
+     - minor
+     - With TMS high at the first edge the TAP stays in Test-Logic-Reset,
+       so "leaves Test-Logic-Reset on the first rising edge" misstates it.
+     - The interface says that the TAP follows TMS from that edge.
+     - ``make tap-reset``
+   * - W5
+     - minor
+     - In Run-Test/Idle the instruction register and the start request hold
+       their values rather than load them, the falling stage has a whole
+       ``tck`` period before those registers take it, not half, and the
+       reset synchronizer's comment on its falling option no longer fitted.
+     - The comments, the plan and the crossing entry say "load or keep" and
+       a whole period.
+     - ``make tap-reset``
+   * - W6
+     - minor
+     - The 18 ns and 2 ns figures stood twice in the plan, and the
+       interface no longer said how ``trst_n`` reaches ``clk``.
+     - The plan's port budget table alone gives them, and the interface
+       names the two-flop synchronizer in ``clk``.
+     - --

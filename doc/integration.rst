@@ -9,11 +9,10 @@ are specified in the interface specification. Figures below are read from
 the final layout, runs engine-route-8 and lane-route-6, where no other
 source is named.
 
-Both levels are signed off from a clean checkout of commit 05e0311 (runs
-lane-signoff-7 and engine-signoff-8) and pass the sign-off command's
-release bars (run release-2). The engine has +66.6 ps of setup slack at SS
-and +8.3 ps of hold slack at FF in every mode, and 1.02% VDD drop at peak
-from the committed bump map (*estimate*).
+Release 2.1's two levels are signed off from an empty clone (run
+release-6). The engine has +72.1 ps of setup slack at SS and +7.4 ps of
+hold slack at FF in every mode, and 1.01% VDD drop at peak from the
+committed bump map (*estimate*).
 
 Outline and pins
 ----------------
@@ -133,7 +132,14 @@ released in any order, and have the minimum lengths of the interface
 specification, section Resets, counted in edges of clocks that must be
 running. ``rst_n`` and ``rp_rst_n`` may be released at any time. ``trst_n``
 is timed against the ``tck`` edge at the pin, and its release must keep the
-recovery time that the same section gives. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
+recovery time that the same section gives. In the Liberty views
+``trst_n`` has checks against the rising edge of ``tck`` (the TAP's
+registers, to be timed with that recovery time) and also against ``clk``
+and the falling edge of ``tck`` (its two synchronizers). The chip bounds
+the last two as it bounds ``rst_n``, with a maximum delay from the release
+and no hold check, as the engine's constraints do; timed against ``tck``
+with the 18 ns input delay they would read about 17.7 ns short, which is
+no fault. ``rst_n`` therefore needs ``clk``, ``rp_clk`` and ``tck``
 to run while it is asserted, and the other two need ``clk`` as well as
 their own clock. With ``test_mode`` high the reset synchronizers are
 bypassed and the resets act straight from the pins.
@@ -423,10 +429,15 @@ Level      Corner Worst input hold better through the   Margin
 ntt_lane   SS     2.11 ps (``xi_data[34]``)             2.2
 ntt_lane   FF     2.16 ps (``xi_data[34]``)             2.2
 ntt_lane   TT     2.11 ps (``xi_data[34]``)             2.2
-ntt_engine SS     5.53 ps (``rp_wdata[31]``)            5.6
-ntt_engine FF     5.65 ps (``rp_addr[1]``)              5.7
-ntt_engine TT     6.05 ps (``rp_wdata[31]``)            6.1
+ntt_engine SS     10.4 ps (``rp_wdata[4]``)             10.5
+ntt_engine FF     8.4 ps (``rp_wdata[17]``)             8.5
+ntt_engine TT     10.1 ps (``rp_wdata[3]``)             10.2
 ========== ====== ===================================== ======
+
+The engine's rows are release 2.1's (run release-6), whose register port
+inputs run 143 um down the channel to their first buffers at its mouth.
+The lane's rows come from an earlier lane, and release 2.0's lane, which
+release 2.1 keeps, needs 2.0 to 2.3 ps (section Release 2.0).
 
 The margins are measured on the layouts of this hand-off and must be
 measured again on a new layout. A layout whose wires need more fails the
@@ -485,6 +496,12 @@ setup less the capture clock to 0.01 ps.
 
 What the views cannot hold, and what was not compared:
 
+- The register port's outputs are driven from the channel's mouth, about
+  145 um below their pins, and in release 2.1 they read up to 1.8, 1.1 and
+  0.6 ps better through the SS, FF and TT views than in the layout without
+  a margin (run release-6). The engine's views therefore carry 2.0, 1.2
+  and 0.7 ps on every late clock-to-output arc at those corners, and read
+  other outputs up to that much later than the layout.
 - ``out_valid`` and ``in_ready`` of the engine read up to 1.9 and 1.1 ps
   better through its SS view than in the layout without a margin. Their
   paths run from the core reset synchronizer through its test bypass
@@ -494,9 +511,8 @@ What the views cannot hold, and what was not compared:
   holds ``test_mode`` constant. The layout tool, which writes the view,
   keeps the 29.4 ps edge of the B arc that the path takes, and the next
   inverter is then 2.4 ps faster. Driving ``scan_en`` and ``test_mode`` in
-  the view session left the view unchanged, so the engine's SS view
-  carries a 2.0 ps margin on every late clock-to-output arc, and reads
-  every other output up to 2.0 ps later than the layout.
+  the view session left the view unchanged, and the SS margin above
+  covers them.
 - The input hold margins above make every input with a short wire look
   worse through the view than it is, by up to its level's margin. Flat
   timing (``make flat-timing``) times the lane pins of the engine without
@@ -601,12 +617,25 @@ reads at most 0.9 ps better through a view without a margin
 (``rp_rdata[6]`` at FF). The views were not written again with these
 figures: they are the views that run release-5 signed off.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the TAP's reset and nothing else in the function. Its
+ports, pins and their order, outline, lane, power grid and bump map are
+release 2.0's, and the lane's views are release 2.0's byte for byte. The
+engine's netlist, SPEF, Liberty views and GDS are new. ``trst_n`` is now a
+timed input of ``tck``: the chip must release it at least 2 ns before the
+rising edge of ``tck`` that the TAP is to follow, counted at the engine's
+pin, and it may release it right after an edge, for which removal is met
+with hold buffers inside the engine. The engine's views carry the input
+hold and output margins of section Timing views, measured on this layout.
+
 Known limitations
 -----------------
 
 - Without their margins the Liberty views would read some input holds up
-  to 4.6 ps better than the layout (above). With them, one lane input
-  reads 0.1 ps better at TT. The views hold no power (Hand-off views,
+  to 10.4 ps better than the layout (the engine's register port inputs in
+  release 2.1). With them, one lane input reads 0.1 ps better at TT. The views hold no power (Hand-off views,
   section Timing views).
 - The kit's extraction rules hold one model, and a single SPEF serves the
   slow and the fast corner.

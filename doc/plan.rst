@@ -1471,3 +1471,36 @@ with the same result (run release-5b), and twice more in clones of later
 commits with the same layout inputs (runs release-5c and release-5d).
 Stamps that hash the thread count
 or a GDS file differ where those do; the outputs don't.
+
+Release 2.1: TAP reset
+----------------------
+
+Release 2.0's TAP was released by one stage on the falling edge of ``tck``,
+so a release of ``trst_n`` while ``tck`` was low missed the first rising
+edge, which IEEE 1149.1 has the TAP follow. Release 2.1 takes ``trst_n``
+straight to the TAP's rising-edge registers and times it against ``tck``
+(section Resets). Function, registers, ports, pins and their order, both
+outlines, the lane, the power grid and the bump map are release 2.0's. The
+lane rebuilt byte for byte, and the engine was laid out again from
+synthesis, which took two flow changes (run engine-tap-1):
+
+- The top's M2 and M4 keep no routing reserve. A gcell edge holds only 11
+  M4 or 14 M2 tracks, so any reserve takes a whole track from each, and the
+  new placement wanted that track at 13 edges in the rows between the bank
+  row and the lanes.
+- The tree's register delays stop at the last buffer that keeps every lane
+  at or behind the top's register mean (section Clock tree). The
+  12 ps band of release 2.0 let the seventh buffer put the lanes 2.4 ps
+  ahead at FF, which cost about 620 hold cells on the lanes' outputs.
+
+The engine views' margins were measured again on the new layout
+(Integration notes, section Timing views). With release 2.0's margins the
+register port's inputs read up to 4.8 ps better for hold through the views
+than in the layout, since their first buffers and the outputs' drivers sit
+at the channel's mouth, about 145 um below the pins.
+
+The release build (run release-6) routes the top at 17,283 instances,
+spares aside, against release 2.0's 17,679: 14,133 of its own cells, 255
+in the tree, and 839 setup, 1,389 slew and 667 hold repairs. The engine
+comes to 111,220 as placed and 116,623 as routed. The top's goal of 16,800
+is still missed, by 483.

@@ -296,7 +296,9 @@ Target                   What it checks
                          19.75 ns after a rising edge, half of them with ``tck``
                          low), TMS 0 on the first rising edge after, then an
                          instruction scan that must capture 4'b0101 and an
-                         ``IDCODE`` read, on the engine's RTL. The bad input gives
+                         ``IDCODE`` read, on the engine's RTL without delays,
+                         where the four phases inside the 2 ns recovery time
+                         pass like the others. The bad input gives
                          the TAP's rising-edge registers the falling-edge reset
                          stage, and every release with ``tck`` low must fail
 ``latency``              one lane through an in-lane round, cycles from the first

@@ -85,3 +85,9 @@ release-5c,both,make signoff THREADS=8 from an empty clone (both SIGNOFF PASS wi
 release-5d,both,make signoff THREADS=8 from an empty clone with column-sdf (both SIGNOFF PASS with lock and record; own checks all but instance-goals),,,,,,,,ed94ba4,release-5b's build byte for byte
 ci-ed94ba4,both,.ci/run on a clean checkout (13 of 13 steps passed in 12.2 min),,,,,,,,ed94ba4,
 column-sdf-2,both,make column-sdf at seed 2 (SS and FF) and at TT with either SDF edge (all passed),,,,,,,,6ab80a9,release-5b's build
+tap-reset-1,ntt_engine,make tap-reset on the RTL (fe72cef: 20 of 40 release phases; c58df37: 40 of 40; tap-reset-bad refused),,,,,,,,c58df37,
+engine-tap-1-route1,ntt_engine,5_1_grt (3% reserve on M2 and M4; 13 edges one track over),,,,13,,,,c58df37,not rerun
+engine-tap-1-route2,ntt_engine,6_final (no reserve on M2 and M4; lanes 2.4 ps ahead at FF),34.8,0.0,7.2,0,0,110955,18302,6221779,not rerun
+engine-tap-1-route3,ntt_engine,6_final (tree keeps the lanes behind the top's mean),53.6,0.0,7.2,0,0,110887,17283,6249d72,release-6 (byte for byte)
+release-6-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,015e265,release-5 (byte for byte)
+release-6,ntt_engine,signoff --record (sign-off configuration of a9e68ee),72.1,0.0,7.4,0,0,110887,17283,015e265,
