@@ -91,3 +91,7 @@ engine-tap-1-route2,ntt_engine,6_final (no reserve on M2 and M4; lanes 2.4 ps ah
 engine-tap-1-route3,ntt_engine,6_final (tree keeps the lanes behind the top's mean),53.6,0.0,7.2,0,0,110887,17283,6249d72,release-6 (byte for byte)
 release-6-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,015e265,release-5 (byte for byte)
 release-6,ntt_engine,signoff --record (sign-off configuration of a9e68ee),72.1,0.0,7.4,0,0,110887,17283,015e265,
+ci-b592104,both,.ci/run on a clean checkout (14 of 14 steps passed in 9.0 min),,,,,,,,b592104,
+release-6b-lane,ntt_lane,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record),79.6,0.0,8.7,0,0,12567,24835,b592104,release-6 (byte for byte)
+release-6b,ntt_engine,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record; own checks all but instance-goals),72.1,0.0,7.4,0,0,110887,17283,b592104,release-6 (byte for byte)
+release-6b-bars,both,signoff --release (both SIGNOFF PASS; record 19 of 19 and 20 of 20),72.1,0.0,7.4,0,0,110887,17283,b592104,
