@@ -38,6 +38,13 @@ other, with the recorded figures in place::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS ntt_engine: 31 passed; not applicable: frozen, antenna, faults
 
-Not run on this build: ``make checks-bad`` as a whole (``tap-reset-bad``
-and ``instance-classes-bad`` ran on run release-6's build), and the netlist
-runs with delays at seeds 2 and 3, at TT and from random starts.
+``make checks-bad`` then ran on the same build in 52 minutes, and all 31
+of its targets, ``tap-reset-bad`` and the new cones copy of
+``instance-classes-bad`` among them, refused their broken inputs::
+
+  tap-reset-bad: the TAP that misses the first rising edge was refused, as it must be
+  instance-classes-bad: the cones copy was refused, as it must be
+  sdfsim-start-bad: the checks after the first edge were refused, as they must be
+
+Not run on this build: the netlist runs with delays at seeds 2 and 3, at
+TT and from random starts.

@@ -95,3 +95,4 @@ ci-b592104,both,.ci/run on a clean checkout (14 of 14 steps passed in 9.0 min),,
 release-6b-lane,ntt_lane,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record),79.6,0.0,8.7,0,0,12567,24835,b592104,release-6 (byte for byte)
 release-6b,ntt_engine,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record; own checks all but instance-goals),72.1,0.0,7.4,0,0,110887,17283,b592104,release-6 (byte for byte)
 release-6b-bars,both,signoff --release (both SIGNOFF PASS; record 19 of 19 and 20 of 20),72.1,0.0,7.4,0,0,110887,17283,b592104,
+checks-bad-3,both,make checks-bad on release-6b's build (all 31 targets refused their broken inputs),,,,,,,,b592104,
