@@ -624,10 +624,10 @@ Release 2.1 changes the TAP's reset and nothing else in the function. Its
 ports, pins and their order, outline, lane, power grid and bump map are
 release 2.0's, and the lane's views are release 2.0's byte for byte. The
 engine's netlist, SPEF, Liberty views and GDS are new. ``trst_n`` is now a
-timed input of ``tck``: the chip must release it at least 2 ns before the
-rising edge of ``tck`` that the TAP is to follow, counted at the engine's
-pin, and it may release it right after an edge, for which removal is met
-with hold buffers inside the engine. The engine's views carry the input
+timed input of ``tck``: the chip must keep the recovery time of the
+interface specification, section Resets, counted at the engine's pin, and
+it may release ``trst_n`` right after an edge, for which removal is met
+with hold buffers inside the engine (section Resets above). The engine's views carry the input
 hold and output margins of section Timing views, measured on this layout.
 
 Known limitations
