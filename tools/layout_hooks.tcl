@@ -78,3 +78,9 @@ proc keep_clock_nets_short {stretch slack_um} {
   }
   return $count
 }
+
+# setup repair by steps that change a few cells at a time, each timed and
+# kept only where it gains more than its cells cost
+proc repair_setup_few_cells {setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -few_cells
+}
