@@ -215,11 +215,11 @@ $(ENGINE)/3_1_gplace.odb: $(ENGINE)/3_1_gplace.stamp
 	@$(ENGINE_ENV) PORT_REGISTERS_TCL=flow/engine_port_registers.tcl STAGE_DB=$(ENGINE)/2_3_scan.odb \
 	  $(call layout,flow/global_place.tcl,$(ENGINE)/3_1_gplace.log)
 
-$(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/place.tcl $(FLOW_COMMON) FORCE
+$(ENGINE)/3_2_place.stamp: $(ENGINE)/3_1_gplace.odb $(LANE_VIEWS) $(ENGINE_SDC) flow/engine_place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NTT_MODE))
 $(ENGINE)/3_2_place.odb: $(ENGINE)/3_2_place.stamp
 	@echo "repair and detailed placement: ntt_engine"
-	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/3_1_gplace.odb $(call layout,flow/place.tcl,$(ENGINE)/3_2_place.log)
+	@$(ENGINE_ENV) STAGE_DB=$(ENGINE)/3_1_gplace.odb $(call layout,flow/engine_place.tcl,$(ENGINE)/3_2_place.log)
 	@cat $(ENGINE)/3_2_place.wns.txt
 
 # spare cells unchanged at every stage after the scan swap

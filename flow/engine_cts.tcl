@@ -434,10 +434,15 @@ write_engine_clock_report $::env(RESULTS_DIR)/4_1_cts.tree.txt
 
 # setup, then hold at both corners
 # The margins are those of the last repair after routing (25 ps setup, 7 ps
-# hold).
+# hold). Setup repair takes few-cell steps, each kept only where it gains
+# more than its cells cost, as at global route. Release 2.1's buffering
+# step added 150 buffers here. In release 2.2 the repair kept none of its
+# steps: the worst path, from u_in_if.valid_q to lane 1's clock gate
+# enable, stayed 102.6 ps short at SS, and global route's repair closed
+# it by sizing (run engine-area-4).
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin 25
+repair_setup_few_cells 25
 report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
   > $::env(RESULTS_DIR)/4_1_cts.hold_before.txt
 # Hold repair may use the kit's two slowest delay cells. HB4xp67 gives

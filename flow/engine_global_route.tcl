@@ -4,6 +4,36 @@ source flow/load_corners.tcl
 source flow/save.tcl
 source flow/reports.tcl
 
+# the nets of the buffer and inverter trees that PORTS drive
+proc buffer_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach port $ports {
+    lappend todo [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend todo [$pin getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+
 # Signals stop at M7, because M8 and M9 carry power alone. Over a bank only
 # M5 to M7 are free, so the 256-bit buses across the reorder buffer take M6.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -51,12 +81,7 @@ report_worst_slack -min
 # change are routed again and the first route, which ends without
 # overflow, stands for the rest. A whole second route of the repaired
 # placement overflowed by 8 to 24 edges in the rows past the near banks.
-# Sign-off read the scan enable tree at up to 363 ps against the 320 ps
-# limit at SS, where the flow saw no pin over it, so repair keeps 25% off
-# the limit. Every mode holds scan_en and test_mode by case analysis, so
-# repair would pass over their trees, whose slews sign-off reads all the
-# same (test_mode reached 342 ps at the reset bypasses), and the case
-# analysis is lifted while it runs. The layout is timed in func mode.
+# The layout is timed in func mode.
 global_route -start_incremental
 
 # The resets' synchronizer reset pins count as logic at a port, so a reset
@@ -72,10 +97,38 @@ foreach reset {rst_n rp_rst_n trst_n} {
     -buffer_name input_buffer -net_name input_net
 }
 
+# Slew repair keeps 15% of each limit in hand, as placement does. Release
+# 2.1 kept 25% on every net, and this stage inserted 141 buffers for it;
+# release 2.2 inserted 52, and 4 on the two trees below (run
+# engine-area-4). Sign-off read the scan enable
+# tree at up to 363 ps against the 320 ps limit at SS, where the flow saw
+# no pin over it, so that tree and test_mode's keep 25%. Every mode holds
+# scan_en and test_mode by case analysis, so the first repair passes over
+# their trees, whose slews sign-off reads all the same (test_mode reached
+# 342 ps at the reset bypasses). The second lifts the case analysis and
+# may change only the nets of those two trees.
+repair_design -slew_margin 15
+set tree_nets [buffer_tree_nets {scan_en test_mode}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [lsearch -exact $tree_nets [$net getName]] < 0} {
+    lappend held_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 25
+unset_dont_touch [get_nets $held_nets]
+puts "scan enable and test mode tree nets: [llength $tree_nets]"
+
+# Setup repair takes few-cell steps, each kept only where it gains more
+# than its cells cost. Its buffering step, which release 2.1 used, inserted
+# 313 buffers in a trial where sizing had left one endpoint under the
+# repair's aim, and left that endpoint where it was (run engine-area-4). The repair stops where further steps cost more than
+# they gain, which may be short of the 25 ps margin: in release 2.2 at
+# +21.6 ps, and the routed stage repairs to the margin again.
+repair_setup_few_cells 25
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_hold 7
@@ -87,7 +140,7 @@ global_route -end_incremental
 # a last setup repair on the new routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 25
+repair_setup_few_cells 25
 detailed_placement
 check_placement
 global_route -end_incremental
