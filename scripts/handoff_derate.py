@@ -215,7 +215,10 @@ def fill_loads(text, arrivals, spread):
                          + f" ps at {', '.join(number(load) for load in loads[1:])} fF, the load sweep "
                          + ", ".join(f"{swept[load]:.3f}" for load in loads[1:]) + " ps")
 
-            missing = [point for point in points if loads[0] < point < loads[-1] and point not in loads]
+            # A point at or below the pin's own capacitance is no load that a
+            # chip can add, and the sweep has no arrival there.
+            missing = [point for point in points
+                       if loads[0] < point < loads[-1] and point not in loads and point in swept]
             if not missing:
                 return match.group(0)
             merged = sorted(loads + missing)
