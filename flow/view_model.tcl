@@ -4,22 +4,22 @@
 # The view times an input from an ideal edge at the pin, where the chip's
 # driver sees the pin's real wire. On inputs with long wires that made hold
 # up to 2.2 ps (lane) better through the view than in the layout, and up to
-# 10.4 ps (engine, rp_wdata[4] at SS), whose register port inputs run 143 um
+# 10.4 ps (engine, rp_wdata[14] at TT), whose register port inputs run 143 um
 # down the channel to their first buffer. Each margin covers the worst input
 # of its level and corner (Integration notes, section Timing views).
 set ::view_hold_margin {
   ntt_lane   {slow 2.2 fast 2.2 typical 2.2}
-  ntt_engine {slow 10.5 fast 8.5 typical 10.2}
+  ntt_engine {slow 9.4 fast 9.7 typical 10.4}
 }
 
 # Margin on the late clock-to-output arcs, in ps, by level and corner
 # The register port's outputs are driven from the channel's mouth, about
 # 145 um below their north pins, a wire that the view's tables can't
-# follow, and the layout read them up to 1.8 ps (SS), 1.1 ps (FF) and
-# 0.6 ps (TT) later than the view. The margins cover that.
+# follow, and the layout read them up to 1.8 ps (SS), 1.2 ps (FF) and
+# 0.8 ps (TT) later than the view. The margins cover that.
 set ::view_output_margin {
   ntt_lane   {slow 0 fast 0 typical 0}
-  ntt_engine {slow 2.0 fast 1.2 typical 0.7}
+  ntt_engine {slow 1.8 fast 1.2 typical 0.8}
 }
 
 # arrival at every output at each load of the model's delay tables
