@@ -429,13 +429,16 @@ Level      Corner Worst input hold better through the   Margin
 ntt_lane   SS     2.11 ps (``xi_data[34]``)             2.2
 ntt_lane   FF     2.16 ps (``xi_data[34]``)             2.2
 ntt_lane   TT     2.11 ps (``xi_data[34]``)             2.2
-ntt_engine SS     10.4 ps (``rp_wdata[4]``)             10.5
-ntt_engine FF     8.4 ps (``rp_wdata[17]``)             8.5
-ntt_engine TT     10.1 ps (``rp_wdata[3]``)             10.2
+ntt_engine SS     9.4 ps (``rp_wdata[14]``)             9.4
+ntt_engine FF     9.7 ps (``rp_wdata[14]``)             9.7
+ntt_engine TT     10.4 ps (``rp_wdata[14]``)            10.4
 ========== ====== ===================================== ======
 
-The engine's rows are release 2.1's (run release-6), whose register port
-inputs run 143 um down the channel to their first buffers at its mouth.
+The engine's rows were measured for release 2.2 on a trial build of its
+top (run release-7), whose register port inputs run 143 um down the
+channel to their first buffers at its mouth; the FF row is the 8.5 ps that
+release 2.1 carried plus the 1.2 ps by which ``rp_wdata[14]`` then read
+better through the view.
 The lane's rows come from an earlier lane, and release 2.0's lane, which
 release 2.1 keeps, needs 2.0 to 2.3 ps (section Release 2.0).
 
@@ -454,30 +457,31 @@ refused with the pin named.
 
 The table gives the largest amount by which a port reads better through the
 view than in the layout (a negative figure is a view more pessimistic than
-the layout), from the final lane and engine of this hand-off.
+the layout), from the final lane and engine of this hand-off (run
+release-8).
 
 ========== ====== ====== ============= ============= ============ ============ ==========================
 Level      Mode   Corner Input setup   Input hold    Output max   Output min   Port paths more than 1 ps
                          ps            ps            ps           ps           better through the view
 ========== ====== ====== ============= ============= ============ ============ ==========================
-ntt_lane   func   SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   func   SS      0.0          -0.2          +0.5         +0.1         0 of 1152
 ntt_lane   func   FF     -0.1           0.0          +0.3          0.0         0 of 1152
-ntt_lane   func   TT     -0.1          -0.1          +0.2          0.0         0 of 1152
-ntt_lane   shift  SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   func   TT     -0.1          +0.1          +0.3         +0.1         0 of 1152
+ntt_lane   shift  SS      0.0          -0.2          +0.5         +0.1         0 of 1152
 ntt_lane   shift  FF     -0.1           0.0          +0.3          0.0         0 of 1152
-ntt_lane   shift  TT     -0.1          -0.1          +0.2          0.0         0 of 1152
-ntt_lane   mbist  SS     -0.1          -0.1          +0.2          0.0         0 of 1152
+ntt_lane   shift  TT     -0.1          +0.1          +0.3         +0.1         0 of 1152
+ntt_lane   mbist  SS      0.0          -0.2          +0.5         +0.1         0 of 1152
 ntt_lane   mbist  FF     -0.1           0.0          +0.3          0.0         0 of 1152
-ntt_lane   mbist  TT     -0.1          -0.1          +0.2          0.0         0 of 1152
-ntt_engine func   SS     -0.1          -0.1          +1.9         +0.1         2 of 1254
-ntt_engine func   FF      0.0           0.0          +0.2         +0.1         0 of 1254
-ntt_engine func   TT      0.0           0.0          +0.4         +0.1         0 of 1254
-ntt_engine shift  SS     -0.1          -0.1          +1.8         +0.1         2 of 1254
-ntt_engine shift  FF      0.0           0.0          +0.2         +0.1         0 of 1254
-ntt_engine shift  TT      0.0           0.0          +0.3         +0.1         0 of 1254
-ntt_engine mbist  SS     -0.1          -0.1          +1.9         +0.1         2 of 1254
-ntt_engine mbist  FF      0.0           0.0          +0.2         +0.1         0 of 1254
-ntt_engine mbist  TT      0.0           0.0          +0.4         +0.1         0 of 1254
+ntt_lane   mbist  TT     -0.1          +0.1          +0.3         +0.1         0 of 1152
+ntt_engine func   SS     -0.1           0.0           0.0         +0.1         0 of 1256
+ntt_engine func   FF      0.0           0.0           0.0         +0.1         0 of 1256
+ntt_engine func   TT      0.0           0.0           0.0         +0.1         0 of 1256
+ntt_engine shift  SS     -0.1           0.0           0.0         +0.1         0 of 1256
+ntt_engine shift  FF      0.0           0.0           0.0         +0.1         0 of 1256
+ntt_engine shift  TT      0.0           0.0           0.0         +0.1         0 of 1256
+ntt_engine mbist  SS     -0.1           0.0           0.0         +0.1         0 of 1256
+ntt_engine mbist  FF      0.0           0.0           0.0         +0.1         0 of 1256
+ntt_engine mbist  TT      0.0           0.0           0.0         +0.1         0 of 1256
 ========== ====== ====== ============= ============= ============ ============ ==========================
 
 Before the arcs were scaled, the outputs read better through the view than
@@ -497,10 +501,10 @@ setup less the capture clock to 0.01 ps.
 What the views cannot hold, and what was not compared:
 
 - The register port's outputs are driven from the channel's mouth, about
-  145 um below their pins, and in release 2.1 they read up to 1.8, 1.1 and
-  0.6 ps better through the SS, FF and TT views than in the layout without
-  a margin (run release-6). The engine's views therefore carry 2.0, 1.2
-  and 0.7 ps on every late clock-to-output arc at those corners, and read
+  145 um below their pins, and in release 2.2 they read up to 1.8, 1.2 and
+  0.8 ps better through the SS, FF and TT views than in the layout without
+  a margin (run release-7). The engine's views therefore carry 1.8, 1.2
+  and 0.8 ps on every late clock-to-output arc at those corners, and read
   other outputs up to that much later than the layout.
 - ``out_valid`` and ``in_ready`` of the engine read up to 1.9 and 1.1 ps
   better through its SS view than in the layout without a margin. Their
@@ -627,15 +631,26 @@ engine's netlist, SPEF, Liberty views and GDS are new. ``trst_n`` is now a
 timed input of ``tck``: the chip must keep the recovery time of the
 interface specification, section Resets, counted at the engine's pin, and
 it may release ``trst_n`` right after an edge, for which removal is met
-with hold buffers inside the engine (section Resets above). The engine's views carry the input
-hold and output margins of section Timing views, measured on this layout.
+with hold buffers inside the engine (section Resets above). The engine's
+views carried the input hold and output margins measured on that layout.
+
+Release 2.2
+-----------
+
+Release 2.2 lays out the engine's top again, with release 2.1's RTL,
+constraints and function. Its ports, pins and their order, outline, lane,
+power grid, spare cells' sites and bump map are release 2.1's, and the
+lane's views are release 2.0's byte for byte, and so is the engine's
+abstract to release 2.1's. The engine's netlist, SPEF, Liberty views, DEF
+and GDS are new. The engine's views carry the input
+hold and output margins of section Timing views, measured on the new top.
 
 Known limitations
 -----------------
 
 - Without their margins the Liberty views would read some input holds up
   to 10.4 ps better than the layout (the engine's register port inputs in
-  release 2.1). With them, one lane input reads 0.1 ps better at TT. The views hold no power (Hand-off views,
+  release 2.2, at TT). With them, one lane input reads 0.1 ps better at TT. The views hold no power (Hand-off views,
   section Timing views).
 - The kit's extraction rules hold one model, and a single SPEF serves the
   slow and the fast corner.

@@ -1357,7 +1357,9 @@ own extraction, and the ECO'd top 4.2 ps worse in setup and equal in hold
 (release 1.1's top: 3.5 and 0.6 ps worse). The tree and global-route
 stages repair to the margin of the last repair, so that it is seldom left
 to the routed database, although hold repair and legalization can take
-the tree stage's setup back below it:
+the tree stage's setup back below it. From release 2.2 the top's tree and
+global-route stages stop short of it where further steps cost more cells
+than they gain (section Release 2.2):
 
 ===== ============= ============ ============================================
 Level Setup margin  Hold margin  Derivation
@@ -1504,3 +1506,67 @@ spares aside, against release 2.0's 17,679: 14,133 of its own cells, 255
 in the tree, and 839 setup, 1,389 slew and 667 hold repairs. The engine
 comes to 111,220 as placed and 116,623 as routed. The top's goal of 16,800
 is still missed, by 483.
+
+Release 2.2: area recovery of the top
+-------------------------------------
+
+Release 2.2 is release 2.1 with the top laid out again by a flow that
+keeps repair cells out where no limit asks for them, so that the top meets
+its goal of 16,800 routed instances. RTL, constraints, function, ports,
+pins and their order, both outlines, the lane, the power grid, the spare
+cells' sites and the bump map are release 2.1's. The lane rebuilds byte for
+byte.
+
+The repair tables of each stage showed two causes (run engine-area-4):
+
+- Setup repair sizes first and then buffers. Whenever sizing left even one
+  endpoint under the repair's aim, its buffering step buffered hundreds of
+  nets across the top, often without moving that endpoint: 586 buffers at
+  release 2.1's placement for five endpoints 16.2 ps short, and 313 at one
+  trial's global route for one endpoint under the aim, which stayed where
+  it was. Whether a stage buffered at all turned on where sizing left one
+  endpoint, which is the 200 to 250 buffers by which run engine-area-2 saw
+  the global-route stage change with small changes of the tree.
+- Slew repair at placement with no margin buffers nets that meet their
+  limits within the layout tool's own allowance for routing (557 nets in
+  release 2.1), and global route kept 25% off every limit, where only the
+  scan enable and test mode trees need it.
+
+The flow changes:
+
+- Placement repairs slew with 15% of each limit in hand, and its setup
+  repair holds buffering back while sizing can close the misses.
+- The tree and global-route stages repair setup in few-cell steps, each
+  kept only where it gains more than its cells cost. They may stop short of
+  the 25 ps margin where further steps cost more than they gain; the routed
+  stage then repairs to the margin on extracted wires.
+- Global route repairs slew with 15% in hand, and with 25% on the scan
+  enable and test mode trees alone.
+- The routed stage repairs ``out_ready``'s paths again, to 10 ps of hold.
+  Flat timing counts the port budgets from the top's register nearest the
+  mean arrival at the corner that it times, which at FF came 4.1 ps earlier
+  than the register from which the layout times ``out_ready``, and it read
+  ``out_ready`` to the output queue at +4.0 ps against the 5 ps floor (run
+  release-7). 5 + 4.1 rounds up to 10.
+
+The engine's placement has its own script, ``flow/engine_place.tcl``, so
+that the lane's stages keep theirs. The engine views' margins were measured
+again on the new top (Integration notes, section Timing views).
+
+In the trial that became the flow (run engine-area-4, trial K) the tree
+stage's repair kept none of its steps and left the worst path, from
+``u_in_if.valid_q`` to lane 1's clock gate enable, 102.6 ps short at SS on
+its estimates; global route's repair closed it by sizing 89 cells, to
++21.6 ps on the global routes, and the routed database read +32.7 ps at SS
+and +7.1 ps at FF on the flow's extraction. The top routes at 16,778
+instances, spares aside: 14,214 of its own cells, 270 in the tree, and 571
+setup, 1,080 slew and 643 hold repairs, against release 2.1's 839, 1,389
+and 667.
+
+The release build (run release-8) adds the routed stage's ``out_ready``
+repair, which put in one hold cell: the top routes at 16,779 instances,
+21 under its goal, with 644 hold cells, and the engine comes to 110,866
+as placed and 116,119 as routed. The sign-off reads the engine at
++41.9 ps setup at SS and +5.8 ps hold at FF, and flat timing the ports at
++37.5 ps setup at SS and +6.6 ps hold at FF. Full-load power is 85.7 mW
+and idle 1.49% of it.

@@ -96,3 +96,17 @@ release-6b-lane,ntt_lane,make signoff THREADS=8 from an empty clone (SIGNOFF PAS
 release-6b,ntt_engine,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record; own checks all but instance-goals),72.1,0.0,7.4,0,0,110887,17283,b592104,release-6 (byte for byte)
 release-6b-bars,both,signoff --release (both SIGNOFF PASS; record 19 of 19 and 20 of 20),72.1,0.0,7.4,0,0,110887,17283,b592104,
 checks-bad-3,both,make checks-bad on release-6b's build (all 31 targets refused their broken inputs),,,,,,,,b592104,
+engine-area-4-A,ntt_engine,5_1_grt (placement's slew repair at 15%),39.2,0.0,7.5,0,,,17601,uncommitted,not rerun
+engine-area-4-B,ntt_engine,5_1_grt (placement's setup repair without buffering),39.5,0.0,7.4,0,,,17783,uncommitted,not rerun
+engine-area-4-C,ntt_engine,5_1_grt (scan flops sized by repair at the top),-13.1,-18.9,8.2,0,,,21753,uncommitted,not rerun
+engine-area-4-D,ntt_engine,5_1_grt (A with global route's setup repair without buffering),52.2,0.0,7.5,0,,,17239,uncommitted,not rerun
+engine-area-4-E,ntt_engine,5_1_grt (D with C and no last gasp),28.0,0.0,7.4,0,,,17497,uncommitted,not rerun
+engine-area-4-F,ntt_engine,5_1_grt (D with B),67.0,0.0,7.4,0,,,17114,uncommitted,not rerun
+engine-area-4-G,ntt_engine,5_1_grt (F with the tree's setup repair in few-cell steps),63.8,0.0,7.3,0,,,17453,uncommitted,not rerun
+engine-area-4-H,ntt_engine,6_final (G with global route's setup repair in few-cell steps),37.7,0.0,7.1,0,0,110831,16884,uncommitted,not rerun
+engine-area-4-I,ntt_engine,5_1_grt (H with placement's setup repair in few-cell steps),-181.3,-106832.7,3.1,0,,,17160,uncommitted,not rerun
+engine-area-4-K,ntt_engine,6_final (H with global route's slew repair at 15% and 25% on the scan trees; 8 threads),32.7,0.0,7.1,0,0,110824,16778,f89b8b6,release-7 (byte for byte)
+release-7-lane,ntt_lane,make signoff THREADS=8 --record from an empty clone (SIGNOFF PASS; record not kept),79.6,0.0,8.7,0,0,12567,24835,f89b8b6,release-6 (byte for byte)
+release-7,ntt_engine,make signoff THREADS=8 --record from an empty clone (SIGNOFF PASS; own checks failed: handoff flat-timing; record not kept),45.0,0.0,5.7,0,0,110824,16778,f89b8b6,
+release-8-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,5db71ef,release-6 (byte for byte)
+release-8,ntt_engine,signoff --record (make signoff: every own check passed),41.9,0.0,5.8,0,0,110824,16779,5db71ef,

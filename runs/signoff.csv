@@ -4,19 +4,19 @@ ntt_engine,bench_idle_from_ns,94619.3
 ntt_engine,bench_idle_to_ns,97925.8
 ntt_engine,bench_peak_from_ns,86119
 ntt_engine,bench_peak_to_ns,87078.1
-ntt_engine,cell_area_um2,2801.42
+ntt_engine,cell_area_um2,2738.37
 ntt_engine,core_area_um2,84024.7
 ntt_engine,die_area_um2,134499
 ntt_engine,excepted_endpoints,5494
 ntt_engine,exceptions,14
-ntt_engine,hold_slack_ns,0.007407
+ntt_engine,hold_slack_ns,0.005751
 ntt_engine,max_delays_ns,57.875
 ntt_engine,period_ns,0.9375
-ntt_engine,power_mw,144.851
-ntt_engine,setup_slack_ns,0.072144
+ntt_engine,power_mw,144.889
+ntt_engine,setup_slack_ns,0.041949
 ntt_engine,synth_cells,14256
 ntt_engine,timed_endpoints,32495
-ntt_engine,wire_length_um,612089
+ntt_engine,wire_length_um,623070
 ntt_lane,bench_column_cycles,3934
 ntt_lane,bench_idle_from_ns,94619.3
 ntt_lane,bench_idle_to_ns,97925.8
