@@ -29,12 +29,13 @@ sizing leaves one endpoint, which is the 200 to 250 buffers by which run
 engine-area-2 saw that stage change with small changes of the tree. The
 tool's ``-skip_buffering`` holds buffering back only while sizing can
 close the misses: with it, placement still inserted 492 buffers (trial F)
-and global route 298 (trial E). Its few-cell steps (``-few_cells``) time
-each change and keep it only where it gains more than its cells cost.
+and global route 298 (trial E). Its repair in few-cell steps (the hook
+``repair_setup_few_cells``) times each change and keeps it only where it
+gains more than its cells cost.
 
 Slew repair at placement, with no margin, also buffers the nets that meet
 their limits within the tool's own allowance for routing (557 nets in
-release 2.1's placement, ``RSZ-9914``), as run engine-area-2 found; a
+release 2.1's placement), as run engine-area-2 found; a
 margin of 15% repairs them as misses, mostly by sizing. Global route kept
 25% on every net, where only the scan enable and test mode trees need it.
 

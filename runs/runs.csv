@@ -110,3 +110,8 @@ release-7-lane,ntt_lane,make signoff THREADS=8 --record from an empty clone (SIG
 release-7,ntt_engine,make signoff THREADS=8 --record from an empty clone (SIGNOFF PASS; own checks failed: handoff flat-timing; record not kept),45.0,0.0,5.7,0,0,110824,16778,f89b8b6,
 release-8-lane,ntt_lane,signoff --record,79.6,0.0,8.7,0,0,12567,24835,5db71ef,release-6 (byte for byte)
 release-8,ntt_engine,signoff --record (make signoff: every own check passed),41.9,0.0,5.8,0,0,110824,16779,5db71ef,
+ci-dd98d78,both,.ci/run on a clean checkout (14 of 14 steps passed in 18.4 min beside a sign-off build),,,,,,,,dd98d78,
+release-8b-lane,ntt_lane,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record),79.6,0.0,8.7,0,0,12567,24835,dd98d78,release-8 (byte for byte)
+release-8b,ntt_engine,make signoff THREADS=8 from an empty clone (SIGNOFF PASS with lock and record; every own check passed),41.9,0.0,5.8,0,0,110824,16779,dd98d78,release-8 (byte for byte)
+release-8b-bars,both,signoff --release (both SIGNOFF PASS; record 19 of 19 and 20 of 20),41.9,0.0,5.8,0,0,110824,16779,dd98d78,
+checks-bad-4,both,make checks-bad on release-8b's build (every target refused its broken input),,,,,,,,dd98d78,
